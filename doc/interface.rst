@@ -1,0 +1,493 @@
+Kanjiroba-ROB interface
+=======================
+
+Kanjiroba-ROB holds the in-flight ops of four hardware threads. Rename
+dispatches groups of up to eight ops of one thread, the execution clusters
+mark ops done by entry index, and the retire port returns each thread's ops
+in program order with their 64-bit payloads. This document states what is
+seen at the ports of ``rob_top`` and in its configuration registers, in
+enough detail to verify the design from. The plan describes how it is built.
+
+Everything is synchronous to ``clk``. A transfer on a valid/ready interface
+happens at a rising edge where valid and ready are both high and ``rst_n`` is
+sampled high. The source must hold valid and its data stable until the
+transfer. Every output comes from a flop.
+
+Terms
+-----
+
+Entry
+   One of the ``4 * ENTRIES_PER_BANK`` slots of the shared pool, named by a
+   9-bit index. Bits ``[1:0]`` give the bank, bit 2 the payload macro in the
+   bank and bits ``[8:3]`` the row. With ``ENTRIES_PER_BANK`` below 128 some
+   rows are never used, so some indices are never handed out.
+
+Position
+   The place of an op in its thread's program order, an 8-bit number that
+   wraps at 256. Each thread has a head (its oldest live position) and a tail
+   (the next position to be allocated). ``count[T]`` is the number of live
+   positions, ``(tail - head) mod 256``, and never exceeds 255.
+
+Live op
+   An op that has been dispatched and is neither retired nor flushed. Its
+   entry is allocated to it.
+
+Done
+   A live op whose completion has been accepted. ``incomplete[T]`` counts the
+   live ops of thread ``T`` that are not done.
+
+Ports
+-----
+
+Lane ``k`` of a bus occupies bits ``[64k+63:64k]`` of a payload,
+``[9k+8:9k]`` of an index and ``[4k+3:4k]`` of an exception code. An
+exception code of 0 means no exception.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 850 MHz in functional mode, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, already synchronized by the core
+   * - ``disp_valid``
+     - in
+     - 1
+     - a dispatch group is offered
+   * - ``disp_thread``
+     - in
+     - 2
+     - thread of the group
+   * - ``disp_lane_valid``
+     - in
+     - 8
+     - ops in the group, a run of ones from lane 0
+   * - ``disp_payload``
+     - in
+     - 512
+     - the ops' retire payloads, lane ``k`` for the op at position ``tail + k``
+   * - ``disp_ready``
+     - out
+     - 4
+     - one per thread: a group of that thread may transfer
+   * - ``iq_tag_valid``
+     - out
+     - 1
+     - a group has been allocated
+   * - ``iq_tag_thread``
+     - out
+     - 2
+     - its thread
+   * - ``iq_tag_position``
+     - out
+     - 8
+     - position of its lane 0
+   * - ``iq_tag_lane_valid``
+     - out
+     - 8
+     - copy of the group's ``disp_lane_valid``
+   * - ``iq_tag_index``
+     - out
+     - 72
+     - entry index given to the op of each lane
+   * - ``iq_occupancy``
+     - in
+     - 28
+     - issue-queue occupancy of each thread, 7 bits a thread
+   * - ``cmp_valid``
+     - in
+     - 8
+     - one per completion port
+   * - ``cmp_index``
+     - in
+     - 72
+     - entry index of the completed op, per port
+   * - ``cmp_exception``
+     - in
+     - 32
+     - exception code of the completed op, per port
+   * - ``cmp_ready``
+     - out
+     - 8
+     - one per completion port
+   * - ``flush_valid``
+     - in
+     - 1
+     - a flush is offered
+   * - ``flush_thread``
+     - in
+     - 2
+     - thread to flush
+   * - ``flush_position``
+     - in
+     - 8
+     - position to keep; every younger op of the thread is freed
+   * - ``flush_ready``
+     - out
+     - 1
+     - a flush may transfer
+   * - ``ret_valid``
+     - out
+     - 1
+     - a retire group is offered
+   * - ``ret_thread``
+     - out
+     - 2
+     - thread of the group
+   * - ``ret_lane_valid``
+     - out
+     - 8
+     - ops in the group, a run of ones from lane 0
+   * - ``ret_payload``
+     - out
+     - 512
+     - payloads, lane ``k`` for the op at position ``head + k``
+   * - ``ret_exception``
+     - out
+     - 32
+     - exception codes; only the last valid lane can be nonzero
+   * - ``ret_ready``
+     - in
+     - 1
+     - rename takes the group
+   * - ``fe_llc_wait``
+     - in
+     - 4
+     - per thread: its oldest op waits on a last-level cache miss
+   * - ``fe_fetch_gate``
+     - out
+     - 4
+     - per thread: stop fetching
+   * - ``cfg_req_valid``
+     - in
+     - 1
+     - a configuration request is offered
+   * - ``cfg_req_data``
+     - in
+     - 32
+     - the request packet
+   * - ``cfg_req_ready``
+     - out
+     - 1
+     - a request may transfer
+   * - ``cfg_rsp_valid``
+     - out
+     - 1
+     - a reply is offered
+   * - ``cfg_rsp_data``
+     - out
+     - 32
+     - the reply packet
+   * - ``cfg_rsp_ready``
+     - in
+     - 1
+     - the front end takes the reply
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, held low in functional mode
+   * - ``scan_in``
+     - in
+     - ``SCAN_CHAINS``
+     - scan chain inputs (the top's chains, then each bank's)
+   * - ``scan_out``
+     - out
+     - ``SCAN_CHAINS``
+     - scan chain outputs, in the same order
+
+``SCAN_CHAINS`` and ``ENTRIES_PER_BANK`` are constants of ``rob_pkg``.
+
+Dispatch
+--------
+
+A group of thread ``T`` transfers at an edge where ``disp_valid`` and
+``disp_ready[disp_thread]`` are high. Its ops take the positions ``tail[T]``
+onwards in lane order, and ``tail[T]`` advances by the number of ops. A
+transfer with no lane valid changes nothing and produces no tag. A
+``disp_lane_valid`` that is not a run of ones from lane 0 is a protocol error
+and its result is undefined.
+
+``disp_ready[T]`` is high only when a full group of eight fits. It is held
+low while ``count[T]``, plus the ops of groups already taken and not yet
+counted, plus eight would exceed the thread's current cap (see Caps) or 255,
+and while any payload macro has no more free rows than groups in flight. So a
+thread whose count stops 1 to 7 below its cap, with groups smaller than
+eight, is held by its cap. When caps are far above every thread's count and
+the pool has room, ``disp_ready`` stays high for every thread, so that a full
+group can transfer at every edge.
+
+The group's tag leaves on the ``iq_tag_*`` outputs for exactly one cycle,
+from the first edge after the transfer: ``iq_tag_valid`` rises at edge
+``t + 1`` for a transfer at edge ``t``. ``iq_tag_index`` gives the entry of
+each valid lane and ``iq_tag_position`` the position of lane 0. No entry
+index is handed out twice while its op is live. The issue queue has no ready
+signal and must take every tag.
+
+Completion
+----------
+
+Each of the eight completion ports transfers independently at an edge where
+its ``cmp_valid[k]`` and ``cmp_ready[k]`` are high. ``cmp_ready`` is high in
+every cycle outside reset. A completion marks the op in the named entry done
+and stores its exception code.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - entry live and not done
+     - op becomes done with the port's exception code; ``incomplete[T]``
+       falls by one
+   * - entry free, or its op already done
+     - ignored; ``STRAY_COMPLETIONS`` counts it
+   * - two ports name one entry at one edge
+     - the lower-numbered port's completion acts; the others count as stray
+   * - completion and flush of its op at the same edge
+     - the flush wins; the completion is dropped and not counted
+   * - completion at a later edge than the flush of its op
+     - counted as stray if the entry is still free; the execution clusters
+       must not complete an op after its flush, since its entry can be
+       handed to a new op four cycles after the flush
+
+An op must be completed only after its tag has been seen on ``iq_tag_*``.
+
+Flush
+-----
+
+``flush_ready`` is high in every cycle outside reset, so a flush can transfer
+at every edge. A flush ``(T, p)`` keeps position ``p`` and frees every
+younger op of thread ``T``. It is applied only when ``p`` lies in
+``[head - 1, tail - 1]``, that is when ``(p - head + 1) mod 256 <=
+count[T]``, judged against the head and tail left by every earlier flush and
+dispatch. An applied flush sets ``tail[T] = p + 1``, lowers ``count[T]`` by
+the number of ops freed and ``incomplete[T]`` by those of them that were not
+done, clears the thread's retire stop (see Retire) and wakes the thread's
+retire scan. A flush outside the range changes nothing except
+``IGNORED_FLUSHES``, which counts it. A flush at ``p = head - 1`` frees every
+live op of the thread, and on an empty thread frees nothing and is applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - dispatch of ``T`` and flush of ``T`` at the same edge
+     - the group is discarded, whether or not the flush is applied; it gets
+       no tag and no entries
+   * - dispatch of ``T`` at the edge after a flush of ``T``
+     - the group takes positions from the flushed tail ``p + 1`` onwards
+   * - flush ``(T, 35)`` after an applied flush ``(T, 30)``, head 20
+     - ignored and counted: 35 is beyond the new tail of 31
+   * - flush of an empty thread at ``p != head - 1``
+     - ignored and counted
+   * - flushes of two different threads at consecutive edges
+     - both applied independently
+
+The core must flush ``(T, p)`` either while the op at ``p`` is not done, or
+after that op has retired with a nonzero exception code. Then no op younger
+than ``p`` can have been retired or committed for retirement, since retire
+stops at the first op that is not done and after the first exception. A
+flush outside these cases (for example one that names an op which completed
+without exception and whose younger ops have already retired) has an
+undefined result.
+
+Retire
+------
+
+Each thread retires its ops in program order in groups of up to eight
+consecutive positions starting at its head. A group is offered on
+``ret_*`` and transfers at an edge where ``ret_valid`` and ``ret_ready`` are
+high. At the transfer the head advances, ``count[T]`` falls by the number of
+ops, and their entries are freed. While ``ret_ready`` is low the offered
+group and ``ret_valid`` hold unchanged. Groups of different threads may
+interleave in any order.
+
+An op is retired only once it is done. A group holds the longest run of
+consecutive done ops from the head, ending at the first op with a nonzero
+exception code, which is the group's last lane. Once an op with an
+exception has been offered, the thread retires nothing beyond it until an
+applied flush of that thread. No op is retired twice, none is skipped, and
+no flushed op is retired.
+
+With four threads dispatching full groups and ops completed promptly, the
+block retires eight ops a cycle. A single thread alone also retires eight a
+cycle once its cap allows enough ops in flight (about 128). A thread whose
+head op waits does not take retire bandwidth from the other threads.
+
+A group may hold fewer than eight ops while the head is not a multiple of
+four, because the retire scan reads whole list rows. The group sizes are not
+otherwise specified: a testbench must accept any split of the done ops into
+groups that follows the rules above.
+
+Caps and fetch gate
+-------------------
+
+Each thread has a current cap, which is the normal cap, or the extended cap
+while the thread holds it. At most one thread holds the extended cap.
+
+Thread ``T`` is granted the extended cap at an edge where all of these hold:
+``fe_llc_wait[T]`` is high, its normal cap is what holds ``disp_ready[T]``
+low (``count[T]`` plus ops in flight plus eight exceeds the normal cap),
+``incomplete[T]`` is below ``INCOMPLETE_THRESHOLD``, and no other thread
+holds the extended cap. Among threads that qualify at the same edge the
+lowest-numbered wins. The thread keeps the extended cap while
+``fe_llc_wait[T]`` is high and ``incomplete[T]`` stays below the threshold,
+and loses it at the first edge where either fails. It then dispatches
+nothing until its count falls back under the normal cap rule.
+
+``fe_fetch_gate[T]`` rises when ``count[T] >= cap - GATE_ON_MARGIN`` (taken
+as 0 when the margin is larger than the cap) or
+``iq_occupancy[T] >= IQ_SHARE_ON``. It falls only when both
+``count[T] < cap - GATE_OFF_MARGIN`` and ``iq_occupancy[T] <
+IQ_SHARE_OFF``. Otherwise it holds. ``cap`` is the current cap. The output
+follows its inputs within three cycles.
+
+Changing a cap while threads are running takes effect within three cycles.
+A thread whose count is above a lowered cap keeps its ops and dispatches
+nothing until the count falls below the new cap. Ops are never evicted.
+
+Configuration
+-------------
+
+A request packet is ``{op[31:30], register[29:22], data[21:0]}``, with op
+``01`` for a write and ``10`` for a read. Every request that transfers gets
+exactly one reply, ``{status[31:30], register[29:22], data[21:0]}``, in
+request order. Only one request is in progress at a time, so
+``cfg_req_ready`` stays low from the request's transfer until its reply has
+transferred. A write takes effect before its reply is offered, and the reply
+carries the value that the register now holds (a clamped cap, for example).
+A read's reply carries the value at the time of the read. While
+``cfg_rsp_ready`` is low the reply holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60
+
+   * - status
+     - meaning
+   * - ``00``
+     - done
+   * - ``01``
+     - write to a read-only register; nothing changed, data is the register's value
+   * - ``10``
+     - unknown register; nothing changed, data is 0
+   * - ``11``
+     - op ``00`` or ``11``; nothing changed, data is 0
+
+Registers. Cap-like registers are 8 bits wide. A write of a value above 255
+stores 255, and a wider register stores the data bits it has and ignores the
+rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 8 10 52
+
+   * - reg
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``ID``
+     - RO
+     - see text
+     - ``[7:0]`` revision 1, ``[15:8]`` ``ENTRIES_PER_BANK``
+   * - 0x01
+     - ``NORMAL_CAP``
+     - RW
+     - 64
+     - ``[7:0]`` normal cap of every thread
+   * - 0x02
+     - ``EXTENDED_CAP``
+     - RW
+     - 192
+     - ``[7:0]`` extended cap
+   * - 0x03
+     - ``INCOMPLETE_THRESHOLD``
+     - RW
+     - 16
+     - ``[7:0]`` incomplete ops below which the extended cap is held
+   * - 0x04
+     - ``GATE_ON_MARGIN``
+     - RW
+     - 8
+     - ``[7:0]``
+   * - 0x05
+     - ``GATE_OFF_MARGIN``
+     - RW
+     - 16
+     - ``[7:0]``
+   * - 0x06
+     - ``IQ_SHARE_ON``
+     - RW
+     - 48
+     - ``[6:0]`` issue-queue occupancy that raises the fetch gate
+   * - 0x07
+     - ``IQ_SHARE_OFF``
+     - RW
+     - 40
+     - ``[6:0]`` occupancy under which the gate may fall
+   * - 0x08 to 0x0B
+     - ``THREAD0`` to ``THREAD3``
+     - RO
+     - 0
+     - ``[7:0]`` count, ``[15:8]`` incomplete, ``[16]`` holds the extended
+       cap, ``[17]`` fetch gate
+   * - 0x0C
+     - ``STRAY_COMPLETIONS``
+     - RW
+     - 0
+     - ``[15:0]`` stray completions, saturating; a write clears it
+   * - 0x0D
+     - ``IGNORED_FLUSHES``
+     - RW
+     - 0
+     - ``[15:0]`` ignored flushes, saturating; a write clears it
+
+Any other register number is unknown. The counters in ``THREAD0`` to
+``THREAD3`` lag the ports by a few cycles, so a testbench should compare
+them only after the traffic has settled.
+
+Two requests cannot meet on one register, since only one is in progress at
+a time. A write of a cap and a dispatch at the same edge see the old cap.
+
+Reset
+-----
+
+``rst_n`` resets the whole block, which has one clock domain. At the first
+edge where ``rst_n`` is sampled low:
+
+- ``disp_ready``, ``cmp_ready``, ``flush_ready``, ``cfg_req_ready``,
+  ``ret_valid``, ``iq_tag_valid``, ``cfg_rsp_valid`` and ``fe_fetch_gate``
+  go low;
+- no transfer happens on any port, whatever valid and ready show.
+
+Within three edges every thread is empty (head and tail 0), every entry is
+free, every op in flight is dropped, the registers hold their reset values
+and the counters are 0. A request taken before the reset gets no reply, and
+a group offered on ``ret_*`` before the reset is withdrawn.
+
+The readies rise again some edges after ``rst_n`` is sampled high, once every
+part of the block behind the port is out of reset; no port accepts a
+transfer before then. The number of edges is not specified, so a source that
+offers a transfer in the first cycle after reset must wait for ready.
+
+Scan
+----
+
+With ``scan_en`` high every flop of both levels sits on a scan chain from a
+``scan_in`` bit to the ``scan_out`` bit of the same number. The shift clock
+is 100 MHz. The chains' lengths are given by the implementation. The
+macros' contents are not on a chain.
