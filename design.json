@@ -1,0 +1,71 @@
+{
+  "top": "rob_top",
+  "files": [
+    "rtl/rob_pkg.sv",
+    "rtl/rob_clock_gate.sv",
+    "rtl/rob_sram_64x64.sv",
+    "rtl/rob_sram_32x46.sv",
+    "rtl/rob_bank_freemap.sv",
+    "rtl/rob_bank_entries.sv",
+    "rtl/rob_bank_gather.sv",
+    "rtl/rob_bank.sv",
+    "rtl/rob_index_list.sv",
+    "rtl/rob_dispatch.sv",
+    "rtl/rob_retire.sv",
+    "rtl/rob_completion.sv",
+    "rtl/rob_flush.sv",
+    "rtl/rob_occupancy.sv",
+    "rtl/rob_config.sv",
+    "rtl/rob_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rob_tb",
+    "files": [
+      "tb/rob_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rob_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_32x46",
+    "rob_bank"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rob_top/func.sdc",
+      "constraints/rob_top/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_retire_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

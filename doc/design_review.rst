@@ -1,0 +1,120 @@
+Kanjiroba-ROB plan review
+=========================
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by working concrete cases through it: ordinary operation, limits
+and mode changes, and budgets. Each finding gives the failing case, its
+severity, the fix that the plan now carries, and the testbench run or flow
+check that covers it. Run names are those of the testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The bank showed only the head of its two-row offer queue. A grant made
+       in cycle ``c`` reaches the bank in ``c + 1``, so in ``c + 1`` the top
+       still sees the granted row and either grants it twice or waits every
+       other cycle (four allocations a cycle). ``disp_ready`` also admitted
+       groups while a macro had only one to three free rows.
+     - high
+     - The bank offers both rows. The top takes slot 1 for a macro that it
+       granted in the previous cycle. The top keeps a free-row count per
+       macro, and ``disp_ready`` needs more free rows than groups in flight.
+       An RTL assertion checks that every granted slot is valid.
+     - ``workload``, ``single`` (no index twice among live ops, eight a
+       cycle), ``pool`` (pool nearly full)
+   * - R2
+     - With a registered ``ret_ready``, ready 1 then 0 loads the next group
+       though rename never took the first, whose entries are freed; 0 then 1
+       transfers a group twice. ``cfg_rsp_ready`` has the same fault.
+     - high
+     - Both readies act in their own cycle on the output register's load
+       enable. Only a registered copy goes further.
+     - ``stalls`` (every group and reply checked once and in order)
+   * - R3
+     - ``disp_ready`` stops dispatch while ``count + in flight + 8`` would
+       pass the cap, so the count stalls 1 to 7 below it (60 with groups of
+       6 and a cap of 64) and "count has reached its normal cap" never holds.
+       The extended cap is never granted.
+     - high
+     - A thread qualifies when its normal cap is what holds ``disp_ready``
+       low.
+     - ``caps`` (caps not a multiple of 8, groups of 6, extended cap granted
+       and lost)
+   * - R4
+     - A thread refilled from empty, after a flush or on a new lap, is
+       scanned in the cycle its list rows are written. The macro model gives
+       X, silicon the previous lap's indices, and stale done entries retire.
+     - high
+     - A per-thread written tail bounds the scan, the scan never reads a row
+       that is written in the same cycle, and each bank checks that the entry
+       it reads is valid and holds the expected thread and position.
+     - ``empty`` (every tail alignment, right after a flush, with the macro
+       model's collision check armed)
+   * - R5
+     - Round robin over threads with work gives a running thread one scan in
+       four while three threads wait on misses: two retirements a cycle.
+     - high
+     - A thread whose last scan committed nothing sleeps until a completion
+       names its head entry or a flush of it is applied.
+     - ``stalled`` (three threads stalled, the running one's retire rate
+       printed and checked)
+   * - R6
+     - A second flush from the wrong path (head 20, tail 60, flush 30 then
+       35) underflows the count and frees kept ops; a flush of an empty
+       thread frees 255.
+     - high
+     - A flush outside ``[head - 1, tail - 1]`` is accepted, changes nothing
+       and is counted. A list holds at most 255 live positions.
+     - ``flush`` (back-to-back and wrong-path flushes, empty thread,
+       ``head - 1`` and ``tail - 1``)
+   * - R7
+     - With ``ret_ready`` low, a rescan commits past the exception op before
+       the stop is set; stopping at commit instead loses a dropped group for
+       good.
+     - high
+     - Committing an exception op sets a per-thread retire stop at its
+       position until an applied flush. Rescans may commit up to and
+       including it.
+     - ``exceptions`` (first, middle and last lane, under ``ret_ready``
+       stalls, then the flush)
+   * - R8
+     - A registered ready is still 1 at the first edge with ``rst_n`` low,
+       so a request is taken and never answered.
+     - medium
+     - A transfer counts only at an edge where ``rst_n`` is sampled high, and
+       the ready flops clear straight from ``rst_n``.
+     - ``reset`` (reset in mid-traffic on every interface, access in the
+       first cycle after it)
+   * - R9
+     - The reference's sizes (32 per thread, 384 shared) give 416 positions,
+       and the tail then laps the head of a 256-position list.
+     - medium
+     - ``disp_ready`` keeps ``count + in flight + 8`` within 255, and the cap
+       registers clamp to 255.
+     - ``caps`` (cap writes above 255 read back 255, a thread filled to 255)
+   * - R10
+     - Pins spread over hub B's south edge put about 43 of them in the east
+       strip, and only east and notch pins may move in the reduced outline.
+     - medium
+     - Every south pin and its register sit west of the strip in the base
+       outline.
+     - the floorplan check (pin sides and the strip), and the pin
+       comparison between the two outlines
+   * - R11
+     - The locked ``cells`` is twice each level's estimate, and the size
+       check allows 1.5 times ``cells``, so a bank of 72,000 cells would
+       pass.
+     - not adopted
+     - Kept as written. Synthesis settings alone move the count by about
+       half, so a ceiling at the estimate would fail a sound netlist. The
+       estimate is held by ``ENTRIES_PER_BANK`` and the cell report against
+       24,000 and 14,000, and the floorplan is sized from the synthesized
+       netlist.
+     - the cell counts in the run records
