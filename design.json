@@ -56,8 +56,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/rob_top/func.sdc",
-      "constraints/rob_top/shift.sdc"
+      "constraints/rob_top/func.sdc"
     ]
   },
   "goal": {

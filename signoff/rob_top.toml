@@ -34,3 +34,41 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement; the RTL ties the top's own scan_out bits low"
+
+# functional ports in shift keep their ps budgets
+[[timing.port]]
+name = ["disp_*", "ret_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["cmp_*", "flush_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = ["iq_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["fe_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = ["cfg_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+# scan ports in func, at shift's share of the period
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]

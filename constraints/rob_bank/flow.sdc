@@ -1,0 +1,87 @@
+# rob_bank, the flow's constraints (func with scan_en free)
+
+# Clock
+create_clock -name clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The payload macros have only a typical view, so they take 10% each way to
+# cover the slow and fast corners.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# Budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Reset
+set_input_delay {*}$outside -max 750 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Strap
+# bank_id is tied at the top and never switches, but the four copies tie it to
+# different values. We time it like a flop output rather than hold it at one
+# value, so that ASAP7's XOR arcs keep both senses for every copy.
+set_input_delay {*}$outside -max 50 [get_ports bank_id]
+set_input_delay {*}$outside -min 0 [get_ports bank_id]
+
+# Allocation
+set inputs [get_ports {alloc_valid alloc_row alloc_position alloc_payload alloc_thread}]
+set outputs [get_ports {alloc_offer_valid alloc_offer_row}]
+set_input_delay {*}$outside -max 300 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 850 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Completion
+set inputs [get_ports {cmp_valid cmp_index cmp_exception}]
+set outputs [get_ports {count_completed count_stray}]
+set_input_delay {*}$outside -max 750 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 850 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Flush
+set inputs [get_ports {flush_valid flush_thread flush_base flush_span}]
+set outputs [get_ports count_flushed]
+set_input_delay {*}$outside -max 300 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 850 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Retire: gather
+set inputs [get_ports {gather_valid gather_row gather_position gather_thread}]
+set outputs [get_ports {gather_done gather_exception}]
+set_input_delay {*}$outside -max 750 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 850 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Retire: payload read and free
+set inputs [get_ports {read_valid read_row free_valid free_row}]
+set outputs [get_ports read_payload]
+set_input_delay {*}$outside -max 300 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 600 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Scan
+# scan_en is left free here, so that the flow repairs hold on the shift paths
+# as well as the functional ones. It switches only at the test clock, so its
+# tree may take what the top's own scan_en tree leaves of the cycle.
+set_input_delay {*}$outside -max 400 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 750 [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_output_delay {*}$outside -max 750 [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]

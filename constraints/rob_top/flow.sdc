@@ -1,0 +1,73 @@
+# rob_top, the flow's constraints (func with scan_en free)
+
+# Clock
+create_clock -name clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The list macros have only a typical view, so they take 10% each way to cover
+# the slow and fast corners. The banks have views of their own at each corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+
+# Budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Rename
+set inputs [get_ports {disp_valid disp_thread disp_lane_valid disp_payload ret_ready}]
+set outputs [get_ports {disp_ready ret_valid ret_thread ret_lane_valid ret_payload ret_exception}]
+set_input_delay {*}$outside -max 420 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 470 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Issue queue
+set inputs [get_ports iq_occupancy]
+set outputs [get_ports {iq_tag_valid iq_tag_thread iq_tag_position iq_tag_lane_valid iq_tag_index}]
+set_input_delay {*}$outside -max 470 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 470 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Execution clusters: completion and flush
+set inputs [get_ports {cmp_valid cmp_index cmp_exception flush_valid flush_thread flush_position}]
+set outputs [get_ports {cmp_ready flush_ready}]
+set_input_delay {*}$outside -max 590 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 590 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Front end: fetch gate
+set_input_delay {*}$outside -max 640 [get_ports fe_llc_wait]
+set_input_delay {*}$outside -min 0 [get_ports fe_llc_wait]
+set_output_delay {*}$outside -max 640 [get_ports fe_fetch_gate]
+set_output_delay {*}$outside -min 0 [get_ports fe_fetch_gate]
+
+# Front end: configuration and reset
+set inputs [get_ports {cfg_req_valid cfg_req_data cfg_rsp_ready rst_n}]
+set outputs [get_ports {cfg_req_ready cfg_rsp_valid cfg_rsp_data}]
+set_input_delay {*}$outside -max 530 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 530 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Scan
+# scan_en is left free here, so that the flow repairs hold on the shift paths
+# as well as the functional ones. It switches only at the test clock, so its
+# tree may take the whole cycle.
+set_input_delay {*}$outside 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 350 [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_output_delay {*}$outside -max 350 [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]

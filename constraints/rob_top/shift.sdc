@@ -1,0 +1,76 @@
+# rob_top, scan shift at 100 MHz
+
+# Clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The list macros have only a typical view, so they take 10% each way to cover
+# the slow and fast corners. The banks have views of their own at each corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+
+# Mode
+# scan_en is high for the whole shift, so every flop takes its scan input and
+# every clock gate passes the clock. Capture cycles are timed by func.
+set_case_analysis 1 [get_ports scan_en]
+
+# Budgets from the mean clock arrival at the registers
+# The functional ports keep their budgets in ps, since the logic outside does
+# not slow down with the shift clock.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Rename
+set inputs [get_ports {disp_valid disp_thread disp_lane_valid disp_payload ret_ready}]
+set outputs [get_ports {disp_ready ret_valid ret_thread ret_lane_valid ret_payload ret_exception}]
+set_input_delay {*}$outside -max 420 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 470 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Issue queue
+set inputs [get_ports iq_occupancy]
+set outputs [get_ports {iq_tag_valid iq_tag_thread iq_tag_position iq_tag_lane_valid iq_tag_index}]
+set_input_delay {*}$outside -max 470 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 470 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Execution clusters: completion and flush
+set inputs [get_ports {cmp_valid cmp_index cmp_exception flush_valid flush_thread flush_position}]
+set outputs [get_ports {cmp_ready flush_ready}]
+set_input_delay {*}$outside -max 590 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 590 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Front end: fetch gate
+set_input_delay {*}$outside -max 640 [get_ports fe_llc_wait]
+set_input_delay {*}$outside -min 0 [get_ports fe_llc_wait]
+set_output_delay {*}$outside -max 640 [get_ports fe_fetch_gate]
+set_output_delay {*}$outside -min 0 [get_ports fe_fetch_gate]
+
+# Front end: configuration and reset
+set inputs [get_ports {cfg_req_valid cfg_req_data cfg_rsp_ready rst_n}]
+set outputs [get_ports {cfg_req_ready cfg_rsp_valid cfg_rsp_data}]
+set_input_delay {*}$outside -max 530 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 530 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Scan
+set_input_delay {*}$outside -max 3000 [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_output_delay {*}$outside -max 3000 [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]
