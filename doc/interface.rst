@@ -318,7 +318,10 @@ An op is retired only once it is done. A group holds the longest run of
 consecutive done ops from the head, ending at the first op with a nonzero
 exception code, which is the group's last lane. Once an op with an
 exception has been offered, the thread retires nothing beyond it until an
-applied flush of that thread. No op is retired twice, none is skipped, and
+applied flush of that thread that transfers after the exception op was first
+offered. An applied flush taken earlier (of a younger op that is not done,
+say) leaves the stop in place, because the core has not yet seen the
+exception. No op is retired twice, none is skipped, and
 no flushed op is retired.
 
 With four threads dispatching full groups and ops completed promptly, the
