@@ -389,9 +389,10 @@ A read's reply carries the value at the time of the read. While
    * - ``11``
      - op ``00`` or ``11``; nothing changed, data is 0
 
-Registers. Cap-like registers are 8 bits wide. A write of a value above 255
-stores 255, and a wider register stores the data bits it has and ignores the
-rest.
+Registers. A write of a value above a register's largest value stores the
+largest value: 255 for the 8-bit registers and 127 for the issue-queue
+shares. A write to a counter clears it, and an event at the same edge as the
+write is not counted.
 
 .. list-table::
    :header-rows: 1

@@ -320,7 +320,12 @@ The top keeps a count of free rows per macro. It falls at each grant and
 rises three edges after the bank has freed a row, by which time the bank's
 offer queue has taken it. ``disp_ready[T]`` is loaded from this count, the
 caps and ``count[T]``, so that a group taken at any edge finds a valid offer
-in every macro it needs. An RTL assertion checks that every granted offer is
+in every macro it needs. Its next value is computed twice, for a transfer at
+this edge and for none, and ``disp_valid`` and ``disp_thread`` pick between
+the two at the end of the path. This is the one place where a dispatch input
+acts before its pin register, and we accept it because a registered ready
+cannot otherwise tell whether a group is being taken at the same edge: a
+thread with room for exactly one more group would see its ready toggle. An RTL assertion checks that every granted offer is
 valid.
 
 Completion
@@ -339,8 +344,9 @@ The flush is registered at the pins (edge ``f``). In the next cycle the top
 checks the range against ``head``, ``tail`` and any flush of the cycle before,
 sets ``tail[T] = p + 1``, and loads ``flush_*`` to the banks (``f + 1``). The
 banks compare every entry and free the matches (``f + 2``), and report the
-freed entries that were not done (``f + 3``); the top corrects
-``incomplete[T]`` at ``f + 4``. ``count[T]`` is right from ``f + 1``, within
+freed entries that were not done (``f + 3``). The top registers the four
+banks' counts as they arrive and corrects ``incomplete[T]`` at ``f + 5``;
+completions are counted at ``u + 4`` in the same way. ``count[T]`` is right from ``f + 1``, within
 the five cycles allowed.
 
 Retire
