@@ -151,14 +151,14 @@ drives the input is loaded.
      - out
      - 16
      - flops
-     - per thread (4 bits each): entries that became done at the last
-       decode edge
+     - per thread (4 bits each): entries that became done at the decode
+       edge ``e + 2``, given at ``e + 3``
    * - ``count_stray``
      - out
      - 4
      - flops
-     - completions at the last decode edge that named a free or done entry
-       of this bank
+     - completions decoded at ``e + 2`` that named a free or done entry of
+       this bank, given at ``e + 3``
    * - ``flush_valid``, ``flush_thread``
      - in
      - 1, 2
@@ -346,7 +346,7 @@ sets ``tail[T] = p + 1``, and loads ``flush_*`` to the banks (``f + 1``). The
 banks compare every entry and free the matches (``f + 2``), and report the
 freed entries that were not done (``f + 3``). The top registers the four
 banks' counts as they arrive and corrects ``incomplete[T]`` at ``f + 5``;
-completions are counted at ``u + 4`` in the same way. ``count[T]`` is right from ``f + 1``, within
+completions, which the banks report at ``u + 3``, are counted at ``u + 5`` in the same way. ``count[T]`` is right from ``f + 1``, within
 the five cycles allowed.
 
 Retire
