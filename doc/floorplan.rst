@@ -60,8 +60,8 @@ The notch's inner corner stands 10 um beyond the cluster's northeast corner
 in x and in y. The square between them, the junction, joins hub A to hub B on
 every layer. Without it the hubs touch only at a point, and every net between
 them has to cross ``u_bank1`` on M6 and M7. That layout routed badly, as the
-table shows (global routing after detailed placement, bank's first abstract,
-three congestion iterations).
+table shows (global routing after detailed placement with an earlier abstract
+of the bank, 108.756 x 61.020 um, and three congestion iterations).
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +147,7 @@ same hubs. A squarer bank would suit the top better.
 
 The hubs are sized by their pin edges, not by their logic. The top's own
 area (the L less the banks) is about 30,000 um2, and its cells and list
-macros fill 12% of it at the floorplan and 15% after placement, which leaves
+macros fill 12% of it at the floorplan and 14% after placement, which leaves
 ample room for buffering.
 
 Banks
@@ -283,9 +283,11 @@ East strip
 
 A tenth of the outline's width along the whole east edge is kept for the
 reduced outline, ``rob_top_strip``, in which the issue queue takes it. No bank
-or list macro may reach into it, every south pin and the notch's south span
-end west of it, and only hub B's cells and the east pins stand in it. The
-reduced outline is the setting ``floorplan_strip_fraction 0.0`` in
+or list macro may reach into it, and every south pin and the notch's south
+span end west of it. Cells are not fenced out, and after placement the strip
+held 1,106 of them, all hub B logic or east pin registers (the issue-queue tag
+and occupancy registers and part of the retire output register), which move
+west when the strip goes. The reduced outline is the setting ``floorplan_strip_fraction 0.0`` in
 ``flow/rob_top/settings_strip.tcl``, read when ``TOP_VARIANT=strip``. The
 derivation then gives ``W = x_notch + 48.5 um`` (287.712 um with the bank's
 abstract, nine tenths of the full width), the banks and macros stay where they
@@ -399,4 +401,38 @@ scan swap and stitch) and detailed placement with the bank's abstract and the
 flow's SDC, then globally routed as a trial. The slacks rest on the bank's
 abstract, ideal clocks and estimated parasitics, so they are estimates.
 
-RESULTS_PLACEHOLDER
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - result
+   * - synthesized top
+     - 22,766 cells, 3,508 um2 with the list macros (the plan estimated
+       14,000 cells)
+   * - outline
+     - 319.680 x 189.810 um, 60,678 um2
+   * - after detailed placement
+     - 26,594 cells (no taps), 3,575 um2, 14.4% of the top's own area
+   * - setup slack, SS
+     - +2.0 ps after timing repair, -74.2 ps (TNS -424 ps, 48 endpoints)
+       after detailed placement
+   * - hold slack
+     - +12.1 ps at SS with ideal clocks (hold is closed at FF, later)
+   * - global route trial
+     - 80 overflows in 75 gcells, none in the notch (M2 to M7, 25% layer
+       adjustment, three congestion iterations)
+   * - floorplan check
+     - 9 passed, 0 failed, and the bad case 7 passed, 0 failed
+
+The 48 setup misses after detailed placement are all in dispatch (21 alloc
+payload registers, 26 list row spill and landing registers and the list
+write clock gate). Legalization moved some cells by up to 32 um, about half
+a bank's height, which is as far as a cell standing over a bank has to go to
+reach a row. A second ``repair_timing -setup`` and ``detailed_placement`` on
+the placed database brought the worst slack to +2.3 ps with no misses left.
+
+Not yet done at the top: clock tree, detailed routing and the power and
+drop analysis. The check's scan item traces the chains through buffers but
+not through inverters, so a repair that puts an inverter pair on a chain
+would fail it.

@@ -1,0 +1,102 @@
+# Kanjiroba-ROB physical flow. A stage reruns when the content of its inputs changes:
+# scripts/stamp.py rewrites build/<level>/stamps/<stage> only when their hash moves.
+
+THREADS := 4
+BUILD_DIR ?= build
+PYTHON ?= python3
+
+export THREADS BUILD_DIR
+export QT_QPA_PLATFORM := offscreen
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE help synth ci-bank
+
+STAMP = $(PYTHON) scripts/stamp.py
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+
+design_rob_bank := designs/rob_bank.json
+design_rob_top := design.json
+common_scripts := flow/common.tcl
+
+help:
+	@echo "make synth | LEVEL-STAGE with LEVEL rob_bank or rob_top and STAGE synth, floorplan, pdn, gplace or place"
+	@echo "make rob_bank-abstract (ABSTRACT_SOURCE=5_dplace.odb) | make ci-bank"
+
+# Runs a stage script and shows the end of its log when it fails
+# $(1) level, $(2) log name, $(3) environment, $(4) script
+define run_openroad
+	@mkdir -p $(BUILD_DIR)/$(1)/logs
+	@echo "$(1): $(4) $(3)"
+	@LEVEL=$(1) FLOW_SDC=$($(1)_sdc) $(3) $(OPENROAD) $(4) > $(BUILD_DIR)/$(1)/logs/$(2).log 2>&1 \
+	  || { grep -v 'STA-1212\|ODB-0227' $(BUILD_DIR)/$(1)/logs/$(2).log | tail -25; exit 1; }
+endef
+
+define level_rules
+$(1)_dir := $(BUILD_DIR)/$(1)
+$(1)_sdc := $$(or $$(FLOW_SDC),constraints/$(1)/flow.sdc)
+$(1)_inputs := $(common_scripts) $$(wildcard flow/$(1)/*) $$(if $$(filter rob_top,$(1)),$$(bank_views) --value variant=$$(TOP_VARIANT))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gplace $(1)-place
+$(1)-synth: $$($(1)_dir)/1_synth.v
+$(1)-floorplan: $$($(1)_dir)/2_floorplan.odb
+$(1)-pdn: $$($(1)_dir)/3_pdn.odb
+$(1)-gplace: $$($(1)_dir)/4_gplace.odb
+$(1)-place: $$($(1)_dir)/5_dplace.odb
+
+$$($(1)_dir)/stamps/synth: FORCE
+	@$(STAMP) $$@ flow/synth.tcl --design $(design_$(1))
+$$($(1)_dir)/1_synth.v: $$($(1)_dir)/stamps/synth
+	@mkdir -p $$($(1)_dir)/logs
+	@echo "$(1): flow/synth.tcl"
+	@LEVEL=$(1) yosys -q -l $$($(1)_dir)/logs/1_synth.log -c flow/synth.tcl > /dev/null 2>&1 \
+	  || { tail -25 $$($(1)_dir)/logs/1_synth.log; exit 1; }
+	@grep -E 'cells$$$$|Chip area' $$($(1)_dir)/reports/synth_stat.txt
+
+$$($(1)_dir)/stamps/floorplan: $$($(1)_dir)/1_synth.v $$(if $$(filter rob_top,$(1)),$$(bank_views)) FORCE
+	@$(STAMP) $$@ $$($(1)_dir)/1_synth.v $$($(1)_inputs)
+$$($(1)_dir)/2_floorplan.odb: $$($(1)_dir)/stamps/floorplan
+	$$(call run_openroad,$(1),2_floorplan,,flow/$(1)/floorplan.tcl)
+
+$$($(1)_dir)/stamps/pdn: $$($(1)_dir)/2_floorplan.odb FORCE
+	@$(STAMP) $$@ $$< $$($(1)_inputs)
+$$($(1)_dir)/3_pdn.odb: $$($(1)_dir)/stamps/pdn
+	$$(call run_openroad,$(1),3_pdn,,flow/$(1)/pdn.tcl)
+
+$$($(1)_dir)/stamps/gplace: $$($(1)_dir)/3_pdn.odb FORCE
+	@$(STAMP) $$@ $$< $$($(1)_inputs) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $$($(1)_sdc)
+$$($(1)_dir)/4_gplace.odb: $$($(1)_dir)/stamps/gplace
+	$$(call run_openroad,$(1),4_gplace,PLACE_STEP=global,flow/place.tcl)
+	@cat $$($(1)_dir)/reports/stages_global.txt
+
+$$($(1)_dir)/stamps/dplace: $$($(1)_dir)/4_gplace.odb FORCE
+	@$(STAMP) $$@ $$< $$($(1)_inputs) flow/place.tcl $$($(1)_sdc)
+$$($(1)_dir)/5_dplace.odb: $$($(1)_dir)/stamps/dplace
+	$$(call run_openroad,$(1),5_dplace,PLACE_STEP=detail,flow/place.tcl)
+	@cat $$($(1)_dir)/reports/stages_detail.txt
+endef
+
+# The bank's abstract: LEF and a Liberty view a corner, each corner in a session of its own
+ABSTRACT_SOURCE ?= 5_dplace.odb
+bank_abstract := $(BUILD_DIR)/rob_bank/abstract
+bank_views := $(bank_abstract)/rob_bank.lef $(foreach corner,SS TT FF,$(bank_abstract)/rob_bank_$(corner).lib)
+
+.PHONY: rob_bank-abstract
+rob_bank-abstract: $(bank_views)
+
+$(BUILD_DIR)/rob_bank/stamps/abstract: $(BUILD_DIR)/rob_bank/$(ABSTRACT_SOURCE) FORCE
+	@$(STAMP) $@ $< flow/abstract.tcl $(common_scripts) $(rob_bank_sdc) --value source=$(ABSTRACT_SOURCE)
+$(bank_abstract)/rob_bank_%.lib: $(BUILD_DIR)/rob_bank/stamps/abstract
+	$(call run_openroad,rob_bank,abstract_$*,CORNER=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE),flow/abstract.tcl)
+$(bank_abstract)/rob_bank.lef: $(bank_abstract)/rob_bank_SS.lib
+	@test -f $@
+
+$(foreach level,rob_bank rob_top,$(eval $(call level_rules,$(level))))
+
+synth: rob_bank-synth rob_top-synth
+
+# CI: the bank through global placement. The stage scripts stop on an SDC query that matches
+# nothing, an unconstrained endpoint, an illegal macro placement or an unconnected supply pin.
+ci-bank: rob_bank-gplace
+
+FORCE:

@@ -1,0 +1,32 @@
+# The bank's views for the top: one corner a session (CORNER = SS, TT or FF), the LEF with SS
+source flow/common.tcl
+set corner $::env(CORNER)
+set source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "5_dplace.odb"}]
+set out_dir $level_dir/abstract
+file mkdir $out_dir
+
+read_platform $corner
+read_checkpoint $source
+
+# The views carry no port driver: a driving cell would be counted into every arc
+rename ::set_driving_cell ::flow_raw_set_driving_cell
+proc ::set_driving_cell {args} {
+  puts "Abstract: set_driving_cell left out"
+}
+read_flow_sdc
+rename ::set_driving_cell {}
+rename ::flow_raw_set_driving_cell ::set_driving_cell
+set_flow_parasitics
+
+if {[file exists $level_dir/6_final.spef] && [string match 6_* $source]} {
+  read_spef $level_dir/6_final.spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
+}

@@ -1,0 +1,41 @@
+# Bank partition settings, by stage
+
+# Floorplan
+set core_utilization 0.54
+set core_aspect 0.75
+set core_margin 1.08
+set payload_master fakeregfile_64x64
+set macro_halo {2.16 2.16}
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins, on the north edge
+set pin_layer M5
+set pin_min_tracks 2
+set pin_length 0.24
+
+# Groups from west to east; the payload halves sit beside their macros' pin columns
+set pin_groups {
+  payload0 west   {read_payload alloc_payload} {0 63}
+  alloc    middle {alloc_offer_valid alloc_offer_row alloc_valid alloc_row alloc_position alloc_thread} {}
+  flush    middle {flush_*} {}
+  cmp      middle {cmp_*} {}
+  clock    middle {clk} {}
+  reset    middle {rst_n bank_id} {}
+  count    middle {count_*} {}
+  gather   middle {gather_*} {}
+  free     middle {free_*} {}
+  scan     middle {scan_*} {}
+  read     middle {read_valid read_row} {}
+  payload1 east   {read_payload alloc_payload} {64 127}
+}
+set payload_pin_span 18.0
+
+# Power grid
+set rail_width 0.018
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2}
+
+# Placement
+set fanout_tree {32 16 BUFx6f_ASAP7_75t_L}
+set place_density 0.68
+set max_slvt_pct 28.0

@@ -1,0 +1,67 @@
+# rob_top flow settings, by stage
+
+# Floorplan
+set floorplan_site asap7sc7p5t
+set floorplan_margin_x 1.296
+set floorplan_margin_y 1.08
+
+# Each bank's origin is snapped to 0.432 um in x, which keeps the sites (0.054) and
+# the M5 tracks (0.048) of the abstract on the top's grid, and to a row in y.
+set floorplan_bank_master rob_bank
+set floorplan_bank_grid_x 0.432
+set floorplan_bank_channel 10.0
+
+# Bank slots: column, row (0 is south) and orientation; R0 turns every pin edge north
+set floorplan_banks {
+  u_bank0 {0 1 R0}
+  u_bank1 {1 1 R0}
+  u_bank2 {0 0 R0}
+  u_bank3 {1 0 R0}
+}
+
+# The notch's inner corner stands this far from the cluster's northeast corner in x and y.
+# The square between them joins hub A to hub B on every layer; without it the global
+# router found 7,006 overflows (2,348 of them in the notch), with it 124.
+set floorplan_junction 10.0
+set floorplan_corner_keepout 1.0
+set floorplan_notch_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# Outline: empty derives it from the bank abstract, the channels and the pin table
+set floorplan_outline {}
+set floorplan_strip_fraction 0.10
+set floorplan_grid_x 0.432
+set floorplan_grid_y 0.27
+
+# List macros, one row under the north edge next to the notch, pins to the west
+set floorplan_list_master fakeregfile_32x46
+set floorplan_list_orient R0
+set floorplan_list_pitch 10.368
+set floorplan_list_east_gap 12.096
+set floorplan_list_north_gap 0.0
+
+# Rows stop this far from every macro
+set floorplan_macro_halo 1.08
+set floorplan_tap_master TAPCELL_ASAP7_75t_L
+
+# Pins
+set pins_table flow/rob_top/pins.csv
+set pins_track_step 3
+set pins_depth 0.3
+
+# Power grid
+set pdn_rail_width 0.018
+set pdn_rail_pitch 0.54
+set pdn_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set pdn_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set pdn_m7 {width 0.544 spacing 0.16 pitch 10.8 offset 2.0}
+set pdn_list_m5 {width 0.12 spacing 0.072 pitch 1.536 offset 0.5}
+set pdn_cut_pitch_m6_m7 0.08
+
+# Placement; nets above 32 sinks get buffer trees of fanout 16 after the scan stitch
+set place_density 0.35
+set fanout_tree {32 16 BUFx6f_ASAP7_75t_L}
+set max_slvt_pct 28.0
+
+# Floorplan check
+set check_utilization_max 0.60
+set check_scan_imbalance 1

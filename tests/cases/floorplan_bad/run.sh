@@ -1,0 +1,48 @@
+#!/bin/bash
+# The floorplan check against a placed top: the project's settings pass the channel and pin
+# checks, the bad settings here fail them, and a missing database fails the inputs.
+# Usage: tests/cases/floorplan_bad/run.sh [database], from the project's root.
+db=${1:-${BUILD_DIR:-build}/rob_top/5_dplace.odb}
+scan_report=$(dirname "$db")/reports/scan_chains.txt
+case_dir=tests/cases/floorplan_bad
+check() {
+  LEVEL=rob_top CHECK_DB=$1 CHECK_SETTINGS=$2 CHECK_SCAN_REPORT=$scan_report \
+    openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 \
+    | grep -E '^(PASS|FAIL) |^check_floorplan'
+  return ${PIPESTATUS[0]}
+}
+
+passed=0
+failed=0
+expect() {
+  if grep -q "$2" <<< "$1"; then
+    passed=$((passed + 1))
+  else
+    echo "expected '$2'"
+    failed=$((failed + 1))
+  fi
+}
+
+echo "-- project settings"
+good=$(check "$db" flow/rob_top/settings.tcl)
+echo "$good"
+expect "$good" '^PASS channels'
+expect "$good" '^PASS pins'
+
+echo "-- bad settings"
+bad=$(check "$db" $case_dir/settings.tcl)
+status=$?
+echo "$bad"
+expect "$bad" '^FAIL channels: settings ask for 14.0 um'
+expect "$bad" '^FAIL pins: iq_'
+[ $status -ne 0 ] && passed=$((passed + 1)) || { echo "expected a non-zero exit"; failed=$((failed + 1)); }
+
+echo "-- missing database"
+missing=$(check $case_dir/missing.odb flow/rob_top/settings.tcl)
+status=$?
+echo "$missing"
+expect "$missing" '^FAIL inputs: cannot read'
+[ $status -ne 0 ] && passed=$((passed + 1)) || { echo "expected a non-zero exit"; failed=$((failed + 1)); }
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,4 @@
+# Bad floorplan settings: channels wider than the plan allows, issue-queue pins on the wrong edge
+source flow/rob_top/settings.tcl
+set floorplan_bank_channel 14.0
+set pins_table tests/cases/floorplan_bad/pins.csv
