@@ -43,7 +43,18 @@
     "instance": "dut.u_bank0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=single",
+      "+test=stalled",
+      "+test=empty",
+      "+test=flush",
+      "+test=exception",
+      "+test=caps",
+      "+test=stalls",
+      "+test=stalls +seed=2",
+      "+test=pool",
+      "+test=config",
+      "+test=reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -154,7 +154,8 @@ exception code of 0 means no exception.
    * - ``ret_exception``
      - out
      - 32
-     - exception codes; only the last valid lane can be nonzero
+     - exception codes; only the last valid lane can be nonzero, and lanes
+       that are not valid carry 0 here and in ``ret_payload``
    * - ``ret_ready``
      - in
      - 1
@@ -354,7 +355,9 @@ nothing until its count falls back under the normal cap rule.
 as 0 when the margin is larger than the cap) or
 ``iq_occupancy[T] >= IQ_SHARE_ON``. It falls only when both
 ``count[T] < cap - GATE_OFF_MARGIN`` and ``iq_occupancy[T] <
-IQ_SHARE_OFF``. Otherwise it holds. ``cap`` is the current cap. The output
+IQ_SHARE_OFF``. Otherwise it holds, and where both hold (an off margin
+below the on margin) it rises. ``cap`` is the current cap, and a margin
+larger than the cap counts as 0. The output
 follows its inputs within three cycles.
 
 Changing a cap while threads are running takes effect within three cycles.
@@ -470,8 +473,8 @@ a time. A write of a cap and a dispatch at the same edge see the old cap.
 Reset
 -----
 
-``rst_n`` resets the whole block, which has one clock domain. At the first
-edge where ``rst_n`` is sampled low:
+``rst_n`` resets the whole block, which has one clock domain. A reset may
+last a single cycle. At the first edge where ``rst_n`` is sampled low:
 
 - ``disp_ready``, ``cmp_ready``, ``flush_ready``, ``cfg_req_ready``,
   ``ret_valid``, ``iq_tag_valid``, ``cfg_rsp_valid`` and ``fe_fetch_gate``

@@ -1,0 +1,1014 @@
+#!/usr/bin/env python3
+"""Writes the testbench's command scripts and expected retire streams to tests/cases."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from rob_model import (  # noqa: E402
+    RobModel, ModelError, packet, THREADS, POSITIONS, OP_READ, OP_WRITE,
+    REG_ID, REG_NORMAL_CAP, REG_EXTENDED_CAP, REG_INCOMPLETE_THRESHOLD,
+    REG_GATE_ON_MARGIN, REG_GATE_OFF_MARGIN, REG_IQ_SHARE_ON, REG_IQ_SHARE_OFF,
+    REG_THREAD0, REG_STRAY_COMPLETIONS, REG_IGNORED_FLUSHES, COUNTER_MAX)
+
+COMMAND = "python3 model/make_cases.py"
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# Command codes, as tb/rob_tb.sv reads them
+END, DISP, CMP, FLUSH, QUIET, CFG, CHECK, SET, WAITRET, RESET, AUTO, DRAIN, IDLE, BURST = range(14)
+JOIN = 1
+FROM_BENCH_STRAY = 2
+FROM_BENCH_IGNORED = 4
+
+SET_LLC, SET_IQ, SET_RET_READY, SET_RSP_READY = range(4)
+BURST_STRAY, BURST_IGNORED = range(2)
+
+# AUTO fields
+AUTO_RANDOM_DISPATCH = 1 << 8
+AUTO_RANDOM_COMPLETION = 1 << 13
+AUTO_RANDOM_IQ = 1 << 14
+AUTO_RANDOM_LLC = 1 << 15
+AUTO_DOUBLE_COMPLETION = 1 << 16
+AUTO_TWIN_PORTS = 1 << 17
+AUTO_EMPTY_GROUPS = 1 << 28
+FIGURE_WORKLOAD, FIGURE_SINGLE, FIGURE_STALLED = 1, 2, 3
+
+ALWAYS = 256
+
+
+def state_free(op, register):
+    """Requests whose reply cannot depend on the traffic or change it."""
+    if op not in (OP_READ, OP_WRITE):
+        return True
+    if register == REG_ID or register >= 0x0E:
+        return True
+    return REG_NORMAL_CAP <= register <= REG_IQ_SHARE_OFF
+
+
+class Script:
+    def __init__(self, name, seed):
+        self.name = name
+        self.model = RobModel()
+        self.random = random.Random(seed)
+        self.words = []
+        self.port = 0
+        self.quiet_since_traffic = True
+
+    def emit(self, op, a=0, b=0, c=0, d=0, flags=0):
+        for value, width in ((a, 16), (b, 32), (c, 32), (d, 32)):
+            if not 0 <= value < (1 << width):
+                raise ModelError("field out of range in %s" % self.name)
+        self.words.append((op << 120) | (flags << 112) | (a << 96) | (b << 64) | (c << 32) | d)
+
+    def traffic(self):
+        self.quiet_since_traffic = False
+
+    # Ports
+
+    def dispatch(self, thread, lanes):
+        serials, first = self.model.dispatch(thread, lanes)
+        self.emit(DISP, thread, lanes, first if first is not None else 0xFFFFFFFF)
+        self.traffic()
+        return serials
+
+    def next_port(self):
+        port = self.port
+        self.port = (self.port + 1) % 8
+        return port
+
+    def complete(self, thread, serials, exceptions=None, shuffle=False):
+        """Completes ops in edges of up to eight, on rotating ports."""
+        exceptions = exceptions or {}
+        serials = list(serials)
+        if shuffle:
+            self.random.shuffle(serials)
+        while serials:
+            size = min(len(serials), self.random.randint(1, 8) if shuffle else 8)
+            batch, serials = serials[:size], serials[size:]
+            self.edge(complete=[(thread, serial, exceptions.get(serial, 0), None)
+                                for serial in batch])
+
+    def edge(self, dispatch=None, complete=(), flush=None):
+        """Commands that must transfer at one edge."""
+        flushed = []
+        flush_applied = None
+        if flush is not None:
+            flush = (flush[0], flush[1] % POSITIONS)
+            thread, position = flush
+            flush_applied, flushed = self.model.flush(thread, position)
+        ports = []
+        used = set()
+        for thread, serial, exception, port in complete:
+            if port is None:
+                port = self.next_port()
+                while port in used:
+                    port = self.next_port()
+            if port in used:
+                raise ModelError("two completions on one port")
+            used.add(port)
+            ports.append((port, thread, serial, exception))
+        ports.sort()
+        if ports:
+            self.model.complete([(t, s, e) for _, t, s, e in ports], flushed=flushed)
+        dispatched = None
+        first = None
+        if dispatch is not None:
+            thread, lanes = dispatch
+            discarded = flush is not None and flush[0] == thread
+            dispatched, first = self.model.dispatch(thread, lanes, discarded=discarded)
+        words = []
+        if flush is not None:
+            words.append((FLUSH, flush[0], flush[1], int(flush_applied), 0))
+        for port, thread, serial, exception in ports:
+            words.append((CMP, thread, serial, exception, port))
+        if dispatch is not None:
+            words.append((DISP, dispatch[0], dispatch[1],
+                          first if first is not None else 0xFFFFFFFF, 0))
+        for number, (op, a, b, c, d) in enumerate(words):
+            self.emit(op, a, b, c, d, flags=JOIN if number else 0)
+        self.traffic()
+        return dispatched, flush_applied
+
+    def flush(self, thread, position, applied=None):
+        _, result = self.edge(flush=(thread, position % POSITIONS))
+        if applied is not None and result != applied:
+            raise ModelError("flush (%d, %d) applied %s, expected %s"
+                             % (thread, position, result, applied))
+        return result
+
+    def burst(self, kind, cycles):
+        if self.model.live_ops() or not self.model.positions_known:
+            raise ModelError("bursts need an empty block")
+        if kind == BURST_STRAY:
+            self.model.stray = min(COUNTER_MAX, self.model.stray + 8 * cycles)
+        position = (self.model.threads[0].head + 4) % POSITIONS
+        if kind == BURST_IGNORED:
+            self.model.ignored = min(COUNTER_MAX, self.model.ignored + cycles)
+        self.emit(BURST, kind, cycles, position)
+        self.traffic()
+
+    # Waits
+
+    def quiet(self, cycles=40):
+        """Waits until the block has settled, then checks disp_ready and the fetch gates."""
+        self.emit(QUIET, cycles)
+        self.model.settle()
+        self.quiet_since_traffic = True
+        self.check()
+
+    def idle(self, cycles):
+        self.emit(IDLE, cycles)
+
+    def wait_retired(self, thread, serial):
+        if not self.model.retired(thread, serial):
+            raise ModelError("op %d of thread %d never retires" % (serial, thread))
+        self.emit(WAITRET, thread, serial)
+
+    # Inputs
+
+    def set_llc(self, mask):
+        self.model.set_inputs(llc_wait=mask)
+        self.emit(SET, SET_LLC, mask)
+
+    def set_iq(self, thread, value):
+        self.model.set_inputs(iq=(thread, value))
+        self.emit(SET, SET_IQ, value, thread)
+
+    def set_ret_ready(self, chance):
+        self.emit(SET, SET_RET_READY, chance)
+
+    def set_rsp_ready(self, chance):
+        self.emit(SET, SET_RSP_READY, chance)
+
+    # Configuration
+
+    def request(self, op, register, data=0):
+        lagging = list(range(REG_THREAD0, REG_THREAD0 + THREADS))
+        lagging += [REG_STRAY_COMPLETIONS, REG_IGNORED_FLUSHES]
+        if op in (OP_READ, OP_WRITE) and register in lagging and not self.quiet_since_traffic:
+            raise ModelError("counter read before the block has settled")
+        request = packet(op, register, data)
+        reply, mask = self.model.config(request)
+        flags = 0
+        if register == REG_STRAY_COMPLETIONS and not self.model.counters_known and op in (OP_READ, OP_WRITE):
+            flags = FROM_BENCH_STRAY
+        if register == REG_IGNORED_FLUSHES and not self.model.counters_known and op in (OP_READ, OP_WRITE):
+            flags = FROM_BENCH_IGNORED
+        self.emit(CFG, 0, request, reply, mask, flags=flags)
+        return reply & 0x3FFFFF
+
+    def read(self, register):
+        return self.request(OP_READ, register)
+
+    def write(self, register, data):
+        return self.request(OP_WRITE, register, data)
+
+    def check(self):
+        """disp_ready and fe_fetch_gate once settled."""
+        if not self.quiet_since_traffic:
+            raise ModelError("ready check before the block has settled")
+        ready = gate = gate_mask = 0
+        for thread in range(THREADS):
+            ready |= int(self.model.ready(thread)) << thread
+            value = self.model.threads[thread].gate
+            if value is not None:
+                gate |= value << thread
+                gate_mask |= 1 << thread
+        self.emit(CHECK, ready | (gate << 4) | (gate_mask << 8))
+
+    def read_threads(self):
+        for thread in range(THREADS):
+            self.read(REG_THREAD0 + thread)
+
+    # Traffic of the bench's own
+
+    def auto(self, cycles, flags, exception_rate=0, flush_rate=0, idle_rate=0,
+             reset_at=0, reset_length=0, background=()):
+        """Random or full-rate traffic made up by the bench, checked by its scoreboard.
+
+        background holds (op, register, data) requests that the bench sends
+        during the traffic; their replies must not depend on the traffic.
+        """
+        if self.model.live_ops():
+            raise ModelError("bench traffic must start from an empty block")
+        self.emit(AUTO, cycles, flags, exception_rate | (flush_rate << 10) | (idle_rate << 20),
+                  reset_at | (reset_length << 16) | (len(background) << 24))
+        if reset_at:
+            self.model.reset()
+        self.model.forget_positions()
+        for op, register, data in background:
+            if not state_free(op, register):
+                raise ModelError("background request depends on traffic")
+            request = packet(op, register, data)
+            reply, mask = self.model.config(request)
+            self.emit(CFG, 0, request, reply, mask)
+        self.traffic()
+
+    def drain(self):
+        self.emit(DRAIN)
+        self.model.drained()
+        self.model.settle()
+        self.quiet_since_traffic = True
+
+    def reset(self, cycles):
+        if not self.quiet_since_traffic:
+            raise ModelError("a scripted reset needs a settled block")
+        self.emit(RESET, cycles)
+        self.model.reset()
+        self.model.settle()
+
+    def reset_in_flight(self, thread, gap, cycles, flush=False):
+        """A reset that lands while completions or a flush are still on their way.
+
+        The head op is left waiting so that nothing can retire before the
+        reset, which drops the completions and must leave every count at 0.
+        """
+        if not self.quiet_since_traffic:
+            raise ModelError("a scripted reset needs a settled block")
+        serials = self.dispatch(thread, 8)
+        self.quiet()
+        if flush:
+            self.flush(thread, self.model.threads[thread].head - 1, applied=True)
+        else:
+            for number, serial in enumerate(serials[1:]):
+                self.emit(CMP, thread, serial, 0, number, flags=JOIN if number else 0)
+        if gap:
+            self.idle(gap)
+        self.emit(RESET, cycles)
+        self.model.reset()
+        self.quiet()
+        self.read_threads()
+
+    def finish(self):
+        """Every run ends with the block drained and every thread read back empty."""
+        if self.model.live_ops():
+            raise ModelError("%s ends with live ops" % self.name)
+        self.quiet()
+        self.read_threads()
+        self.emit(END)
+
+    # Output
+
+    def write_files(self, folder):
+        header = "// Generated by %s; do not edit\n" % COMMAND
+        with open(os.path.join(folder, self.name + ".hex"), "w") as handle:
+            handle.write(header)
+            handle.write("// %s: %d commands\n" % (self.name, len(self.words)))
+            for word in self.words:
+                handle.write("%032x\n" % word)
+        with open(os.path.join(folder, self.name + "_retire.hex"), "w") as handle:
+            handle.write(header)
+            handle.write("// %s: %d retired ops, thread epoch serial exception\n"
+                         % (self.name, len(self.model.stream)))
+            for op in self.model.stream:
+                handle.write("%02x%02x%08x%04x\n" % (op.thread, op.epoch & 0xFF,
+                                                     op.serial, op.exception))
+
+
+# Common steps
+
+def bring_to(script, thread, alignment):
+    """Empties a thread with its tail at the given position mod 8."""
+    state = script.model.threads[thread]
+    lanes = (alignment - state.tail) % 8
+    if lanes:
+        serials = script.dispatch(thread, lanes)
+        script.complete(thread, serials)
+    script.quiet()
+
+
+def fill(script, thread, groups, lanes=8, complete=False):
+    serials = []
+    for _ in range(groups):
+        batch = script.dispatch(thread, lanes)
+        if complete:
+            script.complete(thread, batch)
+        serials += batch
+    return serials
+
+
+def complete_all(script, thread, shuffle=True):
+    state = script.model.threads[thread]
+    serials = [op.serial for op in state.ops.values() if not op.done]
+    script.complete(thread, sorted(serials), shuffle=shuffle)
+
+
+# Runs
+
+def case_workload():
+    script = Script("workload", 1)
+    script.read_threads()
+    script.auto(4400, 0xF | FIGURE_WORKLOAD << 18)
+    script.drain()
+    script.read_threads()
+    script.read(REG_STRAY_COMPLETIONS)
+    script.read(REG_IGNORED_FLUSHES)
+    script.finish()
+    return script
+
+
+def case_single():
+    script = Script("single", 2)
+    script.write(REG_NORMAL_CAP, 128)
+    script.auto(2400, 0x1 | FIGURE_SINGLE << 18)
+    script.drain()
+    script.read_threads()
+    script.finish()
+    return script
+
+
+def case_stalled():
+    script = Script("stalled", 3)
+    script.write(REG_NORMAL_CAP, 128)
+    script.set_llc(0xE)
+    script.auto(2400, 0xF | 0xE << 4 | FIGURE_STALLED << 18 | 48 << 20)
+    script.set_llc(0)
+    script.drain()
+    script.read_threads()
+    script.read(REG_STRAY_COMPLETIONS)
+    script.finish()
+    return script
+
+
+def case_empty():
+    script = Script("empty", 4)
+    draw = script.random
+    for thread in range(THREADS):
+        other = (thread + 1) % THREADS
+        parked = script.dispatch(other, 5)
+        for alignment in range(8):
+            bring_to(script, thread, alignment)
+            serials = []
+            sizes = [8, 8, draw.randint(1, 7), 8]
+            draw.shuffle(sizes)
+            for lanes in sizes:
+                serials += script.dispatch(thread, lanes)
+            script.complete(thread, serials, shuffle=True)
+            script.wait_retired(thread, serials[-1])
+            script.quiet()
+            script.read(REG_THREAD0 + thread)
+
+            # Flush that empties the thread, then dispatch at the next edge
+            bring_to(script, thread, alignment)
+            lost = script.dispatch(thread, draw.randint(1, 8))
+            head = script.model.threads[thread].head
+            script.flush(thread, head - 1, applied=True)
+            serials = script.dispatch(thread, 8)
+            serials += script.dispatch(thread, draw.randint(1, 8))
+            script.complete(thread, serials, shuffle=True)
+            script.quiet()
+            script.read(REG_THREAD0 + thread)
+            script.read(REG_STRAY_COMPLETIONS)
+
+            # Exception at the last live op, flush at it, dispatch at once
+            bring_to(script, thread, alignment)
+            serials = script.dispatch(thread, draw.randint(1, 8))
+            code = draw.randint(1, 15)
+            script.complete(thread, serials, exceptions={serials[-1]: code}, shuffle=True)
+            script.wait_retired(thread, serials[-1])
+            state = script.model.threads[thread]
+            script.flush(thread, state.head - 1, applied=True)
+            serials = script.dispatch(thread, 8)
+            script.complete(thread, serials, shuffle=True)
+            script.quiet()
+        script.complete(other, parked)
+        script.quiet()
+        script.read_threads()
+    script.read(REG_IGNORED_FLUSHES)
+    script.finish()
+    return script
+
+
+def case_flush():
+    script = Script("flush", 5)
+    draw = script.random
+
+    # Head 20, tail 60, flush 30 then 35 at the next edge
+    serials = fill(script, 0, 2, complete=True) + script.dispatch(0, 4)
+    script.complete(0, serials[-4:])
+    script.quiet()
+    serials = fill(script, 0, 5)
+    assert script.model.threads[0].head == 20 and script.model.threads[0].tail == 60
+    script.flush(0, 30, applied=True)
+    script.flush(0, 35, applied=False)
+    script.quiet()
+    script.read(REG_THREAD0)
+    script.read(REG_IGNORED_FLUSHES)
+    script.check()
+    script.complete(0, serials[:11], shuffle=True)
+    script.quiet()
+    again = script.dispatch(0, 8)
+    script.complete(0, again)
+    script.quiet()
+    script.read(REG_THREAD0)
+
+    # Empty thread: head - 1 is applied, anything else is ignored
+    script.flush(1, 255, applied=True)
+    script.flush(1, 3, applied=False)
+    script.flush(1, 0, applied=False)
+    script.quiet()
+    script.read(REG_IGNORED_FLUSHES)
+
+    # Head - 1 frees every live op, tail - 1 frees nothing
+    serials = fill(script, 2, 2)
+    head = script.model.threads[2].head
+    script.flush(2, head - 1, applied=True)
+    script.quiet()
+    script.read(REG_THREAD0 + 2)
+    serials = fill(script, 2, 2)
+    tail = script.model.threads[2].tail
+    script.flush(2, tail - 1, applied=True)
+    script.quiet()
+    script.read(REG_THREAD0 + 2)
+    script.complete(2, serials, shuffle=True)
+    script.quiet()
+
+    # Flushes of two threads at consecutive edges
+    first = fill(script, 0, 3)
+    second = fill(script, 3, 3)
+    script.flush(0, script.model.threads[0].head + 9, applied=True)
+    script.flush(3, script.model.threads[3].head + 2, applied=True)
+    script.quiet()
+    script.read(REG_THREAD0)
+    script.read(REG_THREAD0 + 3)
+    script.complete(0, first[:10], shuffle=True)
+    script.complete(3, second[:3], shuffle=True)
+    script.quiet()
+    script.read_threads()
+
+    # Dispatch and flush of one thread at one edge: the group is discarded
+    kept = script.dispatch(1, 6)
+    head = script.model.threads[1].head
+    script.edge(dispatch=(1, 8), flush=(1, head + 2))
+    script.edge(dispatch=(1, 8), flush=(1, head + 40))
+    script.edge(dispatch=(1, 8), flush=(1, head - 1))
+    after = script.dispatch(1, 8)
+    script.quiet()
+    script.read(REG_THREAD0 + 1)
+    script.complete(1, after, shuffle=True)
+    script.quiet()
+
+    # Dispatch of one thread and flush of another at one edge
+    waiting = fill(script, 2, 2)
+    script.edge(dispatch=(3, 8), flush=(2, script.model.threads[2].head + 7))
+    script.quiet()
+    script.read(REG_THREAD0 + 2)
+    script.read(REG_THREAD0 + 3)
+    script.complete(2, waiting[:8], shuffle=True)
+    complete_all(script, 3)
+    script.quiet()
+
+    # Completion and flush of its op at one edge; strays
+    serials = fill(script, 2, 2)
+    head = script.model.threads[2].head
+    script.edge(flush=(2, head + 5),
+                complete=[(2, serials[9], 3, 0), (2, serials[2], 0, 4), (2, serials[5], 0, 6)])
+    script.edge(complete=[(2, serials[2], 0, None)])
+    script.edge(complete=[(2, serials[0], 0, 5), (2, serials[0], 7, 2)])
+    script.quiet()
+    script.edge(complete=[(2, serials[12], 0, 1)])
+    script.quiet()
+    script.read(REG_STRAY_COMPLETIONS)
+    script.read(REG_THREAD0 + 2)
+    script.complete(2, [serials[1], serials[3], serials[4]])
+    script.quiet()
+    script.edge(complete=[(2, serials[4], 0, 7)])
+    script.quiet()
+    script.read(REG_STRAY_COMPLETIONS)
+    script.read(REG_THREAD0 + 2)
+    script.flush(2, script.model.threads[2].head - 1, applied=True)
+    script.quiet()
+
+    # Ranges across the wrap of the positions
+    while script.model.threads[3].tail < 240:
+        serials = script.dispatch(3, 8)
+        script.complete(3, serials)
+    script.quiet()
+    serials = fill(script, 3, 4)
+    tail = script.model.threads[3].tail
+    script.flush(3, tail + 5, applied=False)
+    script.flush(3, 2, applied=True)
+    script.flush(3, 250, applied=True)
+    script.flush(3, 254, applied=False)
+    script.quiet()
+    script.read(REG_THREAD0 + 3)
+    complete_all(script, 3)
+    script.quiet()
+
+    # Repeated flushes of one thread at consecutive edges
+    serials = fill(script, 0, 4)
+    head = script.model.threads[0].head
+    for offset in (25, 20, 22, 12, 3):
+        script.flush(0, head + offset)
+    script.quiet()
+    script.read(REG_THREAD0)
+    complete_all(script, 0)
+    script.quiet()
+    script.read_threads()
+    script.read(REG_IGNORED_FLUSHES)
+    script.write(REG_IGNORED_FLUSHES, 5)
+    script.read(REG_IGNORED_FLUSHES)
+    script.finish()
+    return script
+
+
+def case_exception():
+    script = Script("exception", 6)
+    draw = script.random
+    script.set_ret_ready(128)
+    for thread in range(THREADS):
+        for lane in (0, 3, 7):
+            bring_to(script, thread, draw.choice((0, lane, 5)))
+            serials = fill(script, thread, 3)
+            faulting = serials[8 + lane]
+            code = draw.randint(1, 15)
+            script.complete(thread, serials, exceptions={faulting: code}, shuffle=True)
+            script.wait_retired(thread, faulting)
+            script.idle(30)
+            script.quiet()
+            script.read(REG_THREAD0 + thread)
+            state = script.model.threads[thread]
+            script.flush(thread, state.head - 1, applied=True)
+            script.quiet()
+            script.read(REG_THREAD0 + thread)
+            serials = script.dispatch(thread, 8)
+            script.complete(thread, serials, shuffle=True)
+            script.quiet()
+
+    # Two exceptions in one group: only the first is retired
+    serials = fill(script, 1, 2)
+    script.complete(1, serials, exceptions={serials[2]: 4, serials[5]: 9}, shuffle=True)
+    script.wait_retired(1, serials[2])
+    script.idle(20)
+    script.quiet()
+    script.read(REG_THREAD0 + 1)
+    script.flush(1, script.model.threads[1].head - 1, applied=True)
+    script.quiet()
+
+    # A flush past the exception, at an op not done, clears the stop
+    serials = fill(script, 2, 2)
+    script.complete(2, serials[:4] + serials[5:12] + serials[13:], exceptions={serials[1]: 2},
+                    shuffle=True)
+    script.wait_retired(2, serials[1])
+    script.idle(20)
+    script.quiet()
+    script.flush(2, script.model.threads[2].head + 2, applied=True)
+    script.quiet()
+    script.read(REG_THREAD0 + 2)
+    script.complete(2, [serials[4]])
+    script.quiet()
+    script.read(REG_THREAD0 + 2)
+
+    # Exceptions on every thread at once, under stalls
+    groups = {}
+    for thread in range(THREADS):
+        groups[thread] = fill(script, thread, 2)
+    for thread in range(THREADS):
+        serials = groups[thread]
+        script.complete(thread, serials, exceptions={serials[thread * 3 + 1]: 15 - thread},
+                        shuffle=True)
+    for thread in range(THREADS):
+        script.wait_retired(thread, groups[thread][thread * 3 + 1])
+    script.quiet()
+    script.read_threads()
+    for thread in range(THREADS):
+        script.flush(thread, script.model.threads[thread].head - 1, applied=True)
+    script.quiet()
+    script.set_ret_ready(ALWAYS)
+    script.read_threads()
+    script.finish()
+    return script
+
+
+def case_caps():
+    script = Script("caps", 7)
+
+    # Caps that are not a multiple of eight, groups of six
+    script.write(REG_NORMAL_CAP, 30)
+    script.quiet()
+    serials = []
+    while script.model.ready(0):
+        serials += script.dispatch(0, 6)
+    script.quiet()
+    script.check()
+    script.read(REG_THREAD0)
+    script.write(REG_NORMAL_CAP, 37)
+    script.quiet()
+    script.check()
+    serials += script.dispatch(0, 6)
+    script.quiet()
+    script.check()
+    script.read(REG_THREAD0)
+
+    # A lowered cap keeps the ops and holds dispatch
+    script.write(REG_NORMAL_CAP, 16)
+    script.quiet()
+    script.check()
+    script.complete(0, serials[:10])
+    script.quiet()
+    script.check()
+    script.complete(0, serials[10:22])
+    script.quiet()
+    script.check()
+    script.complete(0, serials[22:])
+    script.quiet()
+
+    # Writes above 255 read back as 255, and a thread filled to 255
+    script.write(REG_NORMAL_CAP, 300)
+    script.read(REG_NORMAL_CAP)
+    script.quiet()
+    serials = script.dispatch(1, 7)
+    while script.model.threads[1].count < 247:
+        serials += script.dispatch(1, 8)
+    script.quiet()
+    script.check()
+    serials += script.dispatch(1, 8)
+    script.quiet()
+    script.check()
+    script.read(REG_THREAD0 + 1)
+    script.complete(1, serials[:1])
+    script.quiet()
+    script.check()
+    script.complete(1, serials[1:], shuffle=True)
+    script.quiet()
+    script.read(REG_THREAD0 + 1)
+
+    # Extended cap granted, then lost when incomplete ops reach the threshold
+    script.write(REG_NORMAL_CAP, 64)
+    script.quiet()
+    held = []
+    for _ in range(8):
+        batch = script.dispatch(2, 8)
+        script.complete(2, batch[1:] if not held else batch)
+        held += batch
+        script.quiet()
+    script.check()
+    script.read(REG_THREAD0 + 2)
+    script.set_llc(0x4)
+    script.quiet()
+    script.check()
+    script.read(REG_THREAD0 + 2)
+    for _ in range(2):
+        batch = script.dispatch(2, 8)
+        script.complete(2, batch)
+        held += batch
+        script.quiet()
+    script.read(REG_THREAD0 + 2)
+    script.check()
+    late = script.dispatch(2, 8)
+    script.quiet()
+    script.read(REG_THREAD0 + 2)
+    late += script.dispatch(2, 8)
+    script.quiet()
+    script.read(REG_THREAD0 + 2)
+    script.check()
+    script.complete(2, late, shuffle=True)
+    script.quiet()
+    script.read(REG_THREAD0 + 2)
+    script.check()
+
+    # Lost when fe_llc_wait falls
+    script.set_llc(0)
+    script.quiet()
+    script.read(REG_THREAD0 + 2)
+    script.check()
+
+    # Two threads qualify at once: the lower wins, the other takes over
+    parked = {}
+    for thread in (1, 3):
+        parked[thread] = []
+        for _ in range(8):
+            batch = script.dispatch(thread, 8)
+            script.complete(thread, batch[1:] if not parked[thread] else batch)
+            parked[thread] += batch
+        script.quiet()
+    script.set_llc(0xA)
+    script.quiet()
+    script.read_threads()
+    script.check()
+    script.set_llc(0x8)
+    script.quiet()
+    script.read_threads()
+    script.check()
+    script.set_llc(0)
+    script.quiet()
+    script.complete(2, held[:1])
+    script.complete(1, parked[1][:1])
+    script.complete(3, parked[3][:1])
+    script.quiet()
+    script.read_threads()
+    script.check()
+
+    # Fetch gate: rises at cap - 8, falls under cap - 16
+    serials = []
+    for _ in range(8):
+        serials += script.dispatch(0, 8)
+        script.quiet()
+        script.check()
+    script.read(REG_THREAD0)
+    for start, stop in ((0, 8), (8, 16), (16, 17), (17, 18)):
+        script.complete(0, serials[start:stop])
+        script.quiet()
+        script.check()
+        script.read(REG_THREAD0)
+    serials = serials[18:]
+    for _ in range(2):
+        serials += script.dispatch(0, 8)
+        script.quiet()
+        script.check()
+    script.write(REG_GATE_ON_MARGIN, 30)
+    script.quiet()
+    script.check()
+    script.write(REG_GATE_OFF_MARGIN, 40)
+    script.write(REG_GATE_ON_MARGIN, 8)
+    script.quiet()
+    script.check()
+    script.complete(0, serials[:9])
+    script.quiet()
+    script.check()
+    script.complete(0, serials[9:])
+    script.quiet()
+    script.check()
+    script.write(REG_GATE_OFF_MARGIN, 16)
+
+    # Issue-queue shares
+    for value in (48, 44, 40, 39, 47, 127, 0):
+        script.set_iq(1, value)
+        script.quiet()
+        script.check()
+        script.read(REG_THREAD0 + 1)
+    script.write(REG_IQ_SHARE_ON, 20)
+    script.write(REG_IQ_SHARE_OFF, 10)
+    for value in (19, 20, 15, 9, 0):
+        script.set_iq(3, value)
+        script.quiet()
+        script.check()
+
+    # Margins larger than the cap
+    script.write(REG_NORMAL_CAP, 4)
+    script.quiet()
+    script.check()
+    script.read_threads()
+    script.write(REG_NORMAL_CAP, 64)
+    script.quiet()
+    script.check()
+    script.read_threads()
+    script.finish()
+    return script
+
+
+def case_config():
+    script = Script("config", 10)
+    registers = list(range(0x0E))
+    for register in registers:
+        script.read(register)
+    script.set_rsp_ready(90)
+
+    values = {REG_NORMAL_CAP: 100, REG_EXTENDED_CAP: 200, REG_INCOMPLETE_THRESHOLD: 20,
+              REG_GATE_ON_MARGIN: 4, REG_GATE_OFF_MARGIN: 12, REG_IQ_SHARE_ON: 60,
+              REG_IQ_SHARE_OFF: 50}
+    for register, value in values.items():
+        script.write(register, value)
+        script.read(register)
+    for register in (REG_NORMAL_CAP, REG_EXTENDED_CAP, REG_INCOMPLETE_THRESHOLD,
+                     REG_GATE_ON_MARGIN, REG_GATE_OFF_MARGIN):
+        for value in (255, 256, 1000, 0x3FFFFF, 0, 0xAA, 0x55):
+            script.write(register, value)
+            script.read(register)
+    for register in (REG_IQ_SHARE_ON, REG_IQ_SHARE_OFF):
+        for value in (0, 127, 0x2A, 0x55):
+            script.write(register, value)
+            script.read(register)
+    for register, value in values.items():
+        script.write(register, value)
+
+    # Read-only, unknown and bad requests
+    for register in [REG_ID] + [REG_THREAD0 + thread for thread in range(THREADS)]:
+        script.write(register, 0x155)
+        script.read(register)
+    for register in (0x0E, 0x0F, 0x10, 0x40, 0x80, 0xFF):
+        script.read(register)
+        script.write(register, 0x3FFFFF)
+    for op in (0b00, 0b11):
+        for register in (REG_ID, REG_NORMAL_CAP, REG_STRAY_COMPLETIONS, 0x0E, 0xFF):
+            script.request(op, register, 0x2AAAAA)
+    script.read(REG_NORMAL_CAP)
+
+    # Counters, their clear and their saturation
+    script.set_rsp_ready(ALWAYS)
+    serials = fill(script, 0, 1)
+    script.complete(0, serials)
+    script.edge(complete=[(0, serials[0], 0, 3), (0, serials[1], 0, 6)])
+    script.flush(0, 77, applied=False)
+    script.quiet()
+    script.read(REG_STRAY_COMPLETIONS)
+    script.read(REG_IGNORED_FLUSHES)
+    script.write(REG_STRAY_COMPLETIONS, 0x1234)
+    script.write(REG_IGNORED_FLUSHES, 0)
+    script.read(REG_STRAY_COMPLETIONS)
+    script.read(REG_IGNORED_FLUSHES)
+    script.burst(BURST_STRAY, 20)
+    script.burst(BURST_IGNORED, 20)
+    script.quiet()
+    script.read(REG_STRAY_COMPLETIONS)
+    script.read(REG_IGNORED_FLUSHES)
+    script.write(REG_STRAY_COMPLETIONS, 0)
+    script.write(REG_IGNORED_FLUSHES, 0)
+    script.read(REG_STRAY_COMPLETIONS)
+    script.read(REG_IGNORED_FLUSHES)
+
+    # Registers at work: thread counts and the cap's effect
+    serials = fill(script, 3, 3)
+    script.quiet()
+    script.read_threads()
+    script.write(REG_NORMAL_CAP, 24)
+    script.quiet()
+    script.check()
+    script.write(REG_NORMAL_CAP, 32)
+    script.quiet()
+    script.check()
+    script.complete(3, serials, shuffle=True)
+    script.quiet()
+    script.read_threads()
+    script.finish()
+    return script
+
+
+STATE_FREE_REQUESTS = [(OP_READ, REG_ID, 0), (OP_READ, 0x0E, 0), (OP_WRITE, 0x33, 5),
+                       (0b00, REG_NORMAL_CAP, 0), (0b11, 0x09, 1), (OP_WRITE, REG_ID, 7),
+                       (OP_READ, 0xFE, 0)]
+
+
+def case_stalls():
+    script = Script("stalls", 8)
+    draw = script.random
+    script.write(REG_NORMAL_CAP, 72)
+    background = []
+    for _ in range(200):
+        choice = draw.random()
+        if choice < 0.5:
+            register = draw.choice((REG_EXTENDED_CAP, REG_INCOMPLETE_THRESHOLD,
+                                   REG_GATE_ON_MARGIN, REG_GATE_OFF_MARGIN, REG_NORMAL_CAP))
+            value = draw.randint(40, 300) if register in (REG_NORMAL_CAP, REG_EXTENDED_CAP) \
+                else draw.randint(0, 40)
+            background.append((draw.choice((OP_READ, OP_WRITE)), register, value))
+        elif choice < 0.6:
+            background.append((OP_WRITE, draw.choice((REG_IQ_SHARE_ON, REG_IQ_SHARE_OFF)),
+                               draw.randint(0, 127)))
+        else:
+            background.append(draw.choice(STATE_FREE_REQUESTS))
+    script.set_ret_ready(160)
+    script.set_rsp_ready(100)
+    script.auto(3000, 0xF | AUTO_RANDOM_DISPATCH | AUTO_RANDOM_COMPLETION | AUTO_RANDOM_IQ
+                | AUTO_RANDOM_LLC | AUTO_DOUBLE_COMPLETION | AUTO_TWIN_PORTS | AUTO_EMPTY_GROUPS,
+                exception_rate=12, flush_rate=8, idle_rate=100, background=background)
+    script.set_ret_ready(ALWAYS)
+    script.drain()
+    script.read_threads()
+    script.read(REG_STRAY_COMPLETIONS)
+    script.read(REG_IGNORED_FLUSHES)
+    script.finish()
+    return script
+
+
+def case_pool():
+    script = Script("pool", 9)
+    script.write(REG_NORMAL_CAP, 128)
+    script.write(REG_EXTENDED_CAP, 160)
+    script.set_ret_ready(200)
+    script.auto(3000, 0xF | AUTO_RANDOM_DISPATCH | AUTO_RANDOM_COMPLETION | AUTO_RANDOM_LLC,
+                exception_rate=3, flush_rate=2, idle_rate=0)
+    script.set_ret_ready(ALWAYS)
+    script.drain()
+    script.read_threads()
+    script.read(REG_STRAY_COMPLETIONS)
+    script.read(REG_IGNORED_FLUSHES)
+    script.finish()
+    return script
+
+
+def case_reset():
+    script = Script("reset", 11)
+    written = {REG_NORMAL_CAP: 80, REG_EXTENDED_CAP: 100, REG_INCOMPLETE_THRESHOLD: 9,
+               REG_GATE_ON_MARGIN: 3, REG_GATE_OFF_MARGIN: 30, REG_IQ_SHARE_ON: 99,
+               REG_IQ_SHARE_OFF: 88}
+    for length, at in ((1, 350), (6, 500)):
+        for register, value in written.items():
+            script.write(register, value)
+        serials = fill(script, 1, 2)
+        script.complete(1, serials[:3])
+        script.complete(1, serials[:1])
+        script.flush(1, 200, applied=False)
+        script.quiet()
+        script.read(REG_STRAY_COMPLETIONS)
+        script.read(REG_IGNORED_FLUSHES)
+        script.complete(1, serials[3:])
+        script.quiet()
+        script.set_ret_ready(200)
+        script.set_rsp_ready(128)
+        script.auto(at + 300, 0xF | AUTO_RANDOM_DISPATCH | AUTO_RANDOM_COMPLETION
+                    | AUTO_RANDOM_IQ | AUTO_RANDOM_LLC, exception_rate=10, flush_rate=10,
+                    reset_at=at, reset_length=length, background=STATE_FREE_REQUESTS * 8)
+        script.set_ret_ready(ALWAYS)
+        script.drain()
+        for register in range(0x0E):
+            script.read(register)
+
+    # Resets that land on completions and flushes in flight
+    for gap in range(4):
+        for length in (1, 2):
+            script.reset_in_flight(1 + gap % 3, gap, length, flush=length == 2 and gap == 3)
+
+    # Scripted reset from a settled block, then traffic from position 0
+    serials = fill(script, 2, 3)
+    script.complete(2, serials[:5])
+    script.write(REG_NORMAL_CAP, 40)
+    script.quiet()
+    script.reset(3)
+    for register in range(0x0E):
+        script.read(register)
+    serials = fill(script, 2, 2)
+    script.complete(2, serials, shuffle=True)
+    script.quiet()
+    script.read_threads()
+    script.finish()
+    return script
+
+
+CASES_BY_NAME = {
+    "workload": case_workload,
+    "single": case_single,
+    "stalled": case_stalled,
+    "empty": case_empty,
+    "flush": case_flush,
+    "exception": case_exception,
+    "caps": case_caps,
+    "stalls": case_stalls,
+    "pool": case_pool,
+    "config": case_config,
+    "reset": case_reset,
+}
+
+
+def build(folder):
+    os.makedirs(folder, exist_ok=True)
+    for name, maker in CASES_BY_NAME.items():
+        script = maker()
+        if script.name != name:
+            raise ModelError("case %s is named %s" % (name, script.name))
+        script.write_files(folder)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=CASES, help="folder for the case files")
+    args = parser.parse_args()
+    build(args.out)
+
+
+if __name__ == "__main__":
+    main()

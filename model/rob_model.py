@@ -1,0 +1,405 @@
+"""Transaction-level reference model of the Kanjiroba-ROB ports and registers."""
+
+import os
+import re
+
+THREADS = 4
+LANES = 8
+POSITIONS = 256
+MAX_LIVE = 255
+
+OP_WRITE = 0b01
+OP_READ = 0b10
+STATUS_DONE = 0b00
+STATUS_READ_ONLY = 0b01
+STATUS_UNKNOWN = 0b10
+STATUS_BAD_OP = 0b11
+
+REG_ID = 0x00
+REG_NORMAL_CAP = 0x01
+REG_EXTENDED_CAP = 0x02
+REG_INCOMPLETE_THRESHOLD = 0x03
+REG_GATE_ON_MARGIN = 0x04
+REG_GATE_OFF_MARGIN = 0x05
+REG_IQ_SHARE_ON = 0x06
+REG_IQ_SHARE_OFF = 0x07
+REG_THREAD0 = 0x08
+REG_STRAY_COMPLETIONS = 0x0C
+REG_IGNORED_FLUSHES = 0x0D
+
+ID_REVISION = 1
+COUNTER_MAX = 0xFFFF
+
+RESET_VALUES = {
+    REG_NORMAL_CAP: 64,
+    REG_EXTENDED_CAP: 192,
+    REG_INCOMPLETE_THRESHOLD: 16,
+    REG_GATE_ON_MARGIN: 8,
+    REG_GATE_OFF_MARGIN: 16,
+    REG_IQ_SHARE_ON: 48,
+    REG_IQ_SHARE_OFF: 40,
+}
+CAP_LIKE = (REG_NORMAL_CAP, REG_EXTENDED_CAP, REG_INCOMPLETE_THRESHOLD,
+            REG_GATE_ON_MARGIN, REG_GATE_OFF_MARGIN)
+SHARE_REGS = (REG_IQ_SHARE_ON, REG_IQ_SHARE_OFF)
+
+
+def read_package_constant(name, path=None):
+    """Integer localparam of rob_pkg, which sizes the pool."""
+    if path is None:
+        root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+        path = os.path.join(root, "rtl", "rob_pkg.sv")
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, text)
+    if not match:
+        raise ValueError("%s not found in %s" % (name, path))
+    return int(match.group(1))
+
+
+ENTRIES_PER_BANK = read_package_constant("ENTRIES_PER_BANK")
+POOL_ENTRIES = 4 * ENTRIES_PER_BANK
+
+
+class ModelError(Exception):
+    """A request that the specification leaves undefined, or that would hang the bench."""
+
+
+def packet(op, register, data):
+    return ((op & 3) << 30) | ((register & 0xFF) << 22) | (data & 0x3FFFFF)
+
+
+class Op:
+    def __init__(self, thread, serial, position, epoch):
+        self.thread = thread
+        self.serial = serial
+        self.position = position
+        self.epoch = epoch
+        self.done = False
+        self.exception = 0
+        self.state = "live"       # live, retired, flushed
+        self.freed_at = None      # dispatch count when the entry was freed
+
+
+class Thread:
+    def __init__(self):
+        self.head = 0
+        self.tail = 0
+        self.settled_head = 0
+        self.ops = {}
+        self.stopped = False
+        self.serial = 0
+        self.gate = 0
+        self.rose = False
+        self.fell = False
+        self.moved = False
+
+    @property
+    def count(self):
+        return (self.tail - self.head) % POSITIONS
+
+    @property
+    def incomplete(self):
+        return sum(1 for op in self.ops.values() if not op.done)
+
+
+class RobModel:
+    """Ops are followed by thread and position, not by cycle.
+
+    Retire is eager: every op that may retire is taken as retired at once. The
+    bench only compares states that do not depend on retire timing, so the
+    generator asks the model whether a result is certain before writing it.
+    """
+
+    def __init__(self):
+        self.epoch = 0
+        self.dispatches = 0
+        self.stream = []
+        self.reset()
+
+    # Reset and registers
+
+    def reset(self):
+        self.threads = [Thread() for _ in range(THREADS)]
+        self.registers = dict(RESET_VALUES)
+        self.stray = 0
+        self.ignored = 0
+        self.holder = None
+        self.iq_occupancy = [0] * THREADS
+        self.llc_wait = 0
+        self.by_serial = [dict() for _ in range(THREADS)]
+        self.positions_known = True
+        self.counters_known = True
+        self.epoch += 1
+
+    def current_cap(self, thread):
+        if self.holder == thread:
+            return self.registers[REG_EXTENDED_CAP]
+        return self.registers[REG_NORMAL_CAP]
+
+    def thread_register(self, thread):
+        """Value of THREADn and the mask of its bits that are certain."""
+        state = self.threads[thread]
+        value = state.count | (state.incomplete << 8)
+        value |= (1 if self.holder == thread else 0) << 16
+        mask = 0x1FFFF
+        if state.gate is not None:
+            value |= state.gate << 17
+            mask |= 1 << 17
+        return value, mask
+
+    def register_value(self, register):
+        if register == REG_ID:
+            return ID_REVISION | (ENTRIES_PER_BANK << 8), 0x3FFFFF
+        if register in RESET_VALUES:
+            return self.registers[register], 0x3FFFFF
+        if REG_THREAD0 <= register < REG_THREAD0 + THREADS:
+            if not self.positions_known and self.threads[register - REG_THREAD0].count:
+                raise ModelError("thread register read while its count is unknown")
+            return self.thread_register(register - REG_THREAD0)
+        if register == REG_STRAY_COMPLETIONS:
+            return self.stray, 0x3FFFFF if self.counters_known else 0
+        if register == REG_IGNORED_FLUSHES:
+            return self.ignored, 0x3FFFFF if self.counters_known else 0
+        return None, 0
+
+    def config(self, request):
+        """Reply packet and the mask of its bits that are certain."""
+        op = (request >> 30) & 3
+        register = (request >> 22) & 0xFF
+        data = request & 0x3FFFFF
+        if op not in (OP_WRITE, OP_READ):
+            return packet(STATUS_BAD_OP, register, 0), 0xFFFFFFFF
+        value, mask = self.register_value(register)
+        if value is None:
+            return packet(STATUS_UNKNOWN, register, 0), 0xFFFFFFFF
+        if op == OP_READ:
+            return packet(STATUS_DONE, register, value), 0xFFC00000 | mask
+        if register == REG_ID or REG_THREAD0 <= register < REG_THREAD0 + THREADS:
+            return packet(STATUS_READ_ONLY, register, value), 0xFFC00000 | mask
+        if register in CAP_LIKE:
+            self.registers[register] = min(data, 255)
+        elif register in SHARE_REGS:
+            if data > 127:
+                raise ModelError("a share above 127 has no specified result")
+            self.registers[register] = data
+        elif register == REG_STRAY_COMPLETIONS:
+            self.stray = 0
+        elif register == REG_IGNORED_FLUSHES:
+            self.ignored = 0
+        self.after_event(moved=range(THREADS))
+        value, mask = self.register_value(register)
+        return packet(STATUS_DONE, register, value), 0xFFC00000 | mask
+
+    # Caps and gate
+
+    def ready(self, thread):
+        """disp_ready of a thread once the block has settled, caps only."""
+        state = self.threads[thread]
+        return state.count + 8 <= self.current_cap(thread) and state.count + 8 <= MAX_LIVE
+
+    def gate_rule(self, thread, gate):
+        state = self.threads[thread]
+        cap = self.current_cap(thread)
+        on_level = max(0, cap - self.registers[REG_GATE_ON_MARGIN])
+        off_level = max(0, cap - self.registers[REG_GATE_OFF_MARGIN])
+        iq = self.iq_occupancy[thread]
+        rise = state.count >= on_level or iq >= self.registers[REG_IQ_SHARE_ON]
+        fall = state.count < off_level and iq < self.registers[REG_IQ_SHARE_OFF]
+        if rise and fall:
+            return None
+        if rise:
+            return 1
+        if fall:
+            return 0
+        return gate
+
+    def update_holder(self):
+        normal = self.registers[REG_NORMAL_CAP]
+        threshold = self.registers[REG_INCOMPLETE_THRESHOLD]
+        if self.holder is not None:
+            state = self.threads[self.holder]
+            if not ((self.llc_wait >> self.holder) & 1 and state.incomplete < threshold):
+                self.holder = None
+        if self.holder is None:
+            for thread, state in enumerate(self.threads):
+                if ((self.llc_wait >> thread) & 1 and state.count + 8 > normal
+                        and state.incomplete < threshold):
+                    self.holder = thread
+                    break
+
+    def after_event(self, moved=()):
+        holder = self.holder
+        self.update_holder()
+        if holder != self.holder:
+            moved = range(THREADS)
+        for thread, state in enumerate(self.threads):
+            if thread in moved:
+                state.moved = True
+            state.gate = self.gate_rule(thread, state.gate)
+
+    def settle(self):
+        """The block has gone quiet: every retire has happened and every lag has passed.
+
+        Between two quiet points the gate is followed event by event. That is
+        exact while the count only rose or only fell and no other input of the
+        gate moved; otherwise only a decided final state is certain.
+        """
+        for thread, state in enumerate(self.threads):
+            state.settled_head = state.head
+            moves = int(state.rose) + int(state.fell) + int(state.moved)
+            if moves > 1:
+                state.gate = self.gate_rule(thread, None)
+            state.rose = state.fell = state.moved = False
+
+    def set_inputs(self, llc_wait=None, iq=None):
+        if llc_wait is not None:
+            self.llc_wait = llc_wait
+        moved = range(THREADS)
+        if iq is not None:
+            thread, value = iq
+            self.iq_occupancy[thread] = value
+            moved = (thread,)
+        self.after_event(moved=moved)
+
+    # Traffic
+
+    def live_ops(self):
+        return sum(len(state.ops) for state in self.threads)
+
+    def dispatch(self, thread, lanes, discarded=False):
+        """Serials of the group and the position of lane 0, or None if discarded."""
+        if not self.positions_known:
+            raise ModelError("dispatch while positions are unknown")
+        state = self.threads[thread]
+        serials = list(range(state.serial, state.serial + lanes))
+        state.serial += lanes
+        if discarded or lanes == 0:
+            return serials, None
+        if not self.ready(thread):
+            raise ModelError("thread %d cannot take a group: count %d, cap %d"
+                             % (thread, state.count, self.current_cap(thread)))
+        if self.live_ops() + lanes > POOL_ENTRIES - 64:
+            raise ModelError("pool too full for a certain ready")
+        first = state.tail
+        for lane, serial in enumerate(serials):
+            position = (first + lane) % POSITIONS
+            op = Op(thread, serial, position, self.epoch)
+            state.ops[position] = op
+            self.by_serial[thread][serial] = op
+        state.tail = (state.tail + lanes) % POSITIONS
+        state.rose = True
+        self.dispatches += 1
+        self.after_event()
+        return serials, first
+
+    def op(self, thread, serial):
+        try:
+            return self.by_serial[thread][serial]
+        except KeyError:
+            raise ModelError("thread %d has no op %d" % (thread, serial))
+
+    def complete(self, completions, flushed=()):
+        """Completions of one edge, in port order. Returns the outcome of each."""
+        outcomes = []
+        for thread, serial, exception in completions:
+            op = self.op(thread, serial)
+            if op in flushed:
+                outcomes.append("dropped")
+                continue
+            if op.state == "live" and not op.done:
+                op.done = True
+                op.exception = exception
+                outcomes.append("done")
+                continue
+            if op.state != "live" and op.freed_at != self.dispatches:
+                raise ModelError("completion of a freed entry that may be handed out again")
+            self.stray = min(COUNTER_MAX, self.stray + 1)
+            outcomes.append("stray")
+        self.retire()
+        self.after_event()
+        return outcomes
+
+    def in_range(self, position, head, tail):
+        count = (tail - head) % POSITIONS
+        return (position - head + 1) % POSITIONS <= count
+
+    def flush(self, thread, position):
+        """Applies a flush and returns whether it was applied and the ops it freed."""
+        if not self.positions_known:
+            raise ModelError("flush while positions are unknown")
+        state = self.threads[thread]
+        outcomes = set()
+        head = state.settled_head
+        while True:
+            outcomes.add(self.in_range(position, head, state.tail))
+            if head == state.head:
+                break
+            head = (head + 1) % POSITIONS
+        if len(outcomes) != 1:
+            raise ModelError("flush outcome depends on retire timing")
+        applied = outcomes.pop()
+        if applied:
+            kept = state.ops.get(position)
+            if kept is not None and kept.done:
+                raise ModelError("flush of a done op has no specified result")
+        freed = []
+        if applied:
+            first = (position + 1) % POSITIONS
+            while first != state.tail:
+                op = state.ops.pop(first)
+                op.state = "flushed"
+                op.freed_at = self.dispatches
+                freed.append(op)
+                first = (first + 1) % POSITIONS
+            if freed:
+                state.fell = True
+            state.tail = (position + 1) % POSITIONS
+            state.stopped = False
+        else:
+            self.ignored = min(COUNTER_MAX, self.ignored + 1)
+        self.retire()
+        self.after_event()
+        return applied, freed
+
+    def retire(self):
+        for thread, state in enumerate(self.threads):
+            while not state.stopped and state.head != state.tail:
+                op = state.ops[state.head]
+                if not op.done:
+                    break
+                del state.ops[state.head]
+                op.state = "retired"
+                op.freed_at = self.dispatches
+                self.stream.append(op)
+                state.head = (state.head + 1) % POSITIONS
+                state.fell = True
+                if op.exception:
+                    state.stopped = True
+
+    def retired(self, thread, serial):
+        return self.op(thread, serial).state == "retired"
+
+    def forget_positions(self):
+        """Traffic that the bench made up itself: only the totals stay known."""
+        self.positions_known = False
+        self.counters_known = False
+        for state in self.threads:
+            state.gate = None
+
+    def drained(self):
+        """The bench has emptied every thread after traffic of its own.
+
+        Positions count again from 0 at each thread's head, and the bench
+        adds the head it has seen to every position of later commands.
+        """
+        self.positions_known = True
+        self.threads = [Thread() for _ in range(THREADS)]
+        for state in self.threads:
+            state.gate = None
+        self.by_serial = [dict() for _ in range(THREADS)]
+        self.holder = None
+        self.llc_wait = 0
+        self.iq_occupancy = [0] * THREADS
+        self.epoch += 1
+        self.after_event()

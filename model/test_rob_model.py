@@ -1,0 +1,244 @@
+"""Self-test of the reference model and of the committed case files."""
+
+import filecmp
+import os
+import sys
+import tempfile
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import make_cases  # noqa: E402
+from rob_model import (  # noqa: E402
+    RobModel, ModelError, packet, OP_READ, OP_WRITE, STATUS_DONE, STATUS_READ_ONLY,
+    STATUS_UNKNOWN, STATUS_BAD_OP, REG_ID, REG_NORMAL_CAP, REG_EXTENDED_CAP,
+    REG_IQ_SHARE_ON, REG_THREAD0, REG_STRAY_COMPLETIONS, REG_IGNORED_FLUSHES,
+    ENTRIES_PER_BANK)
+
+
+def dispatch(model, thread, lanes):
+    serials, _ = model.dispatch(thread, lanes)
+    return serials
+
+
+def complete(model, thread, serials, exception=0):
+    return model.complete([(thread, serial, exception) for serial in serials])
+
+
+class CasesTest(unittest.TestCase):
+    def test_committed_cases_are_current(self):
+        with tempfile.TemporaryDirectory() as folder:
+            make_cases.build(folder)
+            made = sorted(os.listdir(folder))
+            committed = sorted(name for name in os.listdir(make_cases.CASES) if name.endswith(".hex"))
+            self.assertEqual(made, committed, "case files differ from the generator's list")
+            for name in made:
+                self.assertTrue(filecmp.cmp(os.path.join(folder, name),
+                                            os.path.join(make_cases.CASES, name), shallow=False),
+                                "%s differs from what %s writes" % (name, make_cases.COMMAND))
+
+    def test_header_names_the_generator(self):
+        for name in os.listdir(make_cases.CASES):
+            if name.endswith(".hex"):
+                with open(os.path.join(make_cases.CASES, name)) as handle:
+                    self.assertIn(make_cases.COMMAND, handle.readline())
+
+
+class FlushTest(unittest.TestCase):
+    def setUp(self):
+        self.model = RobModel()
+
+    def retire_to(self, thread, position):
+        while self.model.threads[thread].tail != position:
+            lanes = min(8, (position - self.model.threads[thread].tail) % 256)
+            complete(self.model, thread, dispatch(self.model, thread, lanes))
+        self.model.settle()
+
+    def test_second_flush_beyond_new_tail_is_ignored(self):
+        self.retire_to(0, 20)
+        for _ in range(5):
+            dispatch(self.model, 0, 8)
+        self.assertEqual(self.model.threads[0].tail, 60)
+        self.assertTrue(self.model.flush(0, 30)[0])
+        self.assertEqual(self.model.threads[0].tail, 31)
+        self.assertFalse(self.model.flush(0, 35)[0])
+        self.assertEqual(self.model.ignored, 1)
+        self.assertEqual(self.model.threads[0].count, 11)
+
+    def test_empty_thread(self):
+        self.assertTrue(self.model.flush(1, 255)[0])
+        self.assertFalse(self.model.flush(1, 0)[0])
+        self.assertEqual(self.model.ignored, 1)
+
+    def test_head_minus_one_frees_everything(self):
+        serials = dispatch(self.model, 2, 8)
+        applied, freed = self.model.flush(2, 255)
+        self.assertTrue(applied)
+        self.assertEqual([op.serial for op in freed], serials)
+        self.assertEqual(self.model.threads[2].count, 0)
+
+    def test_tail_minus_one_frees_nothing(self):
+        dispatch(self.model, 2, 8)
+        applied, freed = self.model.flush(2, 7)
+        self.assertTrue(applied)
+        self.assertEqual(freed, [])
+        self.assertEqual(self.model.threads[2].count, 8)
+
+    def test_range_across_the_wrap(self):
+        self.retire_to(3, 250)
+        dispatch(self.model, 3, 8)
+        dispatch(self.model, 3, 8)
+        self.assertFalse(self.model.flush(3, 20)[0])
+        self.assertTrue(self.model.flush(3, 3)[0])
+        self.assertEqual(self.model.threads[3].tail, 4)
+
+    def test_flush_judged_before_retire_has_settled_is_refused(self):
+        for _ in range(4):
+            complete(self.model, 3, dispatch(self.model, 3, 8))
+        with self.assertRaises(ModelError):
+            self.model.flush(3, 20)
+
+    def test_flush_of_a_done_op_is_refused(self):
+        serials = dispatch(self.model, 0, 8)
+        complete(self.model, 0, serials[3:4])
+        with self.assertRaises(ModelError):
+            self.model.flush(0, 3)
+
+    def test_completion_at_the_flush_edge_is_dropped(self):
+        serials = dispatch(self.model, 0, 8)
+        _, freed = self.model.flush(0, 2)
+        outcomes = self.model.complete([(0, serials[5], 0), (0, serials[1], 0)], flushed=freed)
+        self.assertEqual(outcomes, ["dropped", "done"])
+        self.assertEqual(self.model.stray, 0)
+
+
+class RetireTest(unittest.TestCase):
+    def test_retire_stops_at_exception_until_flush(self):
+        model = RobModel()
+        serials = dispatch(model, 1, 8)
+        model.complete([(1, serial, 5 if serial == 3 else 0) for serial in serials])
+        self.assertEqual([op.serial for op in model.stream], [0, 1, 2, 3])
+        self.assertTrue(model.threads[1].stopped)
+        applied, freed = model.flush(1, 3)
+        self.assertTrue(applied)
+        self.assertEqual(len(freed), 4)
+        later = dispatch(model, 1, 2)
+        complete(model, 1, later)
+        self.assertEqual([op.serial for op in model.stream], [0, 1, 2, 3, 8, 9])
+
+    def test_lower_port_wins(self):
+        model = RobModel()
+        serials = dispatch(model, 0, 2)
+        outcomes = model.complete([(0, serials[1], 7), (0, serials[1], 2)])
+        self.assertEqual(outcomes, ["done", "stray"])
+        self.assertEqual(model.op(0, serials[1]).exception, 7)
+
+    def test_no_retire_beyond_a_waiting_head(self):
+        model = RobModel()
+        serials = dispatch(model, 0, 8)
+        complete(model, 0, serials[1:])
+        self.assertEqual(model.stream, [])
+        complete(model, 0, serials[:1])
+        self.assertEqual(len(model.stream), 8)
+
+
+class CapTest(unittest.TestCase):
+    def test_count_stops_below_a_cap_that_is_not_a_multiple_of_eight(self):
+        model = RobModel()
+        model.config(packet(OP_WRITE, REG_NORMAL_CAP, 30))
+        while model.ready(0):
+            dispatch(model, 0, 6)
+        self.assertEqual(model.threads[0].count, 24)
+
+    def test_extended_cap_grant_and_loss(self):
+        model = RobModel()
+        first = dispatch(model, 2, 8)
+        complete(model, 2, first[1:])
+        for _ in range(7):
+            complete(model, 2, dispatch(model, 2, 8))
+        self.assertFalse(model.ready(2))
+        model.set_inputs(llc_wait=0x4)
+        self.assertEqual(model.holder, 2)
+        self.assertTrue(model.ready(2))
+        dispatch(model, 2, 8)
+        self.assertEqual(model.holder, 2)
+        dispatch(model, 2, 8)
+        self.assertIsNone(model.holder)
+        self.assertFalse(model.ready(2))
+
+    def test_lowest_thread_wins_the_extended_cap(self):
+        model = RobModel()
+        for thread in (1, 3):
+            first = dispatch(model, thread, 8)
+            complete(model, thread, first[1:])
+            for _ in range(7):
+                complete(model, thread, dispatch(model, thread, 8))
+        model.set_inputs(llc_wait=0xA)
+        self.assertEqual(model.holder, 1)
+        model.set_inputs(llc_wait=0x8)
+        self.assertEqual(model.holder, 3)
+
+    def test_gate_hysteresis(self):
+        model = RobModel()
+        serials = []
+        levels = []
+        for _ in range(8):
+            serials += dispatch(model, 0, 8)
+            model.settle()
+            levels.append(model.threads[0].gate)
+        self.assertEqual(levels, [0, 0, 0, 0, 0, 0, 1, 1])
+        complete(model, 0, serials[:16])
+        model.settle()
+        self.assertEqual(model.threads[0].gate, 1)
+        complete(model, 0, serials[16:17])
+        model.settle()
+        self.assertEqual(model.threads[0].gate, 0)
+
+    def test_gate_unknown_after_mixed_phase(self):
+        model = RobModel()
+        serials = []
+        for _ in range(7):
+            serials += dispatch(model, 0, 8)
+        complete(model, 0, serials[:6])
+        model.settle()
+        self.assertIsNone(model.threads[0].gate)
+
+
+class ConfigTest(unittest.TestCase):
+    def reply(self, model, op, register, data=0):
+        return model.config(packet(op, register, data))[0]
+
+    def test_replies(self):
+        model = RobModel()
+        self.assertEqual(self.reply(model, OP_READ, REG_ID),
+                         packet(STATUS_DONE, REG_ID, 1 | ENTRIES_PER_BANK << 8))
+        self.assertEqual(self.reply(model, OP_WRITE, REG_EXTENDED_CAP, 1000),
+                         packet(STATUS_DONE, REG_EXTENDED_CAP, 255))
+        self.assertEqual(self.reply(model, OP_WRITE, REG_ID, 3),
+                         packet(STATUS_READ_ONLY, REG_ID, 1 | ENTRIES_PER_BANK << 8))
+        self.assertEqual(self.reply(model, OP_WRITE, REG_THREAD0, 3),
+                         packet(STATUS_READ_ONLY, REG_THREAD0, 0))
+        self.assertEqual(self.reply(model, OP_READ, 0x0E), packet(STATUS_UNKNOWN, 0x0E, 0))
+        self.assertEqual(self.reply(model, 0b11, REG_NORMAL_CAP, 9),
+                         packet(STATUS_BAD_OP, REG_NORMAL_CAP, 0))
+
+    def test_counters_saturate_and_clear(self):
+        model = RobModel()
+        model.stray = 0xFFFF
+        serials = dispatch(model, 0, 1)
+        complete(model, 0, serials)
+        complete(model, 0, serials)
+        self.assertEqual(model.stray, 0xFFFF)
+        self.assertEqual(self.reply(model, OP_WRITE, REG_STRAY_COMPLETIONS, 77),
+                         packet(STATUS_DONE, REG_STRAY_COMPLETIONS, 0))
+        model.flush(0, 100)
+        self.assertEqual(self.reply(model, OP_READ, REG_IGNORED_FLUSHES),
+                         packet(STATUS_DONE, REG_IGNORED_FLUSHES, 1))
+
+    def test_share_above_127_is_refused(self):
+        with self.assertRaises(ModelError):
+            RobModel().config(packet(OP_WRITE, REG_IQ_SHARE_ON, 200))
+
+
+if __name__ == "__main__":
+    unittest.main()
