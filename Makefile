@@ -100,3 +100,29 @@ synth: rob_bank-synth rob_top-synth
 ci-bank: rob_bank-gplace
 
 FORCE:
+
+# Floorplan and scan check of a placed level
+.PHONY: rob_bank-check rob_top-check
+rob_bank-check rob_top-check: %-check: $(BUILD_DIR)/%/5_dplace.odb
+	LEVEL=$* openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The README's test command, run by CI: the specification's model, the bench and its mutants at
+# both levels, and the flow through global placement of the bank with the checks that need it.
+SIGNOFF_CORES := 8
+ci_dir := $(BUILD_DIR)/ci
+
+.PHONY: test test-model test-function test-function-bank test-function-top test-flow
+test: test-model test-function test-flow
+
+test-model:
+	$(PYTHON) -m unittest discover -s model
+
+test-function: test-function-bank test-function-top
+test-function-bank test-function-top: test-function-%:
+	signoff run signoff/rob_$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(ci_dir)/rob_$*_function
+
+test-flow: ci-bank rob_bank-place rob_top-synth rob_top-floorplan
+	signoff run signoff/rob_bank.toml --early $(BUILD_DIR)/rob_bank/4_gplace.odb --out $(ci_dir)/rob_bank_early
+	signoff run signoff/rob_top.toml --early $(BUILD_DIR)/rob_top/1_synth.v --out $(ci_dir)/rob_top_early
+	LEVEL=rob_bank CHECK_DB=$(BUILD_DIR)/rob_bank/4_gplace.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	tests/cases/floorplan_bad/run.sh $(BUILD_DIR)/rob_top/2_floorplan.odb

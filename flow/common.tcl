@@ -269,9 +269,11 @@ proc report_stage {stage} {
 }
 
 # A small picture of the layout, cells and macros without the supply grid
+# Drawn wide because the viewer leaves out cells smaller than a pixel, which at the top's
+# size is every standard cell; the run records keep a reduced copy.
 proc save_layout_image {file} {
   set ::env(QT_QPA_PLATFORM) offscreen
-  save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} $file
+  save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $file
 }
 
 # Groups of at most size pins, by halving the longer side of their spread
