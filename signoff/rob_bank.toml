@@ -29,7 +29,7 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement; the RTL ties scan_out low"
 
-# Port budgets of the bank, derived from the top's in the constraints document
+# Port budgets of the bank, derived from the top's in Kanjiroba-ROB plan, section Timing budgets
 # inputs used in their cycle
 [[timing.port]]
 name = ["alloc_valid", "alloc_row", "alloc_position", "alloc_payload", "alloc_thread", "flush_*", "read_valid", "read_row", "free_*"]
