@@ -108,11 +108,13 @@ rob_bank-check rob_top-check: %-check: $(BUILD_DIR)/%/5_dplace.odb
 
 # The README's test command, run by CI: the specification's model, the bench and its mutants at
 # both levels, and the flow through global placement of the bank with the checks that need it.
-SIGNOFF_CORES := 8
+# The three parts run side by side: 5 + 5 cores of sign-off and 4 threads of flow.
+SIGNOFF_CORES := 5
 ci_dir := $(BUILD_DIR)/ci
 
 .PHONY: test test-model test-function test-function-bank test-function-top test-flow
-test: test-model test-function test-flow
+test:
+	$(MAKE) -j3 test-model test-function-bank test-function-top test-flow
 
 test-model:
 	$(PYTHON) -m unittest discover -s model
