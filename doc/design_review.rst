@@ -82,7 +82,7 @@ check that covers it. Run names are those of the testbench (``+test=NAME``).
      - Committing an exception op sets a per-thread retire stop at its
        position until an applied flush. Rescans may commit up to and
        including it.
-     - ``exceptions`` (first, middle and last lane, under ``ret_ready``
+     - ``exception`` (first, middle and last lane, under ``ret_ready``
        stalls, then the flush)
    * - R8
      - A registered ready is still 1 at the first edge with ``rst_n`` low,
