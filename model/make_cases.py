@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from rob_model import (  # noqa: E402
-    RobModel, ModelError, packet, THREADS, POSITIONS, OP_READ, OP_WRITE,
+    RobModel, ModelError, packet, THREADS, POSITIONS, OP_READ, OP_WRITE, MACROS, ROWS_PER_MACRO,
     REG_ID, REG_NORMAL_CAP, REG_EXTENDED_CAP, REG_INCOMPLETE_THRESHOLD,
     REG_GATE_ON_MARGIN, REG_GATE_OFF_MARGIN, REG_IQ_SHARE_ON, REG_IQ_SHARE_OFF,
     REG_THREAD0, REG_STRAY_COMPLETIONS, REG_IGNORED_FLUSHES, COUNTER_MAX)
@@ -35,6 +35,7 @@ AUTO_RANDOM_LLC = 1 << 15
 AUTO_DOUBLE_COMPLETION = 1 << 16
 AUTO_TWIN_PORTS = 1 << 17
 AUTO_EMPTY_GROUPS = 1 << 28
+AUTO_STALLED_FLUSHES = 1 << 29
 FIGURE_WORKLOAD, FIGURE_SINGLE, FIGURE_STALLED = 1, 2, 3
 
 ALWAYS = 256
@@ -54,8 +55,8 @@ class Script:
         self.name = name
         self.model = RobModel()
         self.random = random.Random(seed)
+        self.ports = random.Random(seed * 7919 + 1)
         self.words = []
-        self.port = 0
         self.quiet_since_traffic = True
 
     def emit(self, op, a=0, b=0, c=0, d=0, flags=0):
@@ -76,12 +77,10 @@ class Script:
         return serials
 
     def next_port(self):
-        port = self.port
-        self.port = (self.port + 1) % 8
-        return port
+        return self.ports.randrange(8)
 
     def complete(self, thread, serials, exceptions=None, shuffle=False):
-        """Completes ops in edges of up to eight, on rotating ports."""
+        """Completes ops in edges of up to eight, on random ports."""
         exceptions = exceptions or {}
         serials = list(serials)
         if shuffle:
@@ -132,6 +131,17 @@ class Script:
             self.emit(op, a, b, c, d, flags=JOIN if number else 0)
         self.traffic()
         return dispatched, flush_applied
+
+    def complete_mixed(self, ops, exceptions=None):
+        """Completes ops of any threads, given as (thread, serial), in shuffled edges of up to eight."""
+        exceptions = exceptions or {}
+        ops = list(ops)
+        self.random.shuffle(ops)
+        while ops:
+            size = min(len(ops), self.random.randint(1, 8))
+            batch, ops = ops[:size], ops[size:]
+            self.edge(complete=[(thread, serial, exceptions.get((thread, serial), 0), None)
+                                for thread, serial in batch])
 
     def flush(self, thread, position, applied=None):
         _, result = self.edge(flush=(thread, position % POSITIONS))
@@ -194,10 +204,8 @@ class Script:
         request = packet(op, register, data)
         reply, mask = self.model.config(request)
         flags = 0
-        if register == REG_STRAY_COMPLETIONS and not self.model.counters_known and op in (OP_READ, OP_WRITE):
-            flags = FROM_BENCH_STRAY
-        if register == REG_IGNORED_FLUSHES and not self.model.counters_known and op in (OP_READ, OP_WRITE):
-            flags = FROM_BENCH_IGNORED
+        if op in (OP_READ, OP_WRITE) and not self.model.counters_known.get(register, True):
+            flags = FROM_BENCH_STRAY if register == REG_STRAY_COMPLETIONS else FROM_BENCH_IGNORED
         self.emit(CFG, 0, request, reply, mask, flags=flags)
         return reply & 0x3FFFFF
 
@@ -311,6 +319,16 @@ class Script:
 
 # Common steps
 
+def align(script, thread, alignment, modulus=8):
+    """Retires ops until the thread's tail sits at the given position mod modulus."""
+    state = script.model.threads[thread]
+    lanes = (alignment - state.tail) % modulus
+    while lanes:
+        batch = script.dispatch(thread, min(lanes, 8))
+        script.complete(thread, batch)
+        lanes -= len(batch)
+
+
 def bring_to(script, thread, alignment):
     """Empties a thread with its tail at the given position mod 8."""
     state = script.model.threads[thread]
@@ -329,6 +347,92 @@ def fill(script, thread, groups, lanes=8, complete=False):
             script.complete(thread, batch)
         serials += batch
     return serials
+
+
+def fill_pool(script, starts, order):
+    """Full groups of every thread, none completed, until every row of every payload macro is taken.
+
+    Any eight consecutive positions lie in eight different macros, so the
+    pool fills evenly whatever the tails.
+    """
+    for thread in range(THREADS):
+        align(script, thread, starts[thread], 32)
+    ops = {thread: [] for thread in range(THREADS)}
+    for _ in range(ROWS_PER_MACRO * MACROS // (8 * THREADS)):
+        for thread in order:
+            ops[thread] += script.dispatch(thread, 8)
+    script.quiet()
+    script.read_threads()
+    return ops
+
+
+def complete_by_macro(script, ops, offset, paired):
+    """Completes each op on port (macro + offset) mod 8, where the op at position p is in macro p mod 8.
+
+    Paired, port a + 1 names the op too at the same edge, with another code, and
+    counts as stray (port 7 goes alone). Ops already done take a stray
+    completion on port a. Over eight offsets every macro meets every port.
+    """
+    queues = [[] for _ in range(MACROS)]
+    for thread, serial in ops:
+        position = script.model.op(thread, serial).position
+        queues[(position + offset) % MACROS].append((thread, serial))
+    for queue in queues:
+        script.random.shuffle(queue)
+    groups = ((0, 2, 4, 6), (1, 3, 5, 7)) if paired else (tuple(range(MACROS)),)
+    for ports in groups:
+        while any(queues[port] for port in ports):
+            completions = []
+            for port in ports:
+                if not queues[port]:
+                    continue
+                thread, serial = queues[port].pop()
+                done = script.model.op(thread, serial).done
+                completions.append((thread, serial, script.random.randint(1, 15) if done else 0, port))
+                if paired and port < MACROS - 1:
+                    completions.append((thread, serial, script.random.randint(1, 15), port + 1))
+            script.edge(complete=completions)
+
+
+def release_late(script, ops, parity, offset):
+    """Completes the ops at the other parity first, then these one by one in program order.
+
+    Each late op is left waiting long enough for the retire scan to reach it
+    with every older op done. The early ops wait done behind them and take a
+    stray completion each.
+    """
+    late = {thread: [] for thread in range(THREADS)}
+    early = []
+    for thread, serials in ops.items():
+        for serial in serials:
+            if script.model.op(thread, serial).position % 2 == parity:
+                late[thread].append(serial)
+            else:
+                early.append((thread, serial))
+    complete_by_macro(script, early, offset, paired=True)
+    complete_by_macro(script, early, offset + 4, paired=False)
+    script.quiet()
+    script.read_threads()
+    script.read(REG_STRAY_COMPLETIONS)
+    for step in range(len(late[0])):
+        script.edge(complete=[(thread, late[thread][step], 0, None) for thread in range(THREADS)])
+        for thread in range(THREADS):
+            script.wait_retired(thread, late[thread][step])
+        script.idle(8)
+    script.quiet()
+
+
+def release_held(script, ops, offset):
+    """Completes every op but each thread's oldest, in pairs, then once more as strays, then the oldest."""
+    heads = [(thread, serials[0]) for thread, serials in ops.items()]
+    rest = [(thread, serial) for thread, serials in ops.items() for serial in serials[1:]]
+    complete_by_macro(script, rest, offset, paired=True)
+    complete_by_macro(script, rest, offset + 4, paired=False)
+    script.quiet()
+    script.read_threads()
+    script.read(REG_STRAY_COMPLETIONS)
+    script.complete_mixed(heads)
+    script.quiet()
 
 
 def complete_all(script, thread, shuffle=True):
@@ -364,12 +468,19 @@ def case_single():
 def case_stalled():
     script = Script("stalled", 3)
     script.write(REG_NORMAL_CAP, 128)
-    script.set_llc(0xE)
-    script.auto(2400, 0xF | 0xE << 4 | FIGURE_STALLED << 18 | 48 << 20)
-    script.set_llc(0)
-    script.drain()
-    script.read_threads()
+
+    # Each thread runs in turn beside three that wait on their head ops, and whose flushes
+    # beyond the tail must not slow it
+    for running in range(THREADS):
+        stalled = 0xF & ~(1 << running)
+        script.set_llc(stalled)
+        script.auto(1200, 0xF | stalled << 4 | FIGURE_STALLED << 18 | 48 << 20 | AUTO_STALLED_FLUSHES,
+                    flush_rate=20)
+        script.set_llc(0)
+        script.drain()
+        script.read_threads()
     script.read(REG_STRAY_COMPLETIONS)
+    script.read(REG_IGNORED_FLUSHES)
     script.finish()
     return script
 
@@ -539,6 +650,35 @@ def case_flush():
     complete_all(script, 3)
     script.quiet()
 
+    # Flushes while the thread's retire scans are in flight, its younger ops already done, and
+    # another thread retiring beside it
+    for alignment in range(8):
+        for delay in (-1, 1, 3):
+            thread = (alignment + delay + 1) % THREADS
+            other = thread ^ 2
+            align(script, thread, alignment)
+            align(script, other, (alignment + 3) % 8)
+            mine = fill(script, thread, 3)
+            theirs = fill(script, other, 3)
+            keep = 4 + (5 * alignment + delay + 1) % 16
+            position = script.model.op(thread, mine[keep]).position
+            script.complete(thread, mine[keep + 1:], shuffle=True)
+            older = [(thread, serial) for serial in mine[:keep]] + [(other, serial) for serial in theirs]
+            draw.shuffle(older)
+            script.complete_mixed(older[:-4])
+            last = [(owner, serial, 0, None) for owner, serial in older[-4:]]
+            if delay < 0:
+                script.edge(complete=last, flush=(thread, position))
+            else:
+                script.edge(complete=last)
+                if delay:
+                    script.idle(delay)
+                script.flush(thread, position, applied=True)
+            script.complete(thread, mine[keep:keep + 1])
+            script.quiet()
+            script.read(REG_THREAD0 + thread)
+            script.read(REG_THREAD0 + other)
+
     # Repeated flushes of one thread at consecutive edges
     serials = fill(script, 0, 4)
     head = script.model.threads[0].head
@@ -619,6 +759,54 @@ def case_exception():
         script.flush(thread, script.model.threads[thread].head - 1, applied=True)
     script.quiet()
     script.set_ret_ready(ALWAYS)
+    script.read_threads()
+
+    # Exceptions at every position mod 8 from every head alignment, four threads at once
+    script.set_ret_ready(160)
+    for alignment in range(8):
+        for half in range(2):
+            faulting = {}
+            ops = []
+            for thread in range(THREADS):
+                align(script, thread, alignment)
+            for thread in range(THREADS):
+                serials = fill(script, thread, 2)
+                offset = (thread + 4 * half + alignment) % 8 + 8 * ((thread + half) % 2)
+                faulting[(thread, serials[offset])] = draw.randint(1, 15)
+                ops += [(thread, serial) for serial in serials]
+            script.complete_mixed(ops, exceptions=faulting)
+            for thread, serial in faulting:
+                script.wait_retired(thread, serial)
+            script.idle(20)
+            script.quiet()
+            script.read_threads()
+            for thread in range(THREADS):
+                script.flush(thread, script.model.threads[thread].head - 1, applied=True)
+    script.set_ret_ready(ALWAYS)
+    script.quiet()
+    script.read_threads()
+
+    # Two or three ports name one op at one edge: the lowest port acts and the rest are stray
+    script.write(REG_STRAY_COMPLETIONS, 0)
+    pairs = [(low, high) for low in range(8) for high in range(low + 1, 8)]
+    draw.shuffle(pairs)
+    for number, (low, high) in enumerate(pairs):
+        thread = number % THREADS
+        serial = script.dispatch(thread, 1)[0]
+        first = draw.randint(1, 14)
+        codes = ((0, draw.randint(1, 15)), (first, first ^ 0xF), (first, 0))[number % 3]
+        ports = [low, high]
+        if number % 4 == 3:
+            ports = sorted(ports + [draw.choice([port for port in range(8) if port not in ports])])
+            codes += (codes[1] ^ 0x3,) if codes[1] ^ 0x3 != codes[0] else (codes[1] ^ 0x5,)
+        script.edge(complete=[(thread, serial, code, port) for code, port in zip(codes, ports)])
+        script.wait_retired(thread, serial)
+        if script.model.op(thread, serial).exception:
+            script.flush(thread, script.model.threads[thread].head - 1, applied=True)
+        elif number % 5 == 0:
+            script.edge(complete=[(thread, serial, 0, None)])
+    script.quiet()
+    script.read(REG_STRAY_COMPLETIONS)
     script.read_threads()
     script.finish()
     return script
@@ -927,6 +1115,24 @@ def case_pool():
     script.read_threads()
     script.read(REG_STRAY_COMPLETIONS)
     script.read(REG_IGNORED_FLUSHES)
+
+    # The whole pool taken, with the caps above every count so that only free rows hold
+    # dispatch. Late ops at every macro, then every macro completed on every port, as the
+    # acting port, the stray one of a pair and a stray on a done op. The order of the threads
+    # turns at each fill, so every row holds ops of odd and even threads.
+    script.write(REG_STRAY_COMPLETIONS, 0)
+    script.write(REG_NORMAL_CAP, 160)
+    for number in range(2 + MACROS):
+        order = [(number + thread) % THREADS for thread in range(THREADS)]
+        starts = [(16 * number + 5 * thread + 3 * (number // 2)) % 32 for thread in range(THREADS)]
+        ops = fill_pool(script, starts, order)
+        if number < 2:
+            release_late(script, ops, parity=1 - number, offset=number)
+        else:
+            release_held(script, ops, offset=number - 2)
+        script.read_threads()
+        script.read(REG_STRAY_COMPLETIONS)
+    script.write(REG_NORMAL_CAP, 128)
     script.finish()
     return script
 

@@ -59,6 +59,8 @@ def read_package_constant(name, path=None):
 
 ENTRIES_PER_BANK = read_package_constant("ENTRIES_PER_BANK")
 POOL_ENTRIES = 4 * ENTRIES_PER_BANK
+MACROS = 8
+ROWS_PER_MACRO = ENTRIES_PER_BANK // 2
 
 
 class ModelError(Exception):
@@ -129,7 +131,7 @@ class RobModel:
         self.llc_wait = 0
         self.by_serial = [dict() for _ in range(THREADS)]
         self.positions_known = True
-        self.counters_known = True
+        self.counters_known = {REG_STRAY_COMPLETIONS: True, REG_IGNORED_FLUSHES: True}
         self.epoch += 1
 
     def current_cap(self, thread):
@@ -158,9 +160,9 @@ class RobModel:
                 raise ModelError("thread register read while its count is unknown")
             return self.thread_register(register - REG_THREAD0)
         if register == REG_STRAY_COMPLETIONS:
-            return self.stray, 0x3FFFFF if self.counters_known else 0
+            return self.stray, 0x3FFFFF if self.counters_known[register] else 0
         if register == REG_IGNORED_FLUSHES:
-            return self.ignored, 0x3FFFFF if self.counters_known else 0
+            return self.ignored, 0x3FFFFF if self.counters_known[register] else 0
         return None, 0
 
     def config(self, request):
@@ -187,6 +189,8 @@ class RobModel:
             self.stray = 0
         elif register == REG_IGNORED_FLUSHES:
             self.ignored = 0
+        if register in self.counters_known and self.positions_known:
+            self.counters_known[register] = True
         self.after_event(moved=range(THREADS))
         value, mask = self.register_value(register)
         return packet(STATUS_DONE, register, value), 0xFFC00000 | mask
@@ -267,6 +271,14 @@ class RobModel:
     def live_ops(self):
         return sum(len(state.ops) for state in self.threads)
 
+    def macro_load(self):
+        """Live ops in each payload macro: the op at position p sits in macro p mod 8."""
+        load = [0] * MACROS
+        for state in self.threads:
+            for position in state.ops:
+                load[position % MACROS] += 1
+        return load
+
     def dispatch(self, thread, lanes, discarded=False):
         """Serials of the group and the position of lane 0, or None if discarded."""
         if not self.positions_known:
@@ -279,8 +291,9 @@ class RobModel:
         if not self.ready(thread):
             raise ModelError("thread %d cannot take a group: count %d, cap %d"
                              % (thread, state.count, self.current_cap(thread)))
-        if self.live_ops() + lanes > POOL_ENTRIES - 64:
-            raise ModelError("pool too full for a certain ready")
+        # A group takes at most one row of each macro, so one free row in every macro is enough
+        if max(self.macro_load()) >= ROWS_PER_MACRO:
+            raise ModelError("a payload macro is full, so no thread can take a group")
         first = state.tail
         for lane, serial in enumerate(serials):
             position = (first + lane) % POSITIONS
@@ -383,7 +396,7 @@ class RobModel:
     def forget_positions(self):
         """Traffic that the bench made up itself: only the totals stay known."""
         self.positions_known = False
-        self.counters_known = False
+        self.counters_known = {REG_STRAY_COMPLETIONS: False, REG_IGNORED_FLUSHES: False}
         for state in self.threads:
             state.gate = None
 

@@ -13,7 +13,7 @@ from rob_model import (  # noqa: E402
     RobModel, ModelError, packet, OP_READ, OP_WRITE, STATUS_DONE, STATUS_READ_ONLY,
     STATUS_UNKNOWN, STATUS_BAD_OP, REG_ID, REG_NORMAL_CAP, REG_EXTENDED_CAP,
     REG_IQ_SHARE_ON, REG_THREAD0, REG_STRAY_COMPLETIONS, REG_IGNORED_FLUSHES,
-    ENTRIES_PER_BANK)
+    ENTRIES_PER_BANK, POOL_ENTRIES)
 
 
 def dispatch(model, thread, lanes):
@@ -204,6 +204,34 @@ class CapTest(unittest.TestCase):
         self.assertIsNone(model.threads[0].gate)
 
 
+class PoolTest(unittest.TestCase):
+    def fill(self, model, tails):
+        model.config(packet(OP_WRITE, REG_NORMAL_CAP, 255))
+        for thread, tail in enumerate(tails):
+            while model.threads[thread].tail != tail:
+                complete(model, thread, dispatch(model, thread, 1))
+        for _ in range(POOL_ENTRIES // 32):
+            for thread in range(4):
+                dispatch(model, thread, 8)
+
+    def test_full_groups_fill_every_macro(self):
+        model = RobModel()
+        self.fill(model, (0, 5, 17, 30))
+        self.assertEqual(model.live_ops(), POOL_ENTRIES)
+        self.assertEqual(model.macro_load(), [ENTRIES_PER_BANK // 2] * 8)
+        with self.assertRaises(ModelError):
+            dispatch(model, 0, 1)
+
+    def test_one_free_row_is_not_enough_while_another_macro_is_full(self):
+        model = RobModel()
+        self.fill(model, (0, 0, 0, 0))
+        head = model.threads[1].ops[0]
+        complete(model, 1, [head.serial])
+        self.assertEqual(model.live_ops(), POOL_ENTRIES - 1)
+        with self.assertRaises(ModelError):
+            dispatch(model, 1, 1)
+
+
 class ConfigTest(unittest.TestCase):
     def reply(self, model, op, register, data=0):
         return model.config(packet(op, register, data))[0]
@@ -234,6 +262,15 @@ class ConfigTest(unittest.TestCase):
         model.flush(0, 100)
         self.assertEqual(self.reply(model, OP_READ, REG_IGNORED_FLUSHES),
                          packet(STATUS_DONE, REG_IGNORED_FLUSHES, 1))
+
+    def test_counter_known_again_once_cleared(self):
+        model = RobModel()
+        model.forget_positions()
+        self.assertEqual(model.config(packet(OP_READ, REG_STRAY_COMPLETIONS, 0))[1] & 0x3FFFFF, 0)
+        model.drained()
+        model.config(packet(OP_WRITE, REG_STRAY_COMPLETIONS, 0))
+        self.assertEqual(model.config(packet(OP_READ, REG_STRAY_COMPLETIONS, 0))[1] & 0x3FFFFF, 0x3FFFFF)
+        self.assertEqual(model.config(packet(OP_READ, REG_IGNORED_FLUSHES, 0))[1] & 0x3FFFFF, 0)
 
     def test_share_above_127_is_refused(self):
         with self.assertRaises(ModelError):

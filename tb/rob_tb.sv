@@ -221,6 +221,8 @@ module rob_tb;
   int total_dispatched, total_retired, total_flushed, total_discarded, total_completed;
   int total_applied, total_ignored, total_stray, total_replies, total_groups, total_checks;
   int peak_live;
+  real running_worst;
+  logic running_measured;
 
   // Executor
   int pc;
@@ -234,7 +236,6 @@ module rob_tb;
   logic [7:0] burst_position;
   int ret_ready_chance;
   int rsp_ready_chance;
-  int port_turn;
 
   // Traffic of the bench's own
   logic traffic_on;
@@ -251,6 +252,7 @@ module rob_tb;
   logic double_completion;
   logic twin_ports;
   logic empty_groups;
+  logic stalled_flushes;
   int group_size;
   int figure_kind;
   int stall_limit;
@@ -339,6 +341,8 @@ module rob_tb;
              total_dispatched, total_retired, total_flushed, total_discarded, total_completed, total_stray);
     $display("SUMMARY retire groups %0d, flushes applied %0d ignored %0d, replies %0d, settled checks %0d, peak live %0d",
              total_groups, total_applied, total_ignored, total_replies, total_checks, peak_live);
+    // Worst running thread beside stalled ones
+    if (running_measured) $display("FIGURE running_thread_retire_per_cycle %0.4f", running_worst);
     if (errors == 0 && state == E_DONE) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors == 0 ? 1 : errors);
     $finish;
@@ -489,6 +493,8 @@ module rob_tb;
       code = ret_exception[4*k+:4];
       if (k >= n) begin
         if (code != 4'd0) fail($sformatf("exception code %h on invalid lane %0d", code, k));
+        if (ret_payload[64*k+:64] !== 64'd0)
+          fail($sformatf("payload %h on invalid lane %0d", ret_payload[64*k+:64], k));
         continue;
       end
       position = head[thread] + 8'(k);
@@ -619,7 +625,7 @@ module rob_tb;
     total_retired += n;
     total_groups++;
     if (traffic_on && auto_cycle >= window_start && auto_cycle < auto_cycles &&
-        (figure_kind != 3 || thread == 0))
+        (figure_kind != 3 || !stall_mask[thread]))
       window_retire += n;
     if (last != 4'd0) begin
       stopped[thread] = 1'b1;
@@ -933,26 +939,29 @@ module rob_tb;
     candidate_serial[i] = candidate_serial[candidate_count];
   endtask
 
+  function automatic int random_free_port();
+    int port, start;
+    port = -1;
+    start = pick(8);
+    for (int k = 0; k < 8; k++) begin
+      int q;
+      q = (start + k) % 8;
+      if (!cmp_busy[q] && port < 0) port = q;
+    end
+    return port;
+  endfunction
+
   task automatic complete_on_free_port(input int thread, input logic [7:0] position);
     int port;
     logic [3:0] code;
-    port = -1;
-    for (int k = 0; k < 8; k++) begin
-      int q;
-      q = (port_turn + k) % 8;
-      if (!cmp_busy[q] && port < 0) port = q;
-    end
+    port = random_free_port();
     if (port < 0) return;
-    port_turn = port + 1;
     code = 4'd0;
     if (!draining && pick(1024) < exception_rate) code = 4'(1 + pick(15));
     offer_completion(port, op_index[thread][position], code);
     if (twin_ports && !draining && pick(32) == 0) begin
-      for (int k = 0; k < 8; k++)
-        if (!cmp_busy[k]) begin
-          offer_completion(k, op_index[thread][position], 4'(pick(16)));
-          break;
-        end
+      port = random_free_port();
+      if (port >= 0) offer_completion(port, op_index[thread][position], 4'(pick(16)));
     end
   endtask
 
@@ -1021,6 +1030,12 @@ module rob_tb;
     if (draining || pick(1024) >= flush_rate) return;
     thread = pick(4);
     if (stopped[thread] || exception_flush_pending[thread]) return;
+    // Only flushes beyond the tail of a waiting thread, which must cost the others nothing
+    if (stalled_flushes) begin
+      if (stall_mask[thread] && count_of(thread) < 8'd255)
+        offer_flush(thread, tail[thread] + 8'(pick(255 - int'(count_of(thread)))), 32'hFFFF_FFFF);
+      return;
+    end
     if (count_of(thread) != 8'd0 && pick(4) != 0) begin
       // Wrong path: keep an op that is not done
       position = head[thread] + 8'(pick(int'(count_of(thread))));
@@ -1120,9 +1135,12 @@ module rob_tb;
         if (retire < 7.99) fail($sformatf("one thread retires %0.4f ops a cycle, goal 7.99", retire));
       end
       3: begin
-        $display("FIGURE running_thread_retire_per_cycle %0.4f", retire);
+        $display("running threads %b retire %0.4f ops a cycle", auto_mask & ~stall_mask, retire);
+        if (!running_measured || retire < running_worst) running_worst = retire;
+        running_measured = 1'b1;
         if (retire < 7.99)
-          fail($sformatf("thread 0 retires %0.4f ops a cycle beside stalled threads, goal 7.99", retire));
+          fail($sformatf("threads %b retire %0.4f ops a cycle beside stalled threads, goal 7.99",
+                         auto_mask & ~stall_mask, retire));
       end
       default: ;
     endcase
@@ -1147,6 +1165,7 @@ module rob_tb;
     figure_kind = int'(flags[19:18]);
     stall_limit = int'(flags[27:20]);
     empty_groups = flags[28];
+    stalled_flushes = flags[29];
     exception_rate = int'(rates[9:0]);
     flush_rate = int'(rates[19:10]);
     idle_rate = int'(rates[29:20]);
@@ -1555,6 +1574,7 @@ module rob_tb;
     total_groups = 0;
     total_checks = 0;
     peak_live = 0;
+    running_measured = 1'b0;
     cycle = 0;
     pc = 0;
     state = E_RESET;
@@ -1590,7 +1610,6 @@ module rob_tb;
     stall_mask = '0;
     figure_kind = 0;
     turn = 0;
-    port_turn = 0;
     ret_ready_chance = ALWAYS;
     rsp_ready_chance = ALWAYS;
     iq_occupancy = '0;
