@@ -121,7 +121,7 @@ test-model:
 
 test-function: test-function-bank test-function-top
 test-function-bank test-function-top: test-function-%:
-	signoff run signoff/rob_$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(ci_dir)/rob_$*_function
+	signoff run signoff/rob_$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(ci_dir)/rob_$*_function
 
 test-flow: ci-bank rob_bank-place rob_top-synth rob_top-floorplan
 	signoff run signoff/rob_bank.toml --early $(BUILD_DIR)/rob_bank/4_gplace.odb --out $(ci_dir)/rob_bank_early
