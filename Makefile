@@ -106,6 +106,15 @@ FORCE:
 rob_bank-check rob_top-check: %-check: $(BUILD_DIR)/%/5_dplace.odb
 	LEVEL=$* openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Scan shift simulation of a placed level (SCAN_SHIFT_ARGS="--db FILE" for a later database),
+# and the four-state reset simulation of the RTL
+.PHONY: rob_bank-scan-shift rob_top-scan-shift reset-x
+rob_bank-scan-shift rob_top-scan-shift: %-scan-shift:
+	$(PYTHON) scripts/scan_shift.py $* $(SCAN_SHIFT_ARGS)
+
+reset-x:
+	$(PYTHON) scripts/reset_x.py $(RESET_X_ARGS)
+
 # The README's test command, run by CI: the specification's model, the bench and its mutants at
 # both levels, and the flow through global placement of the bank with the checks that need it.
 # The three parts run side by side: 5 + 5 cores of sign-off and 4 threads of flow.
