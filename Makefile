@@ -20,8 +20,10 @@ design_rob_top := design.json
 common_scripts := flow/common.tcl
 
 help:
-	@echo "make synth | LEVEL-STAGE with LEVEL rob_bank or rob_top and STAGE synth, floorplan, pdn, gplace or place"
+	@echo "make synth | LEVEL-STAGE with LEVEL rob_bank or rob_top and STAGE synth, floorplan, pdn, gplace, place,"
+	@echo "  cts, groute, droute or final (6_final.odb, .def, .v, .spef and .gds)"
 	@echo "make rob_bank-abstract (ABSTRACT_SOURCE=5_dplace.odb) | make ci-bank"
+	@echo "make LEVEL-scan-shift | make reset-x"
 
 # Runs a stage script and shows the end of its log when it fails
 # $(1) level, $(2) log name, $(3) environment, $(4) script
@@ -74,6 +76,45 @@ $$($(1)_dir)/stamps/dplace: $$($(1)_dir)/4_gplace.odb FORCE
 $$($(1)_dir)/5_dplace.odb: $$($(1)_dir)/stamps/dplace
 	$$(call run_openroad,$(1),5_dplace,PLACE_STEP=detail,flow/place.tcl)
 	@cat $$($(1)_dir)/reports/stages_detail.txt
+
+.PHONY: $(1)-cts $(1)-groute $(1)-droute $(1)-final
+$(1)-cts: $$($(1)_dir)/6_cts.odb
+$(1)-groute: $$($(1)_dir)/7_groute.odb
+$(1)-droute: $$($(1)_dir)/8_droute.odb
+$(1)-final: $$($(1)_dir)/6_final.gds
+
+$$($(1)_dir)/stamps/cts: $$($(1)_dir)/5_dplace.odb FORCE
+	@$(STAMP) $$@ $$< $$($(1)_inputs) flow/cts.tcl $$($(1)_sdc)
+$$($(1)_dir)/6_cts.odb: $$($(1)_dir)/stamps/cts
+	$$(call run_openroad,$(1),6_cts,,flow/cts.tcl)
+	@cat $$($(1)_dir)/reports/stages_cts.txt
+
+$$($(1)_dir)/stamps/groute: $$($(1)_dir)/6_cts.odb FORCE
+	@$(STAMP) $$@ $$< $$($(1)_inputs) flow/groute.tcl $$($(1)_sdc)
+$$($(1)_dir)/7_groute.odb: $$($(1)_dir)/stamps/groute
+	$$(call run_openroad,$(1),7_groute,,flow/groute.tcl)
+	@cat $$($(1)_dir)/reports/stages_groute.txt
+
+$$($(1)_dir)/stamps/droute: $$($(1)_dir)/7_groute.odb FORCE
+	@$(STAMP) $$@ $$< $$($(1)_inputs) flow/droute.tcl $$($(1)_sdc)
+$$($(1)_dir)/8_droute.odb: $$($(1)_dir)/stamps/droute
+	$$(call run_openroad,$(1),8_droute,,flow/droute.tcl)
+	@grep -h 'Router DRC markers\|Antenna violations' $$($(1)_dir)/logs/8_droute.log
+	@cat $$($(1)_dir)/reports/stages_droute.txt
+
+# The final database, DEF, netlist and SPEF, then the GDS streamed from the DEF
+$$($(1)_dir)/stamps/final: $$($(1)_dir)/8_droute.odb $$(if $$(filter rob_top,$(1)),$(BUILD_DIR)/rob_bank/6_final.gds) FORCE
+	@$(STAMP) $$@ $$< $$($(1)_inputs) flow/final.tcl flow/stream_gds.py $$($(1)_sdc) \
+	  $$(if $$(filter rob_top,$(1)),$(BUILD_DIR)/rob_bank/6_final.gds)
+$$($(1)_dir)/6_final.odb: $$($(1)_dir)/stamps/final
+	$$(call run_openroad,$(1),6_final,,flow/final.tcl)
+	@cat $$($(1)_dir)/reports/stages_final.txt
+	@echo "$(1): flow/stream_gds.py"
+	@LEVEL=$(1) klayout -zz -r flow/stream_gds.py > $$($(1)_dir)/logs/6_final_gds.log 2>&1 \
+	  || { tail -25 $$($(1)_dir)/logs/6_final_gds.log; rm -f $$($(1)_dir)/6_final.gds; exit 1; }
+	@tail -1 $$($(1)_dir)/logs/6_final_gds.log
+$$($(1)_dir)/6_final.gds: $$($(1)_dir)/6_final.odb
+	@test -f $$@
 endef
 
 # The bank's abstract: LEF and a Liberty view a corner, each corner in a session of its own

@@ -33,30 +33,43 @@ proc read_platform_lefs {} {
   }
 }
 
-# One corner a session: SS, TT or FF
-proc read_platform_libs {corner} {
+# One corner a session: SS, TT or FF. With scene set, the views go to that scene only.
+proc read_platform_libs {corner {scene ""}} {
   global platform_dir level bank_abstract_dir vt_tags vt_names
   set lib_dir $platform_dir/lib/NLDM
+  set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach tag $vt_tags {
     set vt [dict get $vt_names $tag]
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty {*}$option $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty {*}$option $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$option $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$option $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
 
   # The fakeregfiles have a typical view only; the SDC derates it
-  read_liberty $lib_dir/fakeregfile_64x64.lib
-  read_liberty $lib_dir/fakeregfile_32x46.lib
+  read_liberty {*}$option $lib_dir/fakeregfile_64x64.lib
+  read_liberty {*}$option $lib_dir/fakeregfile_32x46.lib
   if {$level eq "rob_top"} {
-    read_liberty $bank_abstract_dir/rob_bank_$corner.lib
+    read_liberty {*}$option $bank_abstract_dir/rob_bank_$corner.lib
   }
 }
 
 proc read_platform {{corner SS}} {
   read_platform_lefs
   read_platform_libs $corner
+}
+
+# Setup at SS and hold at FF in one session, from the clock tree on
+set repair_corners {SS FF}
+
+proc read_platform_corners {} {
+  global repair_corners
+  read_platform_lefs
+  define_corners {*}$repair_corners
+  foreach corner $repair_corners {
+    read_platform_libs $corner $corner
+  }
 }
 
 proc read_synth_netlist {} {
@@ -398,4 +411,40 @@ proc build_fanout_trees {threshold fanout buffer_master} {
     puts "Fanout tree: [$net getName], $count sinks, $levels levels"
     incr number
   }
+}
+
+# Setup and hold of each repair corner with the clock's insertion delay and skew, to the log
+# and reports. Slacks in ps, worst and total.
+proc report_corners {stage} {
+  global reports_dir repair_corners
+  set line [format "%-12s" $stage]
+  foreach corner $repair_corners {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [sta::format_time [sta::worst_slack_scene $scene $side] 1] \
+        [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 1]
+    }
+    append line [format "  %s setup %7s %9s hold %7s %9s" $corner {*}$figures]
+    foreach clock [all_clocks] {
+      if {[$clock is_propagated]} {
+        append line [format " latency %5.1f" [mean_clock_arrival [get_name $clock] $corner]]
+      }
+    }
+  }
+  puts $line
+  set summary [expr {[info exists ::stage_summary] ? $::stage_summary : "$reports_dir/stages.txt"}]
+  set handle [open $summary a]
+  puts $handle $line
+  close $handle
+
+  set file $reports_dir/${stage}_clock.txt
+  close [open $file w]
+  foreach corner $repair_corners {
+    report_clock_latency -scenes $corner >> $file
+    report_clock_skew -setup -scenes $corner >> $file
+    report_clock_skew -hold -scenes $corner >> $file
+  }
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports_dir/${stage}_hold_paths.txt
 }

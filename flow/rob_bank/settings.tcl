@@ -39,3 +39,24 @@ set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2}
 set fanout_tree {32 16 BUFx6f_ASAP7_75t_L}
 set place_density 0.68
 set max_slvt_pct 28.0
+
+# Clock tree; the payload macros' clock pins go on the register tree's leaves
+set cts_leaf_macros {fakeregfile_64x64}
+set cts_macro_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_cluster_diameter 50
+
+# Repair after the tree and at global route, margins in ps
+set repair_setup_margin 10
+set repair_hold_margin 10
+set repair_hold_buffer_pct 20
+
+# Routing. M1 carries only the cells' pins, and the clock stays on M4 and M5 as estimated.
+set route_signal_layers M2-M5
+set route_clock_layers M4-M5
+set route_layer_adjustment 0.05
+
+# Filler and decap cells, in each threshold flavour of the placed cells
+set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}

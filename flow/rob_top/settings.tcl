@@ -65,3 +65,25 @@ set max_slvt_pct 28.0
 # Floorplan check
 set check_utilization_max 0.60
 set check_scan_imbalance 1
+
+# Clock tree; the list macros' clock pins go on the register tree's leaves, and the banks
+# stay sinks of the tree with the insertion delay of their views
+set cts_leaf_macros {fakeregfile_32x46}
+set cts_macro_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_cluster_size 20
+set cts_cluster_diameter 50
+
+# Repair after the tree and at global route, margins in ps
+set repair_setup_margin 10
+set repair_hold_margin 10
+set repair_hold_buffer_pct 20
+
+# Routing. M1 carries only the cells' pins.
+set route_signal_layers M2-M7
+set route_clock_layers M4-M7
+set route_layer_adjustment 0.10
+
+# Filler and decap cells, in each threshold flavour of the placed cells
+set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}

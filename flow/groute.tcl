@@ -1,0 +1,49 @@
+# Global routing of either level, repair on its parasitics and the antenna check: writes 7_groute
+source flow/common.tcl
+source flow/$level/settings.tcl
+
+read_platform_corners
+read_checkpoint 6_cts.odb
+set ::clock_tree_built 1
+read_flow_sdc
+set_flow_parasitics
+
+set stage_summary $reports_dir/stages_groute.txt
+close [open $stage_summary w]
+
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_global_routing_layer_adjustment $route_signal_layers $route_layer_adjustment
+global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners groute_raw
+
+# Repair on routed parasitics; cells that move or change are routed again
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffer_pct
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+
+# Antennas
+set antennas [check_antennas -report_file $reports_dir/groute_antennas.txt]
+if {$antennas > 0} {
+  repair_antennas -iterations 5
+  check_placement
+  set antennas [check_antennas -report_file $reports_dir/groute_antennas.txt]
+}
+puts "Antenna violations after global routing: $antennas"
+
+check_placement
+global_connect
+check_supply_pins
+check_constraints
+report_stage groute
+report_corners groute
+write_db $level_dir/7_groute.odb
