@@ -117,8 +117,9 @@ $$($(1)_dir)/6_final.gds: $$($(1)_dir)/6_final.odb
 	@test -f $$@
 endef
 
-# The bank's abstract: LEF and a Liberty view a corner, each corner in a session of its own
-ABSTRACT_SOURCE ?= 5_dplace.odb
+# The bank's abstract: LEF and a Liberty view a corner, each corner in a session of its own, from
+# the routed bank. CI makes them from the placed bank, so the top's figures there are estimates.
+ABSTRACT_SOURCE ?= 6_final.odb
 bank_abstract := $(BUILD_DIR)/rob_bank/abstract
 bank_views := $(bank_abstract)/rob_bank.lef $(foreach corner,SS TT FF,$(bank_abstract)/rob_bank_$(corner).lib)
 
@@ -164,7 +165,7 @@ ci_dir := $(BUILD_DIR)/ci
 
 .PHONY: test test-model test-function test-function-bank test-function-top test-flow
 test:
-	$(MAKE) -j3 test-model test-function-bank test-function-top test-flow
+	$(MAKE) -j3 ABSTRACT_SOURCE=5_dplace.odb test-model test-function-bank test-function-top test-flow
 
 test-model:
 	$(PYTHON) -m unittest discover -s model

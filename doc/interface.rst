@@ -256,27 +256,42 @@ and stores its exception code.
      - the lower-numbered port's completion acts; the others count as stray
    * - completion and flush of its op at the same edge
      - the flush wins; the completion is dropped and not counted
-   * - completion at a later edge than the flush of its op
-     - counted as stray if the entry is still free; the execution clusters
-       must not complete an op after its flush, since its entry can be
-       handed to a new op four cycles after the flush
 
-An op must be completed only after its tag has been seen on ``iq_tag_*``.
+The execution clusters complete each op once, after its tag has been seen on
+``iq_tag_*``, and never at an edge after the one at which a flush that freed
+it transferred. A freed entry can be handed to a new op four cycles after the
+flush, and the completion would then mark the new op done. A completion that
+breaks this rule is counted as stray, and changes nothing, only while its
+entry stays free or its op stays done until the completion has reached the
+bank (three edges). Otherwise its result is undefined. The testbench checks
+the rule on its own completion ports.
 
 Flush
 -----
 
 ``flush_ready`` is high in every cycle outside reset, so a flush can transfer
 at every edge. A flush ``(T, p)`` keeps position ``p`` and frees every
-younger op of thread ``T``. It is applied only when ``p`` lies in
-``[head - 1, tail - 1]``, that is when ``(p - head + 1) mod 256 <=
-count[T]``, judged against the head and tail left by every earlier flush and
-dispatch. An applied flush sets ``tail[T] = p + 1``, lowers ``count[T]`` by
-the number of ops freed and ``incomplete[T]`` by those of them that were not
-done, clears the thread's retire stop (see Retire) and wakes the thread's
-retire scan. A flush outside the range changes nothing except
+younger op of thread ``T`` that has not been retired. It is applied only when
+``p`` lies in ``[head - 1, tail - 1]``, that is when ``(p - head + 1) mod 256
+<= count[T]``, judged against the head and tail left by every earlier flush
+and dispatch. A flush outside the range changes nothing except
 ``IGNORED_FLUSHES``, which counts it. A flush at ``p = head - 1`` frees every
-live op of the thread, and on an empty thread frees nothing and is applied.
+live op of the thread that has not been retired, and on an empty thread frees
+nothing and is applied.
+
+For a flush, an op counts as retired once its group is in the retire output
+register: ops of ``T`` that ``ret_*`` shows in the cycle after the flush's
+edge stay there, transfer as usual and are not freed, even while
+``ret_ready`` is low. So an applied flush with ``p`` older than the last of
+those ops acts as a flush at that last op, ``q``. The flush sets
+``tail[T] = q + 1`` (``q = p`` in the usual case), lowers ``count[T]`` by the
+number of ops freed and ``incomplete[T]`` by those of them that were not
+done, and wakes the thread's retire scan. Done ops of ``T`` that were
+committed inside the block but are not yet shown on ``ret_*`` are freed like
+any other younger op. For example, with positions 10 to 17 held on ``ret_*``
+under ``ret_ready`` low, head 10 and tail 30, an interrupt's flush ``(T, 9)``
+frees positions 18 to 29, sets the tail to 18, and the group 10 to 17 still
+transfers.
 
 .. list-table::
    :header-rows: 1
@@ -296,13 +311,14 @@ live op of the thread, and on an empty thread frees nothing and is applied.
    * - flushes of two different threads at consecutive edges
      - both applied independently
 
-The core must flush ``(T, p)`` either while the op at ``p`` is not done, or
-after that op has retired with a nonzero exception code. Then no op younger
-than ``p`` can have been retired or committed for retirement, since retire
-stops at the first op that is not done and after the first exception. A
-flush outside these cases (for example one that names an op which completed
-without exception and whose younger ops have already retired) has an
-undefined result.
+A flush, like a completion, must come from an op that is live. From the
+second edge after an applied flush, the core presents no flush from an op
+that the flush freed: once the thread has dispatched again, its positions
+are reused and such a flush would free ops of the correct path. At the first
+edge after it, such a flush (say ``(T, 35)`` after ``(T, 30)``) is still
+ignored and counted, as the table shows, because a dispatch of ``T`` at that
+edge is discarded with it. The testbench checks this rule on its own flush
+port.
 
 Retire
 ------
@@ -317,13 +333,30 @@ interleave in any order.
 
 An op is retired only once it is done. A group holds the longest run of
 consecutive done ops from the head, ending at the first op with a nonzero
-exception code, which is the group's last lane. Once an op with an
-exception has been offered, the thread retires nothing beyond it until an
-applied flush of that thread that transfers after the exception op was first
-offered. An applied flush taken earlier (of a younger op that is not done,
-say) leaves the stop in place, because the core has not yet seen the
-exception. No op is retired twice, none is skipped, and
-no flushed op is retired.
+exception code, which is the group's last lane.
+
+After an op ``X`` with an exception, the thread retires nothing until an
+applied flush releases the stop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - applied flush ``(T, q)``, ``q`` after clamping as above
+     - effect on the stop at ``X``
+   * - ``q`` older than ``X``
+     - released; ``X`` itself is freed and never offered
+   * - ``q = X``, at an edge after ``X`` was first shown on ``ret_*``
+     - released; this is the core's flush for the exception
+   * - ``q = X``, at or before the edge at which ``X`` was first shown
+     - kept, because the core had not seen the exception
+   * - ``q`` younger than ``X`` (a wrong-path flush)
+     - kept; only ops after ``q`` are freed, and ``X + 1`` to ``q`` wait
+
+No op is retired twice, none is skipped, and no flushed op is retired.
+Whatever the timing of completions, list writes and ``ret_ready``, a thread
+whose head op is done and not held by a stop is offered again within 64
+cycles of ``ret_ready`` staying high.
 
 With four threads dispatching full groups and ops completed promptly, the
 block retires eight ops a cycle. A single thread alone also retires eight a

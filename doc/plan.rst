@@ -342,7 +342,13 @@ Flush
 
 The flush is registered at the pins (edge ``f``). In the next cycle the top
 checks the range against ``head``, ``tail`` and any flush of the cycle before,
-sets ``tail[T] = p + 1``, and loads ``flush_*`` to the banks (``f + 1``). The
+sets ``tail[T] = p + 1``, and loads ``flush_*`` to the banks (``f + 1``).
+Retire keeps, per thread, ``front``: the first position that is neither
+transferred nor in the output register. The freed window starts at ``p + 1``
+or at ``front``, whichever is younger, so a group held on ``ret_*`` is never
+freed. In the pin register cycle the flush also cancels the thread's
+committed groups that have not reached the output register, and the scan
+restarts at ``front``; those ops are rescanned if the flush keeps them. The
 banks compare every entry and free the matches (``f + 2``), and report the
 freed entries that were not done (``f + 3``). The top registers the four
 banks' counts as they arrive and corrects ``incomplete[T]`` at ``f + 5``.
@@ -372,7 +378,10 @@ thread whose last scan committed nothing because its first op was not done
 sleeps until a completion names that op's entry (the check also covers
 completions taken while the scan was in flight) or a flush of it is applied.
 When an op with an exception is committed, its position becomes the thread's
-retire stop until an applied flush.
+retire stop. An applied flush older than the exception op releases it, and so
+does one at the exception op that transfers after that op was first shown on
+``ret_*``. A younger (wrong-path) flush never does, because the core's own
+flush for the exception is still to come.
 
 ``ret_ready`` acts in its own cycle: it drives the enable of the output
 register's clock gate directly, and only a registered copy goes further. If

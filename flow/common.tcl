@@ -350,7 +350,8 @@ proc build_fanout_tree {net master fanout prefix} {
     set number 0
     foreach group [cluster_pins $sinks $fanout] {
       set name "${prefix}_${level}_$number"
-      set branch [odb::dbNet_create $block $name]
+      # A Verilog netlist cannot give a net and an instance one name
+      set branch [odb::dbNet_create $block ${name}_net]
       set buffer [odb::dbInst_create $block $master $name]
       [$buffer findITerm Y] connect $branch
       set xs 0

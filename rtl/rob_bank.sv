@@ -185,14 +185,15 @@ module rob_bank
     .gather_exception (gather_exception)
   );
 
-  // Payload macros
+  // Payload macros. Shift scrambles the top's grant and read registers, which can name one
+  // row on both ports at one edge, so both ports are held off while scan_en is high.
   for (genvar h = 0; h < 2; h++) begin : g_payload
     rob_sram_64x64 u_sram (
       .clk          (clk),
-      .write_enable (alloc_valid[h]),
+      .write_enable (alloc_valid[h] & ~scan_en),
       .write_row    (alloc_row[ROW_BITS*h +: ROW_BITS]),
       .write_data   (alloc_payload[PAYLOAD_BITS*h +: PAYLOAD_BITS]),
-      .read_enable  (read_valid[h]),
+      .read_enable  (read_valid[h] & ~scan_en),
       .read_row     (read_row[ROW_BITS*h +: ROW_BITS]),
       .read_data    (read_payload[PAYLOAD_BITS*h +: PAYLOAD_BITS])
     );

@@ -35,6 +35,7 @@ module rob_dispatch
   output logic [511:0]   alloc_payload,
 
   input  logic [31:0]    head,
+  input  logic [31:0]    front,
   output logic [31:0]    tail,
   output logic [31:0]    written_tail,
 
@@ -118,20 +119,29 @@ module rob_dispatch
   assign tail = tail_q;
   assign written_tail = written_tail_q;
 
-  // Flush range test, the same test rob_flush makes, so that tail moves at f+1.
-  // Each thread is tested in parallel to keep the thread mux off the adders.
-  logic [7:0]                            flush_new_tail;
+  // Flush range test and new tail, the same as rob_flush makes, so that tail
+  // moves at f+1. Each thread is tested in parallel to keep the thread mux
+  // off the adders.
+  logic [THREADS-1:0][POSITION_BITS-1:0] front_by_thread;
+  logic [7:0]                            flush_base;
+  logic [THREADS-1:0][POSITION_BITS-1:0] flush_new_tail;
   logic [THREADS-1:0][POSITION_BITS-1:0] flush_offset;
   logic [THREADS-1:0]                    flush_hit;
 
-  assign flush_new_tail = flush_pin_position + 8'd1;
+  assign front_by_thread = front;
+  assign flush_base = flush_pin_position + 8'd1;
 
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
+      logic [7:0] offset;
+      logic [7:0] retired;
       logic [7:0] live;
-      flush_offset[t] = flush_new_tail - head_by_thread[t];
+      offset = flush_base - head_by_thread[t];
+      retired = front_by_thread[t] - head_by_thread[t];
       live = tail_q[t] - head_by_thread[t];
-      flush_hit[t] = flush_pin_valid & (flush_pin_thread == 2'(t)) & (flush_offset[t] <= live);
+      flush_hit[t] = flush_pin_valid & (flush_pin_thread == 2'(t)) & (offset <= live);
+      flush_new_tail[t] = offset < retired ? front_by_thread[t] : flush_base;
+      flush_offset[t] = offset < retired ? retired : offset;
     end
   end
 
@@ -343,8 +353,8 @@ module rob_dispatch
       tail_next[t] = tail_q[t];
       landing_next[t] = tail_q[t];
       if (flush_hit[t]) begin
-        tail_next[t] = flush_new_tail;
-        landing_next[t] = flush_new_tail;
+        tail_next[t] = flush_new_tail[t];
+        landing_next[t] = flush_new_tail[t];
       end else if (go && thread_hot[t]) begin
         tail_next[t] = grown;
         landing_next[t] = spills ? {grown[7:2], 2'b00} : grown;
@@ -353,7 +363,7 @@ module rob_dispatch
       // After a flush the written tail never passes the new tail
       written_tail_next[t] = landing_q[t];
       if (flush_hit[t] && 8'(landing_q[t] - head_by_thread[t]) > flush_offset[t]) begin
-        written_tail_next[t] = flush_new_tail;
+        written_tail_next[t] = flush_new_tail[t];
       end
     end
   end

@@ -21,6 +21,7 @@ module rob_flush
   output logic [7:0]  flush_pin_position,
 
   input  logic [31:0] head,
+  input  logic [31:0] front,
   input  logic [31:0] tail,
 
   output logic        flush_apply_valid,
@@ -51,29 +52,39 @@ module rob_flush
   end
 
   // Range test, (p - head + 1) mod 256 <= (tail - head) mod 256, made for
-  // every thread in parallel so that the thread mux comes after the adders
+  // every thread in parallel so that the thread mux comes after the adders.
+  // Ops up to front are in the retire output register or gone, and count as
+  // retired, so the freed window never starts below front.
   logic [THREADS-1:0][POSITION_BITS-1:0] head_by_thread;
+  logic [THREADS-1:0][POSITION_BITS-1:0] front_by_thread;
   logic [THREADS-1:0][POSITION_BITS-1:0] tail_by_thread;
-  logic [7:0]                            base;
+  logic [7:0]                            pin_base;
   logic [THREADS-1:0]                    in_range;
+  logic [THREADS-1:0][7:0]               base_by_thread;
   logic [THREADS-1:0][7:0]               span_by_thread;
   logic                                  applies;
+  logic [7:0]                            base;
   logic [7:0]                            freed;
 
   assign head_by_thread = head;
+  assign front_by_thread = front;
   assign tail_by_thread = tail;
-  assign base = flush_pin_position + 8'd1;
+  assign pin_base = flush_pin_position + 8'd1;
 
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       logic [7:0] offset;
+      logic [7:0] retired;
       logic [7:0] live;
-      offset = base - head_by_thread[t];
+      offset = pin_base - head_by_thread[t];
+      retired = front_by_thread[t] - head_by_thread[t];
       live = tail_by_thread[t] - head_by_thread[t];
       in_range[t] = offset <= live;
-      span_by_thread[t] = tail_by_thread[t] - base;
+      base_by_thread[t] = offset < retired ? front_by_thread[t] : pin_base;
+      span_by_thread[t] = tail_by_thread[t] - base_by_thread[t];
     end
     applies = flush_pin_valid & in_range[flush_pin_thread];
+    base = base_by_thread[flush_pin_thread];
     freed = span_by_thread[flush_pin_thread];
   end
 
@@ -100,7 +111,7 @@ module rob_flush
       flush_ignored_event <= flush_pin_valid & ~applies;
     end
     flush_apply_thread <= flush_pin_thread;
-    flush_apply_position <= flush_pin_position;
+    flush_apply_position <= base - 8'd1;
     flush_apply_freed <= freed;
     flush_apply_macro_freed <= macro_freed;
     bank_flush_thread <= flush_pin_thread;

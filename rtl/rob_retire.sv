@@ -29,6 +29,7 @@ module rob_retire
   input  logic [THREAD_BITS-1:0]                  flush_pin_thread,
   input  logic                                    flush_apply_valid,
   input  logic [THREAD_BITS-1:0]                  flush_apply_thread,
+  input  logic [POSITION_BITS-1:0]                flush_apply_position,
 
   // banks
   output logic [MACROS-1:0]                       gather_valid,
@@ -43,8 +44,9 @@ module rob_retire
   output logic [MACROS-1:0]                       free_valid,
   output logic [MACROS*ROW_BITS-1:0]              free_row,
 
-  // head and retire event
+  // head, first position not yet retired, and retire event
   output logic [THREADS*POSITION_BITS-1:0]        head,
+  output logic [THREADS*POSITION_BITS-1:0]        front,
   output logic                                    retire_event_valid,
   output logic [THREAD_BITS-1:0]                  retire_event_thread,
   output logic [3:0]                              retire_event_count,
@@ -157,18 +159,24 @@ module rob_retire
   logic [THREADS-1:0]                early_kill;
   logic [THREADS-1:0]                late_kill;
   logic [THREADS-1:0]                scan_kill;
+  logic [THREADS-1:0]                pin_hit;
   logic [THREADS-1:0]                apply_hit;
 
   logic                              commit_live;
   logic                              commit_restart;
+  logic                              payload_live;
+  logic                              out_load;
 
   // A flush cancels the thread's scans in the pin register cycle and again in the applied flush
-  // cycle, so a written_tail clamped at either edge is never scanned beyond.
+  // cycle, so a written_tail clamped at either edge is never scanned beyond. In the pin register
+  // cycle it also cancels the thread's committed groups that have not reached the output
+  // register, since the flush may free them, and the scan restarts at front.
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       drop_kill[t] = drop_valid & (drop_thread == thread_t'(t));
+      pin_hit[t] = flush_pin_valid & (flush_pin_thread == thread_t'(t));
       apply_hit[t] = flush_apply_valid & (flush_apply_thread == thread_t'(t));
-      flush_kill[t] = (flush_pin_valid & (flush_pin_thread == thread_t'(t))) | apply_hit[t];
+      flush_kill[t] = pin_hit[t] | apply_hit[t];
       early_kill[t] = drop_kill[t] | flush_kill[t];
       late_kill[t] = commit_live & commit_restart & (commit_thread == thread_t'(t));
       scan_kill[t] = early_kill[t] | late_kill[t];
@@ -227,6 +235,7 @@ module rob_retire
     position_t                       scan_position;
     position_t                       commit_position;
     position_t                       head_q;
+    position_t                       front_q;
     logic                            stop_valid;
     position_t                       stop_limit;
     logic                            stop_offered;
@@ -253,6 +262,7 @@ module rob_retire
     position_t                       scan_early;
     logic                            commit_mine;
     logic                            wake;
+    logic                            stop_release;
 
     localparam int EVEN = 2 * t;
     localparam int ODD = 2 * t + 1;
@@ -313,9 +323,11 @@ module rob_retire
     // The commit restart comes late in the cycle, so it is the last mux before the flop. It never
     // meets a drop or flush of the thread, which cancel the commit itself.
     always_comb begin
-      if (drop_kill[t]) begin
+      if (pin_hit[t]) begin
+        scan_early = front_q;
+      end else if (drop_kill[t]) begin
         scan_early = drop_start;
-      end else if (flush_kill[t]) begin
+      end else if (apply_hit[t]) begin
         scan_early = commit_position;
       end else if (pick[t]) begin
         scan_early = scan_end[t];
@@ -337,6 +349,8 @@ module rob_retire
     always_ff @(posedge clk) begin
       if (reset) begin
         commit_position <= '0;
+      end else if (pin_hit[t]) begin
+        commit_position <= front_q;
       end else if (drop_kill[t]) begin
         commit_position <= drop_start;
       end else if (commit_mine) begin
@@ -344,11 +358,20 @@ module rob_retire
       end
     end
 
-    // Retire stop, up to and including the exception op. Only a flush taken at an edge after the
-    // exception op was first offered releases it. An earlier one (of a younger op that is not
-    // done) was sent before the core saw the exception, so it leaves the stop in place.
+    // Retire stop, up to and including the exception op. An applied flush that frees the
+    // exception op releases it. One that keeps exactly the exception op releases it only when
+    // taken at an edge after that op was first offered, since an earlier one was sent before
+    // the core saw the exception. A flush of a younger op never releases it.
     assign fault_offered = ret_valid & out_fault & (ret_thread == thread_t'(t))
                          & (out_start + {4'b0000, out_count} == stop_limit);
+
+    always_comb begin
+      position_t base;
+      base = flush_apply_position + 8'd1;
+      stop_release = apply_hit[t]
+                   & ((8'(base - head_q) < 8'(stop_limit - head_q))
+                      | ((base == stop_limit) & release_armed));
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -357,7 +380,7 @@ module rob_retire
         release_armed <= 1'b0;
       end else begin
         release_armed <= flush_pin_valid & (flush_pin_thread == thread_t'(t)) & stop_offered;
-        if (apply_hit[t] & release_armed) begin
+        if (stop_release) begin
           stop_valid <= 1'b0;
           stop_offered <= 1'b0;
         end else if (commit_mine & commit_fault_hit) begin
@@ -403,6 +426,17 @@ module rob_retire
     end
 
     assign head[t*POSITION_BITS +: POSITION_BITS] = head_q;
+
+    // Positions below front are in the output register or retired
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        front_q <= '0;
+      end else if (out_load & payload_live & (payload_thread == thread_t'(t))) begin
+        front_q <= payload_start + {4'b0000, payload_count};
+      end
+    end
+
+    assign front[t*POSITION_BITS +: POSITION_BITS] = front_q;
 
     always_ff @(posedge clk) begin
       if (!reset) begin
@@ -733,7 +767,7 @@ module rob_retire
     if (reset) begin
       payload_stage <= 1'b0;
     end else begin
-      payload_stage <= read_stage & ~drop_kill[read_thread];
+      payload_stage <= read_stage & ~drop_kill[read_thread] & ~pin_hit[read_thread];
     end
   end
 
@@ -748,9 +782,7 @@ module rob_retire
     payload_fault <= |read_exception;
   end
 
-  logic payload_live;
-
-  assign payload_live = payload_stage & ~drop_kill[payload_thread] & ~reset;
+  assign payload_live = payload_stage & ~drop_kill[payload_thread] & ~pin_hit[payload_thread] & ~reset;
 
   // Rotate by the start macro: lane k takes macro (start + k) mod 8
   logic [MACROS-1:0][PAYLOAD_BITS-1:0] rotate_in;
@@ -781,7 +813,6 @@ module rob_retire
   // Output register
 
   // ret_ready only reaches the clock gate, ret_valid and the drop and transfer flops.
-  logic out_load;
   logic output_clock;
 
   assign out_load = ~ret_valid | ret_ready;

@@ -80,6 +80,7 @@ module rob_top
   logic [31:0]  tail;
   logic [31:0]  written_tail;
   logic [31:0]  head;
+  logic [31:0]  front;
   logic [7:0]   list_write_enable;
   logic [39:0]  list_write_row;
   logic [287:0] list_write_data;
@@ -181,6 +182,7 @@ module rob_top
     .alloc_position       (alloc_position),
     .alloc_payload        (alloc_payload),
     .head                 (head),
+    .front                (front),
     .tail                 (tail),
     .written_tail         (written_tail),
     .flush_pin_valid      (flush_pin_valid),
@@ -228,6 +230,7 @@ module rob_top
     .flush_pin_thread    (flush_pin_thread),
     .flush_apply_valid   (flush_apply_valid),
     .flush_apply_thread  (flush_apply_thread),
+    .flush_apply_position (flush_apply_position),
     .gather_valid        (gather_valid),
     .gather_row          (gather_row),
     .gather_thread       (gather_thread),
@@ -240,6 +243,7 @@ module rob_top
     .free_valid          (free_valid),
     .free_row            (free_row),
     .head                (head),
+    .front               (front),
     .retire_event_valid  (retire_event_valid),
     .retire_event_thread (retire_event_thread),
     .retire_event_count  (retire_event_count),
@@ -281,6 +285,7 @@ module rob_top
     .flush_pin_thread        (flush_pin_thread),
     .flush_pin_position      (flush_pin_position),
     .head                    (head),
+    .front                   (front),
     .tail                    (tail),
     .flush_apply_valid       (flush_apply_valid),
     .flush_apply_thread      (flush_apply_thread),
@@ -429,7 +434,7 @@ module rob_top
   // Event fields that no unit here needs
   logic event_unused;
 
-  assign event_unused = ^{flush_apply_position, flush_apply_freed, retire_event_thread, retire_event_count};
+  assign event_unused = ^{flush_apply_freed, retire_event_thread, retire_event_count};
 
   // Banks
   rob_bank u_bank0 (
