@@ -23,7 +23,7 @@ help:
 	@echo "make synth | LEVEL-STAGE with LEVEL rob_bank or rob_top and STAGE synth, floorplan, pdn, gplace, place,"
 	@echo "  cts, groute, droute or final (6_final.odb, .def, .v, .spef and .gds)"
 	@echo "make rob_bank-abstract (ABSTRACT_SOURCE=5_dplace.odb) | make ci-bank"
-	@echo "make LEVEL-scan-shift | make reset-x"
+	@echo "make LEVEL-scan-shift | make reset-x | make flat-timing | make LEVEL-sizes"
 
 # Runs a stage script and shows the end of its log when it fails
 # $(1) level, $(2) log name, $(3) environment, $(4) script
@@ -84,7 +84,7 @@ $(1)-droute: $$($(1)_dir)/8_droute.odb
 $(1)-final: $$($(1)_dir)/6_final.gds
 
 $$($(1)_dir)/stamps/cts: $$($(1)_dir)/5_dplace.odb FORCE
-	@$(STAMP) $$@ $$< $$($(1)_inputs) flow/cts.tcl $$($(1)_sdc)
+	@$(STAMP) $$@ $$< $$($(1)_inputs) flow/cts.tcl flow/clock_gates.tcl $$($(1)_sdc)
 $$($(1)_dir)/6_cts.odb: $$($(1)_dir)/stamps/cts
 	$$(call run_openroad,$(1),6_cts,,flow/cts.tcl)
 	@cat $$($(1)_dir)/reports/stages_cts.txt
@@ -157,6 +157,15 @@ rob_bank-scan-shift rob_top-scan-shift: %-scan-shift:
 reset-x:
 	$(PYTHON) scripts/reset_x.py $(RESET_X_ARGS)
 
+# Flat timing of the finished top with the banks' netlists and SPEF, a session for each mode
+# and corner (FLAT_MODES, FLAT_CORNERS), and the size figures of a finished level
+.PHONY: flat-timing rob_bank-sizes rob_top-sizes
+flat-timing:
+	FLAT_THREADS=$(THREADS) sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+rob_bank-sizes rob_top-sizes: %-sizes:
+	LEVEL=$* openroad -no_init -exit -threads 1 scripts/check_sizes.tcl
+
 # The README's test command, run by CI: the specification's model, the bench and its mutants at
 # both levels, and the flow through global placement of the bank with the checks that need it.
 # The three parts run side by side: 5 + 5 cores of sign-off and 4 threads of flow.
@@ -179,3 +188,28 @@ test-flow: ci-bank rob_bank-place rob_top-synth rob_top-floorplan
 	signoff run signoff/rob_top.toml --early $(BUILD_DIR)/rob_top/1_synth.v --out $(ci_dir)/rob_top_early
 	LEVEL=rob_bank CHECK_DB=$(BUILD_DIR)/rob_bank/4_gplace.odb openroad -no_init -exit scripts/check_floorplan.tcl
 	tests/cases/floorplan_bad/run.sh $(BUILD_DIR)/rob_top/2_floorplan.odb
+
+# Every level from a clean checkout to GDS, the bank's views from its routed database, sign-off
+# at each level in both modes and the project's own scripts on the final databases. Every part
+# runs; the target fails at the end if any part failed. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_JOBS := 8
+SIGNOFF_ARGS ?=
+own_checks := reset-x rob_bank-final-scan-shift rob_top-final-scan-shift flat-timing rob_bank-sizes rob_top-sizes
+
+.PHONY: signoff own-checks rob_bank-final-scan-shift rob_top-final-scan-shift
+signoff:
+	$(MAKE) THREADS=8 rob_bank-final
+	$(MAKE) THREADS=8 rob_top-final
+	@status=0; \
+	signoff run signoff/rob_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/rob_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(own_checks)
+
+rob_bank-final-scan-shift: $(BUILD_DIR)/rob_bank/6_final.odb
+	$(PYTHON) scripts/scan_shift.py rob_bank --db $<
+rob_top-final-scan-shift: $(BUILD_DIR)/rob_top/6_final.odb $(BUILD_DIR)/rob_bank/6_final.odb
+	$(PYTHON) scripts/scan_shift.py rob_top --db $< --bank-db $(BUILD_DIR)/rob_bank/6_final.odb

@@ -118,3 +118,90 @@ check that covers it. Run names are those of the testbench (``+test=NAME``).
        24,000 and 14,000, and the floorplan is sized from the synthesized
        netlist.
      - the cell counts in the run records
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found six more
+cases, listed here as S1 to S6. Each got a directed test, an assertion or a
+floorplan check that shows it. Run names are those of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - The op at position 20 commits with an exception. Before the core's
+       flush (T, 20) arrives, a branch at 30 resolves as mispredicted and its
+       flush (T, 30) is applied. If any applied flush cleared the retire
+       stop, ops 21 to 30 would retire past the exception, and the core's
+       flush would then be out of range and lost.
+     - high
+     - A flush younger than the exception op never releases the stop. One
+       older than it releases it (the exception op is freed), and one at the
+       exception op releases it only when it comes after that op was first
+       shown on ``ret_*``. The interface gives the table.
+     - ``exception`` (eight forms: wrong-path flush before and after the
+       exception op is shown, under ``ret_ready`` stalls, and older flushes)
+   * - S2
+     - A divide completes with entry 37 after its op was flushed and the
+       entry was handed to a load of another thread, which is then marked
+       done. A late wrong-path flush after the thread has refilled frees ops
+       of the correct path.
+     - high
+     - The interface states the rule for the execution clusters: no
+       completion of an op after the edge of the flush that freed it, and no
+       flush from a freed op from the second edge after that flush.
+       ``cmp_ready`` stays high outside reset.
+     - every run: the testbench checks the rule on its own completion and
+       flush ports, and that ``cmp_ready`` is high
+   * - S3
+     - The completion of a thread's head op reaches the pins while a scan of
+       that thread is in flight. The scan reads done as 0, commits nothing
+       and puts the thread to sleep, and no later completion will name the
+       head.
+     - high
+     - None needed. Every retire stage from the gather to the commit
+       watches the completion pin registers for the first op's entry, so a
+       completion taken while the scan was in flight counts as a wake-up, and
+       a group dropped at the output register wakes its thread.
+     - ``empty`` (head completed at 16 offsets around the scans, the held-off
+       form across a ``ret_ready`` rise, and a 64-cycle retire bound checked
+       in every run)
+   * - S4
+     - A misaligned head shares a list row with the written tail. A new group
+       writes the row's other slots in the cycle that the retire scan reads
+       it, and the macro returns undefined indices.
+     - high
+     - None needed. The scan compares its row addresses with the rows
+       dispatch writes in that cycle, including the held third row, and
+       waits without going to sleep.
+     - ``empty`` (a group written at 16 offsets around the scans at every
+       tail alignment, with the list macro model's collision check armed)
+   * - S5
+     - The retire pins spread over the notch's whole south edge put about
+       180 of them in the east strip, so the reduced outline would have to
+       move pins that must stay in place.
+     - medium
+     - None needed. The edge table already places every retire pin in lane
+       order west of the strip (1.0 to 47.5 um along the 48.7 um the strip
+       leaves).
+     - the floorplan check (``strip``), with a failing case that moves one
+       retire pin into the strip
+   * - S6
+     - Positions 10 to 17 are held on ``ret_*`` under ``ret_ready`` low when
+       an interrupt's flush (T, 9) arrives. Freeing them either drops
+       ``ret_valid`` without a transfer or retires flushed ops and frees
+       their entries twice.
+     - high
+     - A group in the output register counts as retired. The flush frees
+       only positions after the last op on ``ret_*``, and cancels the
+       thread's committed groups behind the register, which are scanned again
+       if kept.
+     - ``flush`` (held groups at two alignments, interrupts at 16 offsets,
+       committed groups behind the held one)

@@ -238,7 +238,8 @@ Completion
 
 Each of the eight completion ports transfers independently at an edge where
 its ``cmp_valid[k]`` and ``cmp_ready[k]`` are high. ``cmp_ready`` is high in
-every cycle outside reset. A completion marks the op in the named entry done
+every cycle from the edge at which it rises after a reset (see Reset) until
+the next reset. A completion marks the op in the named entry done
 and stores its exception code.
 
 .. list-table::
@@ -256,6 +257,8 @@ and stores its exception code.
      - the lower-numbered port's completion acts; the others count as stray
    * - completion and flush of its op at the same edge
      - the flush wins; the completion is dropped and not counted
+   * - completion at the edge of a flush that keeps its op
+     - acts as usual
 
 The execution clusters complete each op once, after its tag has been seen on
 ``iq_tag_*``, and never at an edge after the one at which a flush that freed
@@ -269,12 +272,13 @@ the rule on its own completion ports.
 Flush
 -----
 
-``flush_ready`` is high in every cycle outside reset, so a flush can transfer
-at every edge. A flush ``(T, p)`` keeps position ``p`` and frees every
+``flush_ready`` is high in every cycle from the edge at which it rises after a
+reset until the next reset, so a flush can transfer at every edge. A flush ``(T, p)`` keeps position ``p`` and frees every
 younger op of thread ``T`` that has not been retired. It is applied only when
 ``p`` lies in ``[head - 1, tail - 1]``, that is when ``(p - head + 1) mod 256
-<= count[T]``, judged against the head and tail left by every earlier flush
-and dispatch. A flush outside the range changes nothing except
+<= count[T]``, judged against the tail left by every earlier flush and
+dispatch and against the head before any retire transfer at the flush's own
+edge. A flush outside the range changes nothing except
 ``IGNORED_FLUSHES``, which counts it. A flush at ``p = head - 1`` frees every
 live op of the thread that has not been retired, and on an empty thread frees
 nothing and is applied.
@@ -311,9 +315,8 @@ transfers.
    * - flushes of two different threads at consecutive edges
      - both applied independently
 
-A flush, like a completion, must come from an op that is live. From the
-second edge after an applied flush, the core presents no flush from an op
-that the flush freed: once the thread has dispatched again, its positions
+From the second edge after an applied flush, the core presents no flush
+from an op that the flush freed: once the thread has dispatched again, its positions
 are reused and such a flush would free ops of the correct path. At the first
 edge after it, such a flush (say ``(T, 35)`` after ``(T, 30)``) is still
 ignored and counted, as the table shows, because a dispatch of ``T`` at that
@@ -327,13 +330,15 @@ Each thread retires its ops in program order in groups of up to eight
 consecutive positions starting at its head. A group is offered on
 ``ret_*`` and transfers at an edge where ``ret_valid`` and ``ret_ready`` are
 high. At the transfer the head advances, ``count[T]`` falls by the number of
-ops, and their entries are freed. While ``ret_ready`` is low the offered
-group and ``ret_valid`` hold unchanged. Groups of different threads may
-interleave in any order.
+ops, and their entries are freed. Once ``ret_valid`` is high, it and the
+offered group hold unchanged until the transfer. ``ret_valid`` may rise
+whatever ``ret_ready`` shows, as usual for a valid and ready pair. Groups of
+different threads may interleave in any order.
 
-An op is retired only once it is done. A group holds the longest run of
-consecutive done ops from the head, ending at the first op with a nonzero
-exception code, which is the group's last lane.
+An op is retired only once it is done. A group holds done ops only, and
+ends at the first op with a nonzero exception code, which is then the
+group's last lane. How the done ops of a thread are split into groups is
+left to the design (see the end of this section).
 
 After an op ``X`` with an exception, the thread retires nothing until an
 applied flush releases the stop:
@@ -355,8 +360,9 @@ applied flush releases the stop:
 
 No op is retired twice, none is skipped, and no flushed op is retired.
 Whatever the timing of completions, list writes and ``ret_ready``, a thread
-whose head op is done and not held by a stop is offered again within 64
-cycles of ``ret_ready`` staying high.
+whose head op is done and not held by a stop is offered within 64 cycles,
+counted from the later of the edge at which its head op's completion
+transferred and the edge from which ``ret_ready`` stays high.
 
 With four threads dispatching full groups and ops completed promptly, the
 block retires eight ops a cycle. A single thread alone also retires eight a
@@ -390,8 +396,12 @@ as 0 when the margin is larger than the cap) or
 ``count[T] < cap - GATE_OFF_MARGIN`` and ``iq_occupancy[T] <
 IQ_SHARE_OFF``. Otherwise it holds, and where both hold (an off margin
 below the on margin) it rises. ``cap`` is the current cap, and a margin
-larger than the cap counts as 0. The output
-follows its inputs within three cycles.
+larger than the cap counts as 0. The output follows its inputs within three
+cycles, and the two inputs are not sampled together: the gate at edge ``e``
+judges ``count[T]`` as it stood after edge ``e - 2`` and ``iq_occupancy[T]``
+as sampled at edge ``e - 1``. So the gate can fall, for example, when the
+occupancy drops below its level one cycle after the count has risen back
+above its own.
 
 Changing a cap while threads are running takes effect within three cycles.
 A thread whose count is above a lowered cap keeps its ops and dispatches
@@ -516,8 +526,9 @@ last a single cycle. At the first edge where ``rst_n`` is sampled low:
 
 Within three edges every thread is empty (head and tail 0), every entry is
 free, every op in flight is dropped, the registers hold their reset values
-and the counters are 0. A request taken before the reset gets no reply, and
-a group offered on ``ret_*`` before the reset is withdrawn.
+and the counters are 0. A request taken before the reset gets no reply, a
+group offered on ``ret_*`` before the reset is withdrawn, and offers between
+the block and its banks are discarded.
 
 The readies rise again some edges after ``rst_n`` is sampled high, once every
 part of the block behind the port is out of reset; no port accepts a

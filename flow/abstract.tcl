@@ -18,11 +18,15 @@ rename ::set_driving_cell {}
 rename ::flow_raw_set_driving_cell ::set_driving_cell
 set_flow_parasitics
 
-if {[file exists $level_dir/6_final.spef] && [string match 6_* $source]} {
+if {[file exists $level_dir/6_final.spef] && [string match 6_final* $source]} {
   read_spef $level_dir/6_final.spef
-  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
+}
+
+# A database with its clock tree gives the tree's insertion delay
+if {[llength [get_cells -quiet clkbuf_*]]} {
+  set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
 

@@ -414,6 +414,17 @@ proc build_fanout_trees {threshold fanout buffer_master} {
   }
 }
 
+# Hold repair that stops at its buffer limit (RSZ-0060) leaves the misses it could not mend,
+# which the stage reports show; the run goes on so that later stages can be judged
+proc repair_hold {margin buffer_pct} {
+  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_pct} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "Hold repair stopped at its buffer limit: $message"
+  }
+}
+
 # Setup and hold of each repair corner with the clock's insertion delay and skew, to the log
 # and reports. Slacks in ps, worst and total.
 proc report_corners {stage} {

@@ -30,7 +30,8 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -apply_ndr none
+  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets \
+  -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # Leaf nets of the tree: reached through tree buffers only, loading registers or clock gates
@@ -112,6 +113,10 @@ dict for {inst pins} $detached {
 }
 detailed_placement
 
+estimate_parasitics -placement
+source flow/clock_gates.tcl
+balance_clock_gates
+
 # Port budgets now follow the tree
 set ::clock_tree_built 1
 read_flow_sdc
@@ -122,7 +127,7 @@ repair_timing -setup -setup_margin $repair_setup_margin
 estimate_parasitics -placement
 report_corners cts_setup
 
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffer_pct
+repair_hold $repair_hold_margin $repair_hold_buffer_pct
 estimate_parasitics -placement
 report_corners cts_hold
 

@@ -25,13 +25,13 @@ check_supply_pins
 
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set drc_report $reports_dir/droute_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_end_iteration
 
 # Antennas; each repair needs another pass of the router
 set antennas [check_antennas -report_file $reports_dir/droute_antennas.txt]
 if {$antennas > 0} {
   repair_antennas -iterations 5
-  detailed_route -output_drc $drc_report -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_end_iteration
   set antennas [check_antennas -report_file $reports_dir/droute_antennas.txt]
 }
 puts "Antenna violations after detailed routing: $antennas"

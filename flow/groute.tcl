@@ -12,8 +12,13 @@ set stage_summary $reports_dir/stages_groute.txt
 close [open $stage_summary w]
 
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
-set_global_routing_layer_adjustment $route_signal_layers $route_layer_adjustment
-global_route -congestion_report_file $reports_dir/congestion.rpt -verbose
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# Overflow is reported and kept rather than stopping the run, so that detailed routing shows
+# what it leaves; the overflow is in the stage summary and the congestion report
+global_route -congestion_report_file $reports_dir/congestion.rpt -verbose -allow_congestion \
+  -congestion_iterations $route_overflow_iterations
 estimate_parasitics -global_routing
 report_corners groute_raw
 
@@ -21,14 +26,14 @@ report_corners groute_raw
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_hold_buffer_pct
+repair_hold $repair_hold_margin $repair_hold_buffer_pct
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 
 # Antennas

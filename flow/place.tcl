@@ -21,6 +21,12 @@ if {$step eq "global"} {
   remove_buffers
   source flow/scan_swap.tcl
 
+  # The routability mode estimates congestion with the global router's capacity
+  set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+  foreach {layer adjustment} $place_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+
   # scan_en and the other wide nets get trees after stitching
   set_dont_touch [get_nets scan_en]
   global_placement -timing_driven -routability_driven -density $place_density

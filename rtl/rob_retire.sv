@@ -160,6 +160,7 @@ module rob_retire
   logic [THREADS-1:0]                late_kill;
   logic [THREADS-1:0]                scan_kill;
   logic [THREADS-1:0]                pin_hit;
+  logic [THREADS-1:0]                pin_cancel;
   logic [THREADS-1:0]                apply_hit;
 
   logic                              commit_live;
@@ -177,6 +178,8 @@ module rob_retire
       pin_hit[t] = flush_pin_valid & (flush_pin_thread == thread_t'(t));
       apply_hit[t] = flush_apply_valid & (flush_apply_thread == thread_t'(t));
       flush_kill[t] = pin_hit[t] | apply_hit[t];
+      pin_cancel[t] = pin_hit[t] & ((read_stage & (read_thread == thread_t'(t)))
+                                    | (payload_stage & (payload_thread == thread_t'(t))));
       early_kill[t] = drop_kill[t] | flush_kill[t];
       late_kill[t] = commit_live & commit_restart & (commit_thread == thread_t'(t));
       scan_kill[t] = early_kill[t] | late_kill[t];
@@ -398,11 +401,12 @@ module rob_retire
       end
     end
 
-    // Sleep on the entry of an op that was not done
+    // Sleep on the entry of an op that was not done. A flush that cancels committed groups
+    // wakes the thread, since the scan must go back for them.
     always_ff @(posedge clk) begin
       if (reset) begin
         asleep <= 1'b0;
-      end else if (apply_hit[t] | drop_kill[t]) begin
+      end else if (pin_cancel[t] | apply_hit[t] | drop_kill[t]) begin
         asleep <= 1'b0;
       end else if (commit_mine & commit_sleep) begin
         asleep <= 1'b1;

@@ -37,7 +37,9 @@ set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2}
 
 # Placement
 set fanout_tree {32 16 BUFx6f_ASAP7_75t_L}
-set place_density 0.68
+# The target density sits just above the cells' share of the core, so that
+# placement spreads them over the whole core rather than packing the middle
+set place_density 0.62
 set max_slvt_pct 28.0
 
 # Clock tree; the payload macros' clock pins go on the register tree's leaves
@@ -54,9 +56,18 @@ set repair_hold_margin 10
 set repair_hold_buffer_pct 20
 
 # Routing. M1 carries only the cells' pins, and the clock stays on M4 and M5 as estimated.
+# Placement sees each layer's capacity less a share kept back for the detailed router, M2 the
+# most because the cells' pins are reached through it, so that it spreads the crowded middle.
+# Global routing keeps back less: with the placement's shares it ran 33,000 gcells over and
+# detoured so far that setup fell to -430 ps, and its guides only steer the detailed router.
 set route_signal_layers M2-M5
 set route_clock_layers M4-M5
-set route_layer_adjustment 0.05
+set place_layer_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.20}
+set route_layer_adjustments {M2 0.15 M3 0.10 M4 0.10 M5 0.10}
+set route_overflow_iterations 20
+
+# The detailed router stops after this iteration whatever is left, which its DRC report lists
+set route_end_iteration 4
 
 # Filler and decap cells, in each threshold flavour of the placed cells
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}

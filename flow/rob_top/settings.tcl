@@ -78,12 +78,18 @@ set cts_cluster_diameter 50
 # Repair after the tree and at global route, margins in ps
 set repair_setup_margin 10
 set repair_hold_margin 10
-set repair_hold_buffer_pct 20
+set repair_hold_buffer_pct 30
 
-# Routing. M1 carries only the cells' pins.
+# Routing. M1 carries only the cells' pins. Placement and global routing keep back the same
+# share of each layer for the detailed router, M2 the most.
 set route_signal_layers M2-M7
 set route_clock_layers M4-M7
-set route_layer_adjustment 0.10
+set place_layer_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+set route_layer_adjustments $place_layer_adjustments
+set route_overflow_iterations 20
+
+# The detailed router stops after this iteration whatever is left, which its DRC report lists
+set route_end_iteration 4
 
 # Filler and decap cells, in each threshold flavour of the placed cells
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}

@@ -37,6 +37,16 @@ expect "$bad" '^FAIL channels: settings ask for 14.0 um'
 expect "$bad" '^FAIL pins: iq_'
 [ $status -ne 0 ] && passed=$((passed + 1)) || { echo "expected a non-zero exit"; failed=$((failed + 1)); }
 
+echo "-- a retire pin moved into the strip"
+moved=${TMPDIR:-/tmp}/floorplan_bad_moved_$$.odb
+CHECK_DB=$db MOVED_DB=$moved openroad -no_init -exit $case_dir/move_retire_pin.tcl > /dev/null 2>&1
+strip=$(check "$moved" flow/rob_top/settings.tcl)
+status=$?
+rm -f "$moved"
+echo "$strip" | grep '^FAIL'
+expect "$strip" '^FAIL strip: ret_payload\[511\] at x'
+[ $status -ne 0 ] && passed=$((passed + 1)) || { echo "expected a non-zero exit"; failed=$((failed + 1)); }
+
 echo "-- missing database"
 missing=$(check $case_dir/missing.odb flow/rob_top/settings.tcl)
 status=$?

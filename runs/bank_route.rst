@@ -1,0 +1,107 @@
+Bank: clock tree and routing
+============================
+
+The bank's first runs past placement, ``make rob_bank-final`` with the bank's
+flow constraints. Each attempt below changed what the one before showed to
+be wrong. The RTL is that of commit ``4453263`` (payload macros held off in
+shift).
+
+Attempt 1: the router does not converge
+---------------------------------------
+
+Placement at a target density of 0.68, then the clock tree with the payload
+macros on the register tree's leaves, setup and hold repair at SS and FF in
+one session, global routing with 5% of each layer kept back, and detailed
+routing on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup WNS (ps)
+     - SS hold WNS (ps)
+     - FF hold WNS (ps)
+     - cell area (um2)
+     - utilization
+   * - detailed placement (ideal clock)
+     - +3.1
+     -
+     -
+     - 3,228
+     - 59.1%
+   * - clock tree, before repair
+     - -53.8
+     - -42.0
+     - -31.6
+     -
+     -
+   * - clock tree, repaired
+     - +9.5
+     - +28.0
+     - +10.0
+     - 3,601
+     - 65.1%
+   * - global route, repaired
+     - +2.0
+     - +28.7
+     - +10.0
+     - 3,609
+     - 65.2%
+
+Global routing reported no overflow, but the detailed router did not
+converge:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 70486.     (iteration 0, 18 min)
+   [INFO DRT-0199]   Number of violations = 63354.     (iteration 1, 17 min)
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Short                0  10110    669   4132    143   4430    115    260
+   eolKeepOut           0  11874      0   6525      0   8192      0   1017
+
+The run was stopped there. Three causes were read from the run. Global
+routing kept back only 5% of each layer, so it saw room that the detailed
+router, which reaches every cell pin through M2, does not have. Placement at
+a density of 0.68 packed the cells into the middle and north of the core
+and left the southern corners empty (``runs/rob_bank_place.png`` shows the
+same packing). Hold repair inserted 1,671 buffers for 1,346 endpoints, most
+of them input ports whose registers sit behind clock gates, which the tree
+builder clocks up to 50 ps off the mean.
+
+Attempt 2: realistic capacity, spread placement
+-----------------------------------------------
+
+The target density went to 0.62, just above the cells' share of the core,
+and placement and global routing both kept back 35% of M2, 25% of M3 and M4
+and 20% of M5. The cells now cover the whole core. Global routing then
+showed the real shortage, almost all of it on the horizontal layers and in
+the middle 40 um of the bank's width, at every height:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Total Overflow
+   M2              127215        118098           92.83%    11266
+   M3              210773        188062           89.22%     3579
+   M4              161985        140569           86.78%    15644
+   M5              156851        108284           69.04%     2559
+   Total           656824        555013           84.50%    33048
+
+The detours that followed lengthened the clock tree from 292 to 392 ps of
+insertion delay and took setup at SS to -430 ps before repair, so the run
+was stopped after the first global route.
+
+The shortage is the bank's own: the completion decode, the flush compare, the
+per-thread counts and the two 64-entry gathers each reach every entry, so
+the wires of every entry cross the middle of the core. With routing held to
+M1 to M5 and the core held to 54% at the start, the netlist needs fewer or
+shorter horizontal wires. That is work for the RTL and the floorplan, which
+has not been done.
+
+Attempt 3
+---------
+
+Placement keeps the shares of attempt 2, and global routing keeps back only
+15% of M2 and 10% of the other layers, so that its guides stay direct and
+the detailed router spreads the wires. The detailed router stops after its
+fifth iteration whatever is left, so that the first full pass reaches a
+database, a GDS and sign-off.
