@@ -395,11 +395,10 @@ as 0 when the margin is larger than the cap) or
 ``iq_occupancy[T] >= IQ_SHARE_ON``. It falls only when both
 ``count[T] < cap - GATE_OFF_MARGIN`` and ``iq_occupancy[T] <
 IQ_SHARE_OFF``. Otherwise it holds, and where both hold (an off margin
-below the on margin) it rises. ``cap`` is the current cap, and a margin
-larger than the cap counts as 0. The output follows its inputs within three
-cycles, and the two inputs are not sampled together: the gate at edge ``e``
-judges ``count[T]`` as it stood after edge ``e - 2`` and ``iq_occupancy[T]``
-as sampled at edge ``e - 1``. So the gate can fall, for example, when the
+below the on margin) it rises. ``cap`` is the current cap. The output follows its inputs within three
+cycles, and the two inputs are not sampled together: the gate loaded at
+edge ``e`` judges ``count[T]`` as the ports left it after edge ``e - 3`` and
+``iq_occupancy[T]`` as sampled at edge ``e - 1``. So the gate can fall, for example, when the
 occupancy drops below its level one cycle after the count has risen back
 above its own.
 

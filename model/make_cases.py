@@ -19,12 +19,18 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
 # Command codes, as tb/rob_tb.sv reads them
-END, DISP, CMP, FLUSH, QUIET, CFG, CHECK, SET, WAITRET, RESET, AUTO, DRAIN, IDLE, BURST = range(14)
+(END, DISP, CMP, FLUSH, QUIET, CFG, CHECK, SET, WAITRET, RESET, AUTO, DRAIN, IDLE, BURST,
+ WAITSHOWN, REBASE) = range(16)
 JOIN = 1
 FROM_BENCH_STRAY = 2
 FROM_BENCH_IGNORED = 4
+FROM_BENCH_THREAD = 8
 
-SET_LLC, SET_IQ, SET_RET_READY, SET_RSP_READY = range(4)
+SET_LLC, SET_IQ, SET_RET_READY, SET_RSP_READY, SET_RET_HOLD = range(5)
+
+# Position of a group that the bench judges from what it saw on ret_*, and stream ops that may be freed
+POSITION_FROM_BENCH = 0xFFFFFFFE
+OPTIONAL = 0x8000
 BURST_STRAY, BURST_IGNORED = range(2)
 
 # AUTO fields
@@ -36,6 +42,7 @@ AUTO_DOUBLE_COMPLETION = 1 << 16
 AUTO_TWIN_PORTS = 1 << 17
 AUTO_EMPTY_GROUPS = 1 << 28
 AUTO_STALLED_FLUSHES = 1 << 29
+AUTO_INTERRUPTS = 1 << 30
 FIGURE_WORKLOAD, FIGURE_SINGLE, FIGURE_STALLED = 1, 2, 3
 
 ALWAYS = 256
@@ -58,11 +65,15 @@ class Script:
         self.ports = random.Random(seed * 7919 + 1)
         self.words = []
         self.quiet_since_traffic = True
+        self.freed_last_edge = set()
+        self.settle_cycles = 40
 
-    def emit(self, op, a=0, b=0, c=0, d=0, flags=0):
+    def emit(self, op, a=0, b=0, c=0, d=0, flags=0, edge=False):
         for value, width in ((a, 16), (b, 32), (c, 32), (d, 32)):
             if not 0 <= value < (1 << width):
                 raise ModelError("field out of range in %s" % self.name)
+        if not edge:
+            self.freed_last_edge = set()
         self.words.append((op << 120) | (flags << 112) | (a << 96) | (b << 64) | (c << 32) | d)
 
     def traffic(self):
@@ -72,6 +83,8 @@ class Script:
 
     def dispatch(self, thread, lanes):
         serials, first = self.model.dispatch(thread, lanes)
+        if first is not None and self.model.threads[thread].uncertain:
+            first = POSITION_FROM_BENCH
         self.emit(DISP, thread, lanes, first if first is not None else 0xFFFFFFFF)
         self.traffic()
         return serials
@@ -91,14 +104,22 @@ class Script:
             self.edge(complete=[(thread, serial, exceptions.get(serial, 0), None)
                                 for serial in batch])
 
-    def edge(self, dispatch=None, complete=(), flush=None):
+    def edge(self, dispatch=None, complete=(), flush=None, rising=False):
         """Commands that must transfer at one edge."""
         flushed = []
         flush_applied = None
+        source = 0
+        freed_before = self.freed_last_edge
         if flush is not None:
             flush = (flush[0], flush[1] % POSITIONS)
             thread, position = flush
-            flush_applied, flushed = self.model.flush(thread, position)
+            flush_applied, flushed, origin = self.model.flush(thread, position, rising=rising)
+            # A flush from an op that an applied flush freed may follow it only at the next edge
+            if origin is not None:
+                if origin.state == "flushed" and origin not in flushed and origin not in freed_before:
+                    raise ModelError("flush (%d, %d) from op %d, freed before the previous edge"
+                                     % (thread, position, origin.serial))
+                source = origin.serial + 1
         ports = []
         used = set()
         for thread, serial, exception, port in complete:
@@ -119,16 +140,19 @@ class Script:
             thread, lanes = dispatch
             discarded = flush is not None and flush[0] == thread
             dispatched, first = self.model.dispatch(thread, lanes, discarded=discarded)
+        if first is not None and self.model.threads[dispatch[0]].uncertain:
+            first = POSITION_FROM_BENCH
         words = []
         if flush is not None:
-            words.append((FLUSH, flush[0], flush[1], int(flush_applied), 0))
+            words.append((FLUSH, flush[0], flush[1], int(flush_applied), source))
         for port, thread, serial, exception in ports:
             words.append((CMP, thread, serial, exception, port))
         if dispatch is not None:
             words.append((DISP, dispatch[0], dispatch[1],
                           first if first is not None else 0xFFFFFFFF, 0))
         for number, (op, a, b, c, d) in enumerate(words):
-            self.emit(op, a, b, c, d, flags=JOIN if number else 0)
+            self.emit(op, a, b, c, d, flags=JOIN if number else 0, edge=True)
+        self.freed_last_edge = set(flushed)
         self.traffic()
         return dispatched, flush_applied
 
@@ -163,8 +187,14 @@ class Script:
 
     # Waits
 
-    def quiet(self, cycles=40):
+    def quiet(self, cycles=None):
         """Waits until the block has settled, then checks disp_ready and the fetch gates."""
+        if cycles is None:
+            cycles = self.settle_cycles
+        if any(state.shown for state in self.model.threads):
+            raise ModelError("a group held on ret_* keeps the block from settling")
+        if any(state.hold == "low" and self.model.committable(state) for state in self.model.threads):
+            raise ModelError("a group loaded while ret_ready is low keeps the block from settling")
         self.emit(QUIET, cycles)
         self.model.settle()
         self.quiet_since_traffic = True
@@ -176,7 +206,18 @@ class Script:
     def wait_retired(self, thread, serial):
         if not self.model.retired(thread, serial):
             raise ModelError("op %d of thread %d never retires" % (serial, thread))
+        self.model.mark_shown(thread, serial)
         self.emit(WAITRET, thread, serial)
+
+    def wait_shown(self, thread):
+        """Waits until the thread's group is held on ret_*."""
+        self.model.group_shown(thread)
+        self.emit(WAITSHOWN, thread)
+
+    def rebase(self, thread):
+        """Once the thread is empty, its positions count from its head again."""
+        self.model.rebase(thread)
+        self.emit(REBASE, thread)
 
     # Inputs
 
@@ -189,7 +230,29 @@ class Script:
         self.emit(SET, SET_IQ, value, thread)
 
     def set_ret_ready(self, chance):
+        """ret_ready high with this chance in 256; 0 closes the output, which needs a settled block."""
+        if chance == 0:
+            if not self.quiet_since_traffic:
+                raise ModelError("the output is closed before the block has settled")
+            self.model.hold_retire()
+        else:
+            self.model.open_retire()
         self.emit(SET, SET_RET_READY, chance)
+
+    def hold_thread(self, thread):
+        """ret_ready low whenever the thread's group is shown, high otherwise."""
+        self.model.hold_retire(thread)
+        self.emit(SET, SET_RET_HOLD, thread)
+
+    def open_with_flush(self, thread, position, applied=None):
+        """A flush at the edge at which ret_ready rises after being held low."""
+        self.emit(SET, SET_RET_READY, ALWAYS)
+        _, result = self.edge(flush=(thread, position % POSITIONS), rising=True)
+        if applied is not None and result != applied:
+            raise ModelError("flush (%d, %d) applied %s, expected %s"
+                             % (thread, position, result, applied))
+        self.model.open_retire()
+        return result
 
     def set_rsp_ready(self, chance):
         self.emit(SET, SET_RSP_READY, chance)
@@ -231,6 +294,12 @@ class Script:
     def read_threads(self):
         for thread in range(THREADS):
             self.read(REG_THREAD0 + thread)
+
+    def read_thread_from_bench(self, thread):
+        """THREADn with count and incomplete from the bench's scoreboard, while a group is held."""
+        request = packet(OP_READ, REG_THREAD0 + thread, 0)
+        reply = packet(0, REG_THREAD0 + thread, 0)
+        self.emit(CFG, 0, request, reply, 0xFFC0FFFF, flags=FROM_BENCH_THREAD)
 
     # Traffic of the bench's own
 
@@ -310,11 +379,11 @@ class Script:
                 handle.write("%032x\n" % word)
         with open(os.path.join(folder, self.name + "_retire.hex"), "w") as handle:
             handle.write(header)
-            handle.write("// %s: %d retired ops, thread epoch serial exception\n"
+            handle.write("// %s: %d retired ops, thread epoch serial exception (bit 15: may be freed)\n"
                          % (self.name, len(self.model.stream)))
             for op in self.model.stream:
-                handle.write("%02x%02x%08x%04x\n" % (op.thread, op.epoch & 0xFF,
-                                                     op.serial, op.exception))
+                handle.write("%02x%02x%08x%04x\n" % (op.thread, op.epoch & 0xFF, op.serial,
+                                                     op.exception | (OPTIONAL if op.optional else 0)))
 
 
 # Common steps
@@ -441,6 +510,250 @@ def complete_all(script, thread, shuffle=True):
     script.complete(thread, sorted(serials), shuffle=shuffle)
 
 
+SCAN_WINDOW = 16
+
+
+def head_across_scan(script, thread, offset):
+    """The head op completes offset edges after the op before it, which wakes the thread's scans.
+
+    The ops after the head are done beforehand, so the scans that the older
+    op's completion starts run over the head op as it completes. Each trial
+    takes 24 positions, so the alignment holds from one to the next.
+    """
+    serials = fill(script, thread, 3)
+    older, waiting = serials[7], serials[8]
+    script.complete(thread, serials[:7])
+    script.complete(thread, serials[9:], shuffle=True)
+    script.quiet(16)
+    if offset == 0:
+        script.edge(complete=[(thread, older, 0, None), (thread, waiting, 0, None)])
+    else:
+        script.edge(complete=[(thread, older, 0, None)])
+        if offset > 1:
+            script.idle(offset - 1)
+        script.edge(complete=[(thread, waiting, 0, None)])
+    script.wait_retired(thread, serials[-1])
+    script.idle(4)
+
+
+def head_across_release(script, thread, offset):
+    """A done group held off by ret_ready low; the next group's head completes around the release."""
+    serials = fill(script, thread, 3)
+    waiting = serials[8]
+    script.quiet(16)
+    script.set_ret_ready(0)
+    script.complete(thread, serials[:8] + serials[9:16], shuffle=True)
+    script.idle(10)
+    if offset < SCAN_WINDOW // 2:
+        script.edge(complete=[(thread, waiting, 0, None)])
+        script.idle(SCAN_WINDOW // 2 - offset)
+        script.set_ret_ready(ALWAYS)
+    else:
+        script.set_ret_ready(ALWAYS)
+        if offset > SCAN_WINDOW // 2:
+            script.idle(offset - SCAN_WINDOW // 2)
+        script.edge(complete=[(thread, waiting, 0, None)])
+    script.complete(thread, serials[16:], shuffle=True)
+    script.wait_retired(thread, serials[-1])
+
+
+def dispatch_across_scan(script, thread, alignment):
+    """Done ops at a misaligned head end at the tail, and a group is dispatched there offset edges later.
+
+    One to three ops end at the tail, which stands at the given position mod
+    8, and complete at one edge. The group that fills the eight positions
+    then goes to the tail. The done ops share a list row with the tail, or
+    end the row before it when the tail is a multiple of four, so the scans
+    that their completion wakes read the row that the group writes. Every
+    trial leaves the thread empty at the same alignment.
+    """
+    sizes = [size for size in (1, 2, 3) if (alignment - size) % 4]
+    size = sizes[thread % len(sizes)]
+    bring_to(script, thread, (alignment - size) % 8)
+    for offset in range(SCAN_WINDOW):
+        done = script.dispatch(thread, size)
+        script.idle(8)
+        completions = [(thread, serial, 0, None) for serial in done]
+        if offset == 0:
+            group, _ = script.edge(dispatch=(thread, 8 - size), complete=completions)
+        else:
+            script.edge(complete=completions)
+            if offset > 1:
+                script.idle(offset - 1)
+            group = script.dispatch(thread, 8 - size)
+        script.wait_retired(thread, done[-1])
+        script.complete(thread, group)
+        script.wait_retired(thread, group[-1])
+        script.idle(2)
+    script.quiet(16)
+
+
+def flush_across_commit(script, thread, offset):
+    """A held group, eight ops behind it completed at one edge, and an interrupt offset edges later.
+
+    The ops behind are freed whether their scans have committed them or not,
+    and only the held group retires.
+    """
+    serials = fill(script, thread, 2)
+    state = script.model.threads[thread]
+    script.quiet(16)
+    script.hold_thread(thread)
+    script.complete(thread, serials[:8])
+    script.wait_shown(thread)
+    script.idle(4)
+    behind = [(thread, serial, 0, None) for serial in serials[8:]]
+    if offset == 0:
+        script.edge(complete=behind, flush=(thread, state.head - 1))
+    else:
+        script.edge(complete=behind)
+        if offset > 1:
+            script.idle(offset - 1)
+        script.flush(thread, state.head - 1, applied=True)
+    script.set_ret_ready(ALWAYS)
+    script.wait_retired(thread, serials[0])
+    script.quiet(16)
+    if state.uncertain:
+        script.rebase(thread)
+
+
+HELD_FORMS = ("interrupt", "interrupt_done", "inside", "inside_done", "last", "beyond")
+
+
+def flush_held_group(script, thread, form, alignment):
+    """A flush while the thread's first group is held on ret_* under ret_ready low.
+
+    The held group is the run of done ops from the head, up to eight. How
+    many the design puts in it is its own choice, so ops that may lie beyond
+    it are optional in the retire stream and the bench judges positions from
+    what it saw until the thread is empty again. With _done the next eight
+    ops are done too and wait, committed or not, behind the held group; they
+    are freed by a flush before them.
+    """
+    bring_to(script, thread, alignment)
+    serials = fill(script, thread, 3)
+    state = script.model.threads[thread]
+    script.quiet()
+    script.hold_thread(thread)
+    if form == "beyond":
+        done = serials[:9] + serials[10:16]
+    elif form.endswith("_done"):
+        done = serials[:16]
+    else:
+        done = serials[:8]
+    script.complete(thread, done, shuffle=True)
+    script.wait_shown(thread)
+    script.idle(12)
+    offset = {"interrupt": -1, "interrupt_done": -1, "inside": 3, "inside_done": 3, "last": 7,
+              "beyond": 9}[form]
+    script.flush(thread, state.head + offset, applied=True)
+    after = script.dispatch(thread, 8)
+    script.idle(12)
+    script.read_thread_from_bench(thread)
+    script.set_ret_ready(ALWAYS)
+    complete_all(script, thread)
+    script.wait_retired(thread, after[-1])
+    script.quiet()
+    script.read(REG_THREAD0 + thread)
+    if state.uncertain:
+        script.rebase(thread)
+
+
+STOP_FORMS = ("retired", "held", "held_release", "closed", "blocked", "blocked_at_stop",
+              "rising_at_stop", "older")
+
+
+def take_output(script, thread):
+    """Holds one op of another thread on ret_*, so that nothing else can be shown.
+
+    This does not rest on how the output register treats ret_ready while it
+    is empty: it is full and held.
+    """
+    blocker = (thread + 1) % THREADS
+    serials = script.dispatch(blocker, 1)
+    script.quiet()
+    script.hold_thread(blocker)
+    script.complete(blocker, serials)
+    script.wait_shown(blocker)
+
+
+def stop_and_flush(script, thread, form, lead):
+    """Op X with an exception, met by a flush at, before or after it.
+
+    Ops before X retire first, so that X heads the thread and a group shown
+    while retire is held holds X alone. The wrong-path flush keeps position
+    X + 8, which is not done, and some ops after it are done. Forms:
+    retired, X shown and taken before the flush; held, X held on ret_*;
+    held_release, as held, then the flush at X while it is still held;
+    closed, ret_ready low from before X completes, which keeps the stop
+    whether or not the register shows X meanwhile; blocked, another
+    thread's group held on ret_* so that X cannot be shown;
+    blocked_at_stop and rising_at_stop, the flush at X while blocked or at
+    the edge at which ret_ready rises, which keep the stop; older, a flush
+    before X while blocked, which frees X.
+    """
+    serials = fill(script, thread, 2)
+    if lead:
+        script.complete(thread, serials[:lead])
+    script.quiet()
+    stop = serials[lead + 2] if form == "older" else serials[lead]
+    wrong = serials[lead + 8]
+    done = serials[lead:lead + 8] + serials[lead + 9:lead + 11]
+    code = script.random.randint(1, 15)
+    state = script.model.threads[thread]
+
+    if form == "retired":
+        script.complete(thread, done, exceptions={stop: code}, shuffle=True)
+        script.wait_retired(thread, stop)
+    elif form in ("held", "held_release"):
+        script.hold_thread(thread)
+        script.complete(thread, done, exceptions={stop: code}, shuffle=True)
+        script.wait_shown(thread)
+    elif form == "closed":
+        script.set_ret_ready(0)
+        script.complete(thread, done, exceptions={stop: code}, shuffle=True)
+        script.idle(20)
+    else:
+        take_output(script, thread)
+        script.complete(thread, done, exceptions={stop: code}, shuffle=True)
+        script.idle(20)
+
+    position = script.model.op(thread, stop).position
+    if form == "older":
+        script.flush(thread, position - 2, applied=True)
+        script.set_ret_ready(ALWAYS)
+    elif form == "blocked_at_stop":
+        script.flush(thread, position, applied=True)
+        script.set_ret_ready(ALWAYS)
+    elif form == "rising_at_stop":
+        script.open_with_flush(thread, position, applied=True)
+    else:
+        script.flush(thread, script.model.op(thread, wrong).position, applied=True)
+        if form == "held_release":
+            script.flush(thread, position, applied=True)
+        script.set_ret_ready(ALWAYS)
+    script.idle(30)
+    script.quiet()
+    script.read_threads()
+
+    # Ops left behind the stop may complete, and must still wait
+    if form in ("blocked_at_stop", "rising_at_stop"):
+        script.complete(thread, script.dispatch(thread, 8), shuffle=True)
+    else:
+        complete_all(script, thread)
+    script.idle(30)
+    script.quiet()
+    script.read(REG_THREAD0 + thread)
+    if state.stopped:
+        script.flush(thread, state.head - 1, applied=True)
+        script.quiet()
+        script.read(REG_THREAD0 + thread)
+    serials = script.dispatch(thread, 8)
+    script.complete(thread, serials, shuffle=True)
+    script.wait_retired(thread, serials[-1])
+    script.quiet()
+    script.read(REG_THREAD0 + thread)
+
+
 # Runs
 
 def case_workload():
@@ -487,6 +800,7 @@ def case_stalled():
 
 def case_empty():
     script = Script("empty", 4)
+    script.settle_cycles = 20
     draw = script.random
     for thread in range(THREADS):
         other = (thread + 1) % THREADS
@@ -530,6 +844,26 @@ def case_empty():
         script.quiet()
         script.read_threads()
     script.read(REG_IGNORED_FLUSHES)
+
+    # A head op completed at every edge around the scans that its older op's completion wakes,
+    # then a done group held off by ret_ready low while the next group's head waits
+    for thread, alignment in ((1, 0), (2, 5)):
+        bring_to(script, thread, alignment)
+        for offset in range(SCAN_WINDOW):
+            head_across_scan(script, thread, offset)
+    bring_to(script, 3, 3)
+    for offset in range(SCAN_WINDOW):
+        head_across_release(script, 3, offset)
+    script.quiet()
+    script.read_threads()
+
+    # Groups dispatched at every edge around the scans of the done group before them, which
+    # shares a list row with the tail unless the tail is a multiple of four. Tails at a row's
+    # start, where the scan decides whether to read the next row, go through every thread.
+    for alignment in range(8):
+        for thread in range(THREADS) if alignment % 4 == 0 else (alignment % THREADS,):
+            dispatch_across_scan(script, thread, alignment)
+    script.read_threads()
     script.finish()
     return script
 
@@ -621,7 +955,8 @@ def case_flush():
     script.edge(complete=[(2, serials[2], 0, None)])
     script.edge(complete=[(2, serials[0], 0, 5), (2, serials[0], 7, 2)])
     script.quiet()
-    script.edge(complete=[(2, serials[12], 0, 1)])
+    # A second completion of an op that stays done; serials[12] was freed and must not be named
+    script.edge(complete=[(2, serials[5], 0, 1)])
     script.quiet()
     script.read(REG_STRAY_COMPLETIONS)
     script.read(REG_THREAD0 + 2)
@@ -679,6 +1014,18 @@ def case_flush():
             script.read(REG_THREAD0 + thread)
             script.read(REG_THREAD0 + other)
 
+    # Flushes while a group is held on ret_*, before it, inside it, at its end and after it
+    for number, form in enumerate(HELD_FORMS):
+        for alignment in (0, 5):
+            flush_held_group(script, (number + alignment) % THREADS, form, alignment)
+    script.read_threads()
+
+    # The group behind a held one completes, and an interrupt frees it at every edge around its scans
+    bring_to(script, 0, 0)
+    for offset in range(SCAN_WINDOW):
+        flush_across_commit(script, 0, offset)
+    script.read_threads()
+
     # Repeated flushes of one thread at consecutive edges
     serials = fill(script, 0, 4)
     head = script.model.threads[0].head
@@ -729,7 +1076,7 @@ def case_exception():
     script.flush(1, script.model.threads[1].head - 1, applied=True)
     script.quiet()
 
-    # A flush past the exception, at an op not done, clears the stop
+    # A flush past the exception, at an op not done, keeps the stop until the flush at the exception
     serials = fill(script, 2, 2)
     script.complete(2, serials[:4] + serials[5:12] + serials[13:], exceptions={serials[1]: 2},
                     shuffle=True)
@@ -740,8 +1087,24 @@ def case_exception():
     script.quiet()
     script.read(REG_THREAD0 + 2)
     script.complete(2, [serials[4]])
+    script.idle(30)
     script.quiet()
     script.read(REG_THREAD0 + 2)
+    script.flush(2, script.model.threads[2].head - 1, applied=True)
+    script.quiet()
+    script.read(REG_THREAD0 + 2)
+    serials = script.dispatch(2, 8)
+    script.complete(2, serials, shuffle=True)
+    script.quiet()
+    script.read(REG_THREAD0 + 2)
+
+    # Wrong-path flushes after an exception, and flushes at or before it, in every way the
+    # output register can stand at the flush's edge
+    script.set_ret_ready(ALWAYS)
+    for number, form in enumerate(STOP_FORMS):
+        bring_to(script, number % THREADS, (3 * number) % 8)
+        stop_and_flush(script, number % THREADS, form, (0, 2, 5)[number % 3])
+    script.set_ret_ready(128)
 
     # Exceptions on every thread at once, under stalls
     groups = {}
@@ -985,6 +1348,22 @@ def case_caps():
     script.quiet()
     script.check()
     script.read_threads()
+
+    # The occupancy drops one cycle after the count has risen back to its fall level. The gate
+    # judges the count three edges old, so it falls although the two were never low together.
+    parked = fill(script, 2, 5)
+    script.quiet()
+    script.set_iq(2, 25)
+    script.quiet()
+    script.check()
+    parked += script.dispatch(2, 8)
+    script.set_iq(2, 5)
+    script.quiet()
+    script.read(REG_THREAD0 + 2)
+    script.complete(2, parked, shuffle=True)
+    script.set_iq(2, 0)
+    script.quiet()
+    script.read(REG_THREAD0 + 2)
     script.finish()
     return script
 
@@ -1049,6 +1428,22 @@ def case_config():
     script.read(REG_STRAY_COMPLETIONS)
     script.read(REG_IGNORED_FLUSHES)
 
+    # Completions counted to their own thread, heads waiting. Threads apart in bit 0 complete
+    # 15 and 3 or 12 and 1 ops, so every bank sees more of one than of the other and a count
+    # given to the wrong thread shows in both.
+    waiting = {thread: fill(script, thread, 2) for thread in range(THREADS)}
+    script.quiet()
+    early = {0: 15, 1: 3, 2: 12, 3: 1}
+    for thread in range(THREADS):
+        script.complete(thread, waiting[thread][1:1 + early[thread]], shuffle=True)
+    script.quiet()
+    script.read_threads()
+    script.complete_mixed([(thread, serials[0]) for thread, serials in waiting.items()])
+    for thread in range(THREADS):
+        script.complete(thread, waiting[thread][1 + early[thread]:])
+    script.quiet()
+    script.read_threads()
+
     # Registers at work: thread counts and the cap's effect
     serials = fill(script, 3, 3)
     script.quiet()
@@ -1092,8 +1487,8 @@ def case_stalls():
     script.set_ret_ready(160)
     script.set_rsp_ready(100)
     script.auto(3000, 0xF | AUTO_RANDOM_DISPATCH | AUTO_RANDOM_COMPLETION | AUTO_RANDOM_IQ
-                | AUTO_RANDOM_LLC | AUTO_DOUBLE_COMPLETION | AUTO_TWIN_PORTS | AUTO_EMPTY_GROUPS,
-                exception_rate=12, flush_rate=8, idle_rate=100, background=background)
+                | AUTO_RANDOM_LLC | AUTO_DOUBLE_COMPLETION | AUTO_TWIN_PORTS | AUTO_EMPTY_GROUPS
+                | AUTO_INTERRUPTS, exception_rate=12, flush_rate=16, idle_rate=100, background=background)
     script.set_ret_ready(ALWAYS)
     script.drain()
     script.read_threads()
@@ -1115,6 +1510,9 @@ def case_pool():
     script.read_threads()
     script.read(REG_STRAY_COMPLETIONS)
     script.read(REG_IGNORED_FLUSHES)
+
+    # Positions from 0 again, so that the macro of every op below is known
+    script.reset(2)
 
     # The whole pool taken, with the caps above every count so that only free rows hold
     # dispatch. Late ops at every macro, then every macro completed on every port, as the

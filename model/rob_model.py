@@ -81,6 +81,9 @@ class Op:
         self.exception = 0
         self.state = "live"       # live, retired, flushed
         self.freed_at = None      # dispatch count when the entry was freed
+        self.shown = False        # certainly seen on ret_* before now
+        self.optional = False     # may be freed instead, depending on the group split
+        self.released = False     # its stop was released before it retired
 
 
 class Thread:
@@ -89,12 +92,25 @@ class Thread:
         self.tail = 0
         self.settled_head = 0
         self.ops = {}
-        self.stopped = False
+        self.last_at = {}
+        self.stop = None
+        self.hold = None          # None, "low" (ret_ready low), "closed" (output taken) or "thread"
+        self.shown = []           # ops that may form the held group, oldest first
+        self.uncertain = False    # positions depend on the split of a held group
+        self.rebased = False
         self.serial = 0
         self.gate = 0
         self.rose = False
         self.fell = False
         self.moved = False
+
+    @property
+    def stopped(self):
+        return self.stop is not None
+
+    def offset(self, position):
+        """Place of a position from the head, with head - 1 as -1."""
+        return (position - self.head + 1) % POSITIONS - 1
 
     @property
     def count(self):
@@ -117,6 +133,7 @@ class RobModel:
         self.epoch = 0
         self.dispatches = 0
         self.stream = []
+        self.settled_stream = 0
         self.reset()
 
     # Reset and registers
@@ -156,7 +173,8 @@ class RobModel:
         if register in RESET_VALUES:
             return self.registers[register], 0x3FFFFF
         if REG_THREAD0 <= register < REG_THREAD0 + THREADS:
-            if not self.positions_known and self.threads[register - REG_THREAD0].count:
+            state = self.threads[register - REG_THREAD0]
+            if (not self.positions_known or state.uncertain) and state.count:
                 raise ModelError("thread register read while its count is unknown")
             return self.thread_register(register - REG_THREAD0)
         if register == REG_STRAY_COMPLETIONS:
@@ -249,8 +267,12 @@ class RobModel:
         exact while the count only rose or only fell and no other input of the
         gate moved; otherwise only a decided final state is certain.
         """
+        for op in self.stream[self.settled_stream:]:
+            op.shown = True
+        self.settled_stream = len(self.stream)
         for thread, state in enumerate(self.threads):
-            state.settled_head = state.head
+            if state.hold is None:
+                state.settled_head = state.head
             moves = int(state.rose) + int(state.fell) + int(state.moved)
             if moves > 1:
                 state.gate = self.gate_rule(thread, None)
@@ -276,7 +298,11 @@ class RobModel:
         load = [0] * MACROS
         for state in self.threads:
             for position in state.ops:
-                load[position % MACROS] += 1
+                # A rebased thread's positions are relative, so its ops may sit in any macro
+                if state.rebased:
+                    load = [value + 1 for value in load]
+                else:
+                    load[position % MACROS] += 1
         return load
 
     def dispatch(self, thread, lanes, discarded=False):
@@ -299,6 +325,7 @@ class RobModel:
             position = (first + lane) % POSITIONS
             op = Op(thread, serial, position, self.epoch)
             state.ops[position] = op
+            state.last_at[position] = op
             self.by_serial[thread][serial] = op
         state.tail = (state.tail + lanes) % POSITIONS
         state.rose = True
@@ -325,7 +352,10 @@ class RobModel:
                 op.exception = exception
                 outcomes.append("done")
                 continue
-            if op.state != "live" and op.freed_at != self.dispatches:
+            if op.state == "flushed":
+                raise ModelError("completion of thread %d op %d after the flush that freed it"
+                                 % (thread, serial))
+            if op.state == "retired" and op.freed_at != self.dispatches:
                 raise ModelError("completion of a freed entry that may be handed out again")
             self.stray = min(COUNTER_MAX, self.stray + 1)
             outcomes.append("stray")
@@ -337,11 +367,21 @@ class RobModel:
         count = (tail - head) % POSITIONS
         return (position - head + 1) % POSITIONS <= count
 
-    def flush(self, thread, position):
-        """Applies a flush and returns whether it was applied and the ops it freed."""
+    def flush(self, thread, position, rising=False):
+        """Applies a flush and returns whether it was applied, the ops it freed and its source.
+
+        The source is the op that the flush comes from, when that op is live or
+        was freed by a flush. With rising set, ret_ready rises at the flush's
+        edge, so nothing held by the closed output can have been shown before it.
+        """
         if not self.positions_known:
             raise ModelError("flush while positions are unknown")
         state = self.threads[thread]
+        if state.uncertain:
+            raise ModelError("flush of thread %d while its positions depend on a group split" % thread)
+        source = state.last_at.get(position)
+        if source is not None and source.state == "retired":
+            source = None
         outcomes = set()
         head = state.settled_head
         while True:
@@ -352,32 +392,79 @@ class RobModel:
         if len(outcomes) != 1:
             raise ModelError("flush outcome depends on retire timing")
         applied = outcomes.pop()
-        if applied:
-            kept = state.ops.get(position)
-            if kept is not None and kept.done:
-                raise ModelError("flush of a done op has no specified result")
         freed = []
-        if applied:
-            first = (position + 1) % POSITIONS
-            while first != state.tail:
-                op = state.ops.pop(first)
-                op.state = "flushed"
-                op.freed_at = self.dispatches
-                freed.append(op)
-                first = (first + 1) % POSITIONS
-            if freed:
-                state.fell = True
-            state.tail = (position + 1) % POSITIONS
-            state.stopped = False
-        else:
+        if not applied:
             self.ignored = min(COUNTER_MAX, self.ignored + 1)
+            self.retire()
+            self.after_event()
+            return applied, freed, source
+
+        # Ops in the output register count as retired: the flush acts at the held group's end
+        kept = state.offset(position)
+        if state.hold == "thread" and not state.shown and self.committable(state):
+            raise ModelError("flush while the held group of thread %d may be on ret_* or not" % thread)
+        # ret_valid may rise while ret_ready is low, so a group of the thread may be in the register
+        if state.hold == "low":
+            loadable = self.committable(state)
+            if rising or (loadable and kept < state.offset(loadable[-1].position)):
+                raise ModelError("flush of thread %d may meet a group loaded while ret_ready is low" % thread)
+        if state.shown:
+            end = state.offset(state.shown[-1].position)
+            first_uncertain = max(kept + 1, 1)
+            for op in state.shown[first_uncertain:]:
+                op.optional = True
+                state.uncertain = True
+            kept = max(kept, end)
+
+        # The retire stop, by the table in Retire
+        stop = state.stop
+        if stop is None:
+            for op in self.committable(state):
+                if op.exception and not op.released:
+                    stop = op
+        if stop is not None and kept == state.offset(stop.position):
+            if stop.shown and not rising:
+                stop.released = True
+                state.stop = None
+            elif state.hold == "closed" or rising or (state.shown and stop not in state.shown):
+                pass
+            else:
+                raise ModelError("whether the flush at thread %d op %d releases the stop depends on "
+                                 "when the op was shown" % (thread, stop.serial))
+
+        first = (state.head + kept + 1) % POSITIONS
+        while first != state.tail:
+            op = state.ops.pop(first)
+            op.state = "flushed"
+            op.freed_at = self.dispatches
+            freed.append(op)
+            first = (first + 1) % POSITIONS
+        if freed:
+            state.fell = True
+        state.tail = (state.head + kept + 1) % POSITIONS
         self.retire()
         self.after_event()
-        return applied, freed
+        return applied, freed, source
+
+    def committable(self, state):
+        """Done ops from the head that retire could take now, up to the first exception."""
+        ops = []
+        position = state.head
+        while state.stop is None and position != state.tail and len(ops) < 8:
+            op = state.ops[position]
+            if not op.done:
+                break
+            ops.append(op)
+            if op.exception:
+                break
+            position = (position + 1) % POSITIONS
+        return ops
 
     def retire(self):
         for thread, state in enumerate(self.threads):
-            while not state.stopped and state.head != state.tail:
+            if state.hold is not None:
+                continue
+            while state.stop is None and state.head != state.tail:
                 op = state.ops[state.head]
                 if not op.done:
                     break
@@ -387,8 +474,61 @@ class RobModel:
                 self.stream.append(op)
                 state.head = (state.head + 1) % POSITIONS
                 state.fell = True
-                if op.exception:
-                    state.stopped = True
+                if op.exception and not op.released:
+                    state.stop = op
+
+    # Output register held by ret_ready
+
+    def hold_retire(self, thread=None):
+        """ret_ready low: for every thread from a settled block, or only while this thread's group is shown.
+
+        With ret_ready low for every thread the register may still load one group.
+        """
+        if thread is None:
+            for state in self.threads:
+                if state.head != state.settled_head:
+                    raise ModelError("the output is closed before retire has settled")
+                state.hold = "low"
+        else:
+            self.threads[thread].hold = "thread"
+
+    def group_shown(self, thread):
+        """The bench has seen the thread's first group since the hold on ret_*, held there."""
+        state = self.threads[thread]
+        if state.hold != "thread":
+            raise ModelError("thread %d is not held" % thread)
+        state.shown = self.committable(state)
+        if not state.shown:
+            raise ModelError("thread %d has no group to show" % thread)
+        state.shown[0].shown = True
+        # The register is taken, so no other thread can show anything until it opens
+        for other in self.threads:
+            if other.hold in (None, "low"):
+                if other.head != other.settled_head:
+                    raise ModelError("the output is taken before retire has settled")
+                other.hold = "closed"
+
+    def open_retire(self):
+        for state in self.threads:
+            state.hold = None
+            state.shown = []
+        self.retire()
+        self.after_event()
+
+    def mark_shown(self, thread, serial):
+        self.op(thread, serial).shown = True
+
+    def rebase(self, thread):
+        """Positions of an emptied thread count again from 0, as the bench does from its head."""
+        state = self.threads[thread]
+        if state.ops or state.stop is not None or state.hold is not None:
+            raise ModelError("thread %d cannot be rebased before it is empty and open" % thread)
+        fresh = Thread()
+        fresh.serial = state.serial
+        fresh.gate = state.gate
+        fresh.rebased = True
+        self.threads[thread] = fresh
+        self.after_event()
 
     def retired(self, thread, serial):
         return self.op(thread, serial).state == "retired"

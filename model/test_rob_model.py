@@ -72,14 +72,14 @@ class FlushTest(unittest.TestCase):
 
     def test_head_minus_one_frees_everything(self):
         serials = dispatch(self.model, 2, 8)
-        applied, freed = self.model.flush(2, 255)
+        applied, freed, _ = self.model.flush(2, 255)
         self.assertTrue(applied)
         self.assertEqual([op.serial for op in freed], serials)
         self.assertEqual(self.model.threads[2].count, 0)
 
     def test_tail_minus_one_frees_nothing(self):
         dispatch(self.model, 2, 8)
-        applied, freed = self.model.flush(2, 7)
+        applied, freed, _ = self.model.flush(2, 7)
         self.assertTrue(applied)
         self.assertEqual(freed, [])
         self.assertEqual(self.model.threads[2].count, 8)
@@ -98,15 +98,23 @@ class FlushTest(unittest.TestCase):
         with self.assertRaises(ModelError):
             self.model.flush(3, 20)
 
-    def test_flush_of_a_done_op_is_refused(self):
+    def test_flush_of_a_done_op_behind_a_waiting_one_frees_only_younger_ops(self):
         serials = dispatch(self.model, 0, 8)
-        complete(self.model, 0, serials[3:4])
+        complete(self.model, 0, serials[3:5])
+        applied, freed, _ = self.model.flush(0, 3)
+        self.assertTrue(applied)
+        self.assertEqual([op.serial for op in freed], serials[4:])
+        self.assertTrue(self.model.op(0, serials[3]).done)
+
+    def test_completion_after_the_flush_that_freed_it_is_refused(self):
+        serials = dispatch(self.model, 0, 8)
+        self.model.flush(0, 2)
         with self.assertRaises(ModelError):
-            self.model.flush(0, 3)
+            complete(self.model, 0, serials[5:6])
 
     def test_completion_at_the_flush_edge_is_dropped(self):
         serials = dispatch(self.model, 0, 8)
-        _, freed = self.model.flush(0, 2)
+        _, freed, _ = self.model.flush(0, 2)
         outcomes = self.model.complete([(0, serials[5], 0), (0, serials[1], 0)], flushed=freed)
         self.assertEqual(outcomes, ["dropped", "done"])
         self.assertEqual(self.model.stray, 0)
@@ -119,7 +127,8 @@ class RetireTest(unittest.TestCase):
         model.complete([(1, serial, 5 if serial == 3 else 0) for serial in serials])
         self.assertEqual([op.serial for op in model.stream], [0, 1, 2, 3])
         self.assertTrue(model.threads[1].stopped)
-        applied, freed = model.flush(1, 3)
+        model.settle()
+        applied, freed, _ = model.flush(1, 3)
         self.assertTrue(applied)
         self.assertEqual(len(freed), 4)
         later = dispatch(model, 1, 2)
@@ -140,6 +149,178 @@ class RetireTest(unittest.TestCase):
         self.assertEqual(model.stream, [])
         complete(model, 0, serials[:1])
         self.assertEqual(len(model.stream), 8)
+
+
+class StopTest(unittest.TestCase):
+    """The table in Retire: what an applied flush does to the stop at exception op X."""
+
+    def setUp(self):
+        self.model = RobModel()
+        self.serials = dispatch(self.model, 0, 8) + dispatch(self.model, 0, 8)
+        self.model.settle()
+
+    def fault(self):
+        self.model.complete([(0, serial, 9 if serial == 2 else 0) for serial in self.serials[:8]])
+
+    def take_output(self):
+        blocker = dispatch(self.model, 1, 1)
+        self.model.settle()
+        self.model.hold_retire(1)
+        complete(self.model, 1, blocker)
+        self.model.group_shown(1)
+
+    def test_wrong_path_flush_after_the_stop_keeps_it(self):
+        self.fault()
+        self.model.mark_shown(0, 2)
+        applied, freed, _ = self.model.flush(0, 10)
+        self.assertTrue(applied)
+        self.assertEqual([op.serial for op in freed], self.serials[11:])
+        self.assertTrue(self.model.threads[0].stopped)
+        complete(self.model, 0, self.serials[8:11])
+        self.assertEqual([op.serial for op in self.model.stream], [0, 1, 2])
+        self.model.flush(0, 2)
+        self.assertFalse(self.model.threads[0].stopped)
+        self.assertEqual(self.model.threads[0].count, 0)
+
+    def test_flush_at_the_stop_before_it_is_certainly_shown_is_refused(self):
+        self.fault()
+        with self.assertRaises(ModelError):
+            self.model.flush(0, 2)
+
+    def test_flush_at_the_stop_while_it_cannot_be_shown_keeps_it(self):
+        self.take_output()
+        self.fault()
+        self.model.flush(0, 2)
+        self.model.open_retire()
+        self.assertTrue(self.model.threads[0].stopped)
+        later = dispatch(self.model, 0, 4)
+        complete(self.model, 0, later)
+        self.assertEqual([op.serial for op in self.model.stream if op.thread == 0], [0, 1, 2])
+        self.model.settle()
+        self.model.flush(0, 2)
+        self.assertFalse(self.model.threads[0].stopped)
+
+    def test_flush_at_the_edge_ret_ready_rises_keeps_the_stop(self):
+        self.take_output()
+        self.fault()
+        self.model.flush(0, 2, rising=True)
+        self.model.open_retire()
+        self.assertTrue(self.model.threads[0].stopped)
+
+    def test_flush_before_the_stop_frees_it(self):
+        self.take_output()
+        self.fault()
+        _, freed, _ = self.model.flush(0, 0)
+        self.assertIn(2, [op.serial for op in freed])
+        self.model.open_retire()
+        self.assertFalse(self.model.threads[0].stopped)
+        self.assertEqual([op.serial for op in self.model.stream if op.thread == 0], [0])
+
+    def test_flush_at_a_held_stop_releases_it(self):
+        complete(self.model, 0, self.serials[:2])
+        self.model.settle()
+        self.model.hold_retire(0)
+        self.fault()
+        self.model.group_shown(0)
+        self.assertEqual([op.serial for op in self.model.threads[0].shown], [2])
+        self.model.flush(0, 10)
+        self.model.flush(0, 2)
+        self.model.open_retire()
+        self.assertFalse(self.model.threads[0].stopped)
+        later = dispatch(self.model, 0, 2)
+        complete(self.model, 0, later)
+        self.assertEqual([op.serial for op in self.model.stream], [0, 1, 2] + later)
+
+
+class LowReadyTest(unittest.TestCase):
+    """ret_ready low for every thread: the register may still load one group."""
+
+    def setUp(self):
+        self.model = RobModel()
+        self.serials = dispatch(self.model, 0, 8) + dispatch(self.model, 0, 8)
+        self.model.settle()
+        self.model.hold_retire()
+
+    def test_flush_before_a_group_that_may_load_is_refused(self):
+        complete(self.model, 0, self.serials[:8])
+        with self.assertRaises(ModelError):
+            self.model.flush(0, 3)
+
+    def test_flush_beyond_every_op_that_may_load_is_applied(self):
+        complete(self.model, 0, self.serials[:8])
+        applied, freed, _ = self.model.flush(0, 10)
+        self.assertTrue(applied)
+        self.assertEqual([op.serial for op in freed], self.serials[11:])
+
+    def test_flush_at_the_stop_is_refused(self):
+        self.model.complete([(0, serial, 6 if serial == 2 else 0) for serial in self.serials[:8]])
+        with self.assertRaises(ModelError):
+            self.model.flush(0, 2)
+
+    def test_flush_as_ret_ready_rises_is_refused(self):
+        complete(self.model, 0, self.serials[:8])
+        with self.assertRaises(ModelError):
+            self.model.flush(0, 10, rising=True)
+
+
+class HeldGroupTest(unittest.TestCase):
+    """A flush while the thread's first group is held on ret_*."""
+
+    def setUp(self):
+        self.model = RobModel()
+        self.serials = dispatch(self.model, 0, 8) + dispatch(self.model, 0, 8)
+        self.model.settle()
+        self.model.hold_retire(0)
+        complete(self.model, 0, self.serials)
+        self.model.group_shown(0)
+
+    def test_interrupt_keeps_the_held_group_and_frees_the_one_behind(self):
+        _, freed, _ = self.model.flush(0, 255)
+        self.assertEqual([op.serial for op in freed], self.serials[8:])
+        state = self.model.threads[0]
+        self.assertTrue(state.uncertain)
+        self.assertEqual(state.tail, 8)
+        self.model.open_retire()
+        stream = self.model.stream
+        self.assertEqual([op.serial for op in stream], self.serials[:8])
+        self.assertEqual([op.optional for op in stream], [False] + [True] * 7)
+
+    def test_flush_inside_the_group_keeps_the_ops_up_to_it(self):
+        self.model.flush(0, 3)
+        self.model.open_retire()
+        self.assertEqual([op.optional for op in self.model.stream], [False] * 4 + [True] * 4)
+
+    def test_positions_stay_unknown_until_the_thread_is_rebased(self):
+        self.model.flush(0, 255)
+        with self.assertRaises(ModelError):
+            self.model.flush(0, 7)
+        later = dispatch(self.model, 0, 8)
+        with self.assertRaises(ModelError):
+            self.model.rebase(0)
+        self.model.open_retire()
+        complete(self.model, 0, later)
+        self.model.rebase(0)
+        self.assertFalse(self.model.threads[0].uncertain)
+        self.assertEqual(self.model.threads[0].tail, 0)
+
+
+class ScriptRuleTest(unittest.TestCase):
+    """The generator keeps the rule in Completion and Flush on its own ports."""
+
+    def test_flush_from_a_freed_op_only_at_the_next_edge(self):
+        script = make_cases.Script("rule", 1)
+        make_cases.fill(script, 0, 4)
+        script.flush(0, 20, applied=True)
+        script.flush(0, 25, applied=False)
+        script.idle(1)
+        with self.assertRaises(ModelError):
+            script.flush(0, 25)
+
+    def test_output_closed_only_once_settled(self):
+        script = make_cases.Script("rule", 1)
+        make_cases.fill(script, 0, 1)
+        with self.assertRaises(ModelError):
+            script.set_ret_ready(0)
 
 
 class CapTest(unittest.TestCase):

@@ -8,22 +8,26 @@ module rob_tb;
   localparam int STREAM_DEPTH = 16384;
   localparam int RING = 4096;
   localparam int CANDIDATES = 1024;
-  localparam int STUCK_CYCLES = 30000;
+  localparam int STUCK_CYCLES = 2000;
   localparam int LAST_CYCLE = 600000;
   localparam int QUIET_DEFAULT = 40;
   localparam int READY_RISE_LIMIT = 64;
+  localparam int RETIRE_BOUND = 64;
+  localparam int STRAY_EDGES = 3;
+  localparam logic [31:0] NO_POSITION = 32'hFFFF_FFFF;
+  localparam logic [31:0] POSITION_FROM_BENCH = 32'hFFFF_FFFE;
 
   // Command codes, as written by model/make_cases.py
   localparam int C_END = 0, C_DISP = 1, C_CMP = 2, C_FLUSH = 3, C_QUIET = 4, C_CFG = 5;
   localparam int C_CHECK = 6, C_SET = 7, C_WAITRET = 8, C_RESET = 9, C_AUTO = 10;
-  localparam int C_DRAIN = 11, C_IDLE = 12, C_BURST = 13;
-  localparam int SET_LLC = 0, SET_IQ = 1, SET_RET_READY = 2, SET_RSP_READY = 3;
+  localparam int C_DRAIN = 11, C_IDLE = 12, C_BURST = 13, C_WAITSHOWN = 14, C_REBASE = 15;
+  localparam int SET_LLC = 0, SET_IQ = 1, SET_RET_READY = 2, SET_RSP_READY = 3, SET_RET_HOLD = 4;
   localparam int ALWAYS = 256;
 
   // Executor states
   localparam int E_RESET = 0, E_FETCH = 1, E_DISP = 2, E_BUNDLE = 3, E_QUIET = 4, E_CFG = 5;
   localparam int E_WAITRET = 6, E_IDLE = 7, E_BURST = 8, E_AUTO = 9, E_DRAIN = 10;
-  localparam int E_DONE = 11;
+  localparam int E_DONE = 11, E_WAITSHOWN = 12, E_REBASE = 13;
 
   // Ring states of a serial
   localparam int S_NONE = 0, S_LIVE = 1, S_RETIRED = 2, S_FLUSHED = 3, S_DISCARDED = 4;
@@ -138,9 +142,12 @@ module rob_tb;
   logic [31:0] op_serial [4][256];
   logic [8:0] op_index [4][256];
   logic [7:0] op_epoch [4][256];
+  logic op_released [4][256];
+  logic op_maybe [4][256];
 
   // Serials, for commands that name an op
   int ring_state [4][RING];
+  int ring_freed_cycle [4][RING];
   logic ring_tagged [4][RING];
   logic [8:0] ring_index [4][RING];
 
@@ -149,11 +156,16 @@ module rob_tb;
   logic [1:0] index_thread [512];
   logic [7:0] index_position [512];
   logic index_flushed_now [512];
+  logic index_maybe_stray [512];
+  int index_guard [512];
   int macro_live [8];
 
   logic [7:0] head [4];
   logic [7:0] tail [4];
   logic stopped [4];
+  logic stop_seen [4];
+  logic [7:0] stop_position [4];
+  int offer_wait [4];
   logic [31:0] next_serial [4];
   logic [31:0] serial_base [4];
   logic [7:0] position_base [4];
@@ -174,6 +186,21 @@ module rob_tb;
   logic [7:0] cmp_busy;
   logic flush_busy;
   logic [31:0] flush_expect;
+
+  // Ops the offers come from
+  logic cmp_source_valid [8];
+  logic [1:0] cmp_source_thread [8];
+  logic [31:0] cmp_source_serial [8];
+  logic flush_source_valid;
+  logic [31:0] flush_source_serial;
+
+  // Flush waiting on the output register
+  logic flush_open;
+  logic [1:0] flush_open_thread;
+  logic [7:0] flush_open_kept;
+  logic [7:0] flush_open_last;
+  logic [7:0] flush_open_p;
+  int flush_open_cycle;
   logic req_busy;
 
   // Configuration
@@ -197,6 +224,8 @@ module rob_tb;
   logic [31:0] held_rsp_data;
   logic [7:0] cmp_ready_seen;
   logic flush_ready_seen;
+  logic ret_idle_unready;
+  int ret_hold_thread;
   logic reset_seen;
   logic in_reset;
   int since_reset;
@@ -204,15 +233,13 @@ module rob_tb;
 
   int quiet_cycles;
 
-  // Gate and liveness history, newest in bit 0
-  localparam int HISTORY = 6;
+  // Gate inputs and liveness history by edge, newest at 0
   logic [7:0] gate_registers [8];
   int settings_window;
-  logic [HISTORY-1:0] gate_on_history [4];
-  logic [HISTORY-1:0] gate_off_history [4];
-  logic [HISTORY-1:0] gate_known_history [4];
+  logic [7:0] count_history [4][5];
+  logic [6:0] iq_history [4][3];
+  logic [4:0] steady_history [4];
   logic [3:0] gate_last;
-  logic [7:0] count_history [4][4];
   localparam int ROOM_HISTORY = 12;
   localparam int FAR_UNDER_CAP = 40;
   logic [ROOM_HISTORY-1:0] room_history;
@@ -221,6 +248,8 @@ module rob_tb;
   int total_dispatched, total_retired, total_flushed, total_discarded, total_completed;
   int total_applied, total_ignored, total_stray, total_replies, total_groups, total_checks;
   int peak_live;
+  int total_clamped, total_kept_stops, total_released_stops, worst_offer_wait, total_unready_loads;
+  int total_transfer_flushes;
   real running_worst;
   logic running_measured;
 
@@ -253,6 +282,7 @@ module rob_tb;
   logic twin_ports;
   logic empty_groups;
   logic stalled_flushes;
+  logic interrupts;
   int group_size;
   int figure_kind;
   int stall_limit;
@@ -295,6 +325,12 @@ module rob_tb;
     return pick(256) < per_256;
   endfunction
 
+  // ret_ready by chance, or low exactly while the held thread's group is shown
+  function automatic logic retire_ready_now();
+    if (ret_hold_thread >= 0) return !(ret_valid === 1'b1 && ret_thread == 2'(ret_hold_thread));
+    return chance(ret_ready_chance);
+  endfunction
+
   function automatic logic [63:0] payload_of(input logic [1:0] thread, input logic [31:0] serial);
     logic [31:0] key, mixed;
     key = {run_tag, thread, serial[21:0]};
@@ -318,6 +354,14 @@ module rob_tb;
     return tail[thread] - head[thread];
   endfunction
 
+  function automatic int incomplete_of(input int thread);
+    int n;
+    n = 0;
+    for (logic [7:0] position = head[thread]; position != tail[thread]; position++)
+      if (!op_done[thread][position]) n++;
+    return n;
+  endfunction
+
   function automatic logic index_usable(input logic [8:0] index);
     return int'(index[8:3]) < ENTRIES_PER_BANK / 2;
   endfunction
@@ -337,10 +381,15 @@ module rob_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
+    $display("SUMMARY cycles %0d", cycle);
     $display("SUMMARY ops dispatched %0d retired %0d flushed %0d discarded %0d completed %0d stray %0d",
              total_dispatched, total_retired, total_flushed, total_discarded, total_completed, total_stray);
     $display("SUMMARY retire groups %0d, flushes applied %0d ignored %0d, replies %0d, settled checks %0d, peak live %0d",
              total_groups, total_applied, total_ignored, total_replies, total_checks, peak_live);
+    $display("SUMMARY flushes ended at a shown group %0d, stops kept %0d released %0d, longest wait for an offer %0d",
+             total_clamped, total_kept_stops, total_released_stops, worst_offer_wait);
+    $display("SUMMARY flushes at a retire transfer of their thread %0d", total_transfer_flushes);
+    $display("SUMMARY groups loaded while ret_ready was low %0d", total_unready_loads);
     // Worst running thread beside stalled ones
     if (running_measured) $display("FIGURE running_thread_retire_per_cycle %0.4f", running_worst);
     if (errors == 0 && state == E_DONE) $display("BENCH PASS");
@@ -365,10 +414,14 @@ module rob_tb;
         op_tagged[t][p] = 1'b0;
         op_held[t][p] = 1'b0;
         op_scripted[t][p] = 1'b0;
+        op_released[t][p] = 1'b0;
+        op_maybe[t][p] = 1'b0;
       end
       head[t] = 8'd0;
       tail[t] = 8'd0;
       stopped[t] = 1'b0;
+      stop_seen[t] = 1'b0;
+      offer_wait[t] = 0;
       exception_flush_pending[t] = 1'b0;
       stall_marked[t] = 1'b0;
       stall_dispatched[t] = 0;
@@ -376,7 +429,11 @@ module rob_tb;
     for (int i = 0; i < 512; i++) begin
       index_live[i] = 1'b0;
       index_flushed_now[i] = 1'b0;
+      index_maybe_stray[i] = 1'b0;
+      index_guard[i] = -1;
     end
+    flush_open = 1'b0;
+    ret_idle_unready = 1'b0;
     for (int m = 0; m < 8; m++) macro_live[m] = 0;
     for (int s = 0; s < 2; s++) pipe_valid[s] = 1'b0;
     candidate_count = 0;
@@ -397,8 +454,9 @@ module rob_tb;
     settings_window = 0;
     room_history = '0;
     for (int t = 0; t < 4; t++) begin
-      gate_known_history[t] = '0;
-      for (int h = 0; h < 4; h++) count_history[t][h] = 8'd0;
+      steady_history[t] = '0;
+      for (int h = 0; h < 5; h++) count_history[t][h] = 8'd0;
+      for (int h = 0; h < 3; h++) iq_history[t][h] = 7'd0;
     end
     cmp_ready_seen = '0;
     flush_ready_seen = 1'b0;
@@ -450,6 +508,10 @@ module rob_tb;
       if (index_live[index])
         fail($sformatf("index %h handed out again while thread %0d position %0d is live",
                        index, index_thread[index], index_position[index]));
+      // Stray guard, the bank writing this entry at this edge
+      if (index_guard[index] >= cycle)
+        fail($sformatf("bench rule: index %h handed out %0d edges after a stray completion named it",
+                       index, cycle - index_guard[index] + STRAY_EDGES));
       for (int j = 0; j < k; j++)
         if (iq_tag_index[9*j+:9] == index) fail($sformatf("index %h twice in one tag", index));
       // The ops may have been flushed at the edge that loaded the tag
@@ -512,6 +574,14 @@ module rob_tb;
       if (k < n - 1 && op_exception[thread][position] != 4'd0)
         fail($sformatf("thread %0d group goes on past the exception at position %0d", thread, position));
     end
+
+    // Stop seen on ret_*
+    position = head[thread] + 8'(n - 1);
+    if (op_live[thread][position] && op_exception[thread][position] != 4'd0 &&
+        !op_released[thread][position] && !stop_seen[thread]) begin
+      stop_seen[thread] = 1'b1;
+      stop_position[thread] = position;
+    end
   endtask
 
   task automatic check_holds();
@@ -524,6 +594,8 @@ module rob_tb;
       if (cfg_rsp_valid !== 1'b1 || cfg_rsp_data !== held_rsp_data)
         fail("configuration reply changed while cfg_rsp_ready was low");
     end
+    // A group may be loaded while ret_ready is low, and is then held by the check above
+    if (ret_idle_unready && ret_valid === 1'b1) total_unready_loads++;
     for (int k = 0; k < 8; k++) begin
       if (cmp_ready_seen[k] && cmp_ready[k] !== 1'b1) fail($sformatf("cmp_ready[%0d] fell outside reset", k));
       if (cmp_ready[k] === 1'b1) cmp_ready_seen[k] = 1'b1;
@@ -536,45 +608,155 @@ module rob_tb;
       fail("readies did not rise after reset");
   endtask
 
+  // Place of a position from the head, with head - 1 at 0
+  function automatic logic [7:0] place(input int thread, input logic [7:0] position);
+    return position - head[thread] + 8'd1;
+  endfunction
+
+  // Frees the ops after q. A stray counted at the flush's edge on an op freed here is dropped instead.
+  task automatic free_after(input int thread, input logic [7:0] q, input int flush_cycle);
+    logic [7:0] position;
+    logic [8:0] index;
+    position = q + 8'd1;
+    while (position != tail[thread]) begin
+      if (op_tagged[thread][position]) begin
+        index = op_index[thread][position];
+        free_index(index);
+        index_flushed_now[index] = 1'b1;
+        if (index_maybe_stray[index]) begin
+          index_maybe_stray[index] = 1'b0;
+          stray_count--;
+          total_stray--;
+        end
+      end
+      op_live[thread][position] = 1'b0;
+      op_held[thread][position] = 1'b0;
+      op_maybe[thread][position] = 1'b0;
+      ring_state[thread][op_serial[thread][position] % RING] = S_FLUSHED;
+      ring_freed_cycle[thread][op_serial[thread][position] % RING] = flush_cycle;
+      total_flushed++;
+      position++;
+    end
+    tail[thread] = q + 8'd1;
+  endtask
+
+  // Stop release
+  task automatic finish_flush(input int thread, input logic [7:0] q, input logic [7:0] p);
+    if (q != p) total_clamped++;
+    if (stop_seen[thread] || stopped[thread]) begin
+      if (q == stop_position[thread]) begin
+        if (op_live[thread][q]) op_released[thread][q] = 1'b1;
+        stop_seen[thread] = 1'b0;
+        stopped[thread] = 1'b0;
+        total_released_stops++;
+      end else if (!stopped[thread] && !op_live[thread][stop_position[thread]]) begin
+        stop_seen[thread] = 1'b0;
+      end else begin
+        total_kept_stops++;
+        if (verbose) $display("cycle %0d: flush at %0d keeps thread %0d stopped at %0d", cycle, q, thread,
+                              stop_position[thread]);
+      end
+    end
+    if (op_live[thread][q]) op_held[thread][q] = 1'b0;
+    exception_flush_pending[thread] = exception_flush_pending[thread] && exception_flush_position[thread] != p;
+  endtask
+
   task automatic apply_flush(output logic [1:0] flushed_thread, output logic flushing);
-    int thread;
-    logic [7:0] p, position;
-    logic applied;
+    int thread, shown, slot;
+    logic [7:0] p, kept, last, position;
+    logic applied, blocked;
     flushing = flush_valid && flush_ready;
     flushed_thread = flush_thread;
     if (!flushing) return;
     flush_busy = 1'b0;
     thread = flush_thread;
     p = flush_position;
-    applied = 8'(p - head[thread] + 8'd1) <= count_of(thread);
+    applied = place(thread, p) <= count_of(thread);
     if (verbose)
       $display("cycle %0d: flush (%0d, %0d) head %0d tail %0d applied %b", cycle, thread, p, head[thread],
                tail[thread], applied);
-    if (flush_expect != 32'hFFFF_FFFF && flush_expect != 32'(applied))
+
+    // Late flush from a freed op
+    if (flush_source_valid) begin
+      slot = flush_source_serial % RING;
+      if (ring_state[thread][slot] == S_FLUSHED && ring_freed_cycle[thread][slot] <= cycle - 2)
+        fail($sformatf("bench rule: flush (%0d, %0d) from serial %0d, freed by the flush %0d edges earlier",
+                       thread, p, flush_source_serial, cycle - ring_freed_cycle[thread][slot]));
+    end
+    if (flush_expect != NO_POSITION && flush_expect != 32'(applied))
       fail($sformatf("flush (%0d, %0d): bench judges applied=%b, model %0d", thread, p, applied, flush_expect));
-    flush_expect = 32'hFFFF_FFFF;
+    flush_expect = NO_POSITION;
+    if (ret_valid && ret_ready && ret_thread == 2'(thread)) total_transfer_flushes++;
     if (!applied) begin
       if (ignored_count < 16'hFFFF) ignored_count++;
       total_ignored++;
       return;
     end
     total_applied++;
-    position = p + 8'd1;
-    while (position != tail[thread]) begin
-      if (op_tagged[thread][position]) begin
-        free_index(op_index[thread][position]);
-        index_flushed_now[op_index[thread][position]] = 1'b1;
+
+    // A group in the output register at this edge counts as retired
+    kept = p;
+    shown = 0;
+    if (ret_valid && ret_thread == 2'(thread)) begin
+      shown = lanes_of(ret_lane_valid);
+      last = head[thread] + 8'(shown - 1);
+      if (place(thread, last) > place(thread, kept)) kept = last;
+    end
+
+    // So does one that the register loads at this edge, which is seen after it. The register is
+    // taken as able to load whenever it is empty, whatever ret_ready, since that has its own check.
+    last = kept;
+    blocked = (ret_valid && !ret_ready) || stopped[thread] ||
+              (shown > 0 && op_exception[thread][head[thread] + 8'(shown - 1)] != 4'd0 &&
+               !op_released[thread][head[thread] + 8'(shown - 1)]);
+    position = head[thread] + 8'(shown);
+    for (int k = 0; k < 8 && !blocked && position != tail[thread]; k++) begin
+      if (!op_live[thread][position] || !op_done[thread][position]) break;
+      if (place(thread, position) > place(thread, kept)) begin
+        last = position;
+        op_maybe[thread][position] = 1'b1;
       end
-      op_live[thread][position] = 1'b0;
-      op_held[thread][position] = 1'b0;
-      ring_state[thread][op_serial[thread][position] % RING] = S_FLUSHED;
-      total_flushed++;
+      if (op_exception[thread][position] != 4'd0) break;
       position++;
     end
-    tail[thread] = p + 8'd1;
-    stopped[thread] = 1'b0;
-    if (op_live[thread][p]) op_held[thread][p] = 1'b0;
-    exception_flush_pending[thread] = exception_flush_pending[thread] && exception_flush_position[thread] != p;
+    free_after(thread, last, cycle);
+    if (last != kept) begin
+      flush_open = 1'b1;
+      flush_open_thread = 2'(thread);
+      flush_open_kept = kept;
+      flush_open_last = last;
+      flush_open_p = p;
+      flush_open_cycle = cycle;
+    end else
+      finish_flush(thread, kept, p);
+  endtask
+
+  // The output register after a flush's edge shows which of the ops it may have loaded stay
+  task automatic resolve_flush();
+    int thread, n;
+    logic [7:0] q, shown_last, position;
+    if (!flush_open) return;
+    flush_open = 1'b0;
+    thread = flush_open_thread;
+    q = flush_open_kept;
+    if (ret_valid && ret_thread == 2'(thread)) begin
+      n = lanes_of(ret_lane_valid);
+      shown_last = head[thread] + 8'(n - 1);
+      if (n > 0 && place(thread, shown_last) > place(thread, q) &&
+          place(thread, shown_last) <= place(thread, flush_open_last))
+        q = shown_last;
+    end
+    position = flush_open_kept + 8'd1;
+    while (position != flush_open_last + 8'd1) begin
+      op_maybe[thread][position] = 1'b0;
+      if (place(thread, position) <= place(thread, q) && op_tagged[thread][position])
+        index_maybe_stray[op_index[thread][position]] = 1'b0;
+      position++;
+    end
+    if (verbose) $display("cycle %0d: flush (%0d, %0d) ends at %0d", cycle, thread, flush_open_p, q);
+    free_after(thread, q, flush_open_cycle);
+    finish_flush(thread, q, flush_open_p);
+    count_history[thread][0] = count_of(thread);
   endtask
 
   task automatic apply_retire();
@@ -583,6 +765,7 @@ module rob_tb;
     logic [63:0] expected;
     logic [3:0] last;
     held_ret = ret_valid && !ret_ready;
+    ret_idle_unready = !ret_valid && !ret_ready;
     held_ret_thread = ret_thread;
     held_ret_lanes = ret_lane_valid;
     held_ret_payload = ret_payload;
@@ -598,9 +781,17 @@ module rob_tb;
     for (int k = 0; k < n; k++) begin
       position = head[thread] + 8'(k);
       if (op_scripted[thread][position]) begin
-        while (stream[stream_next[thread]][63:56] != 8'hFF && stream[stream_next[thread]][63:56] != 8'(thread))
+        // Ops that the model marks optional may have been freed with a split held group
+        forever begin
+          while (stream[stream_next[thread]][63:56] != 8'hFF && stream[stream_next[thread]][63:56] != 8'(thread))
+            stream_next[thread]++;
+          expected = stream[stream_next[thread]];
+          if (!expected[15] || expected[63:56] == 8'hFF ||
+              (expected[55:48] == op_epoch[thread][position] &&
+               expected[47:16] == op_serial[thread][position] - serial_base[thread]))
+            break;
           stream_next[thread]++;
-        expected = stream[stream_next[thread]];
+        end
         if (expected[63:56] == 8'hFF)
           fail($sformatf("thread %0d retired serial %0d beyond the expected stream", thread,
                          op_serial[thread][position] - serial_base[thread]));
@@ -627,8 +818,10 @@ module rob_tb;
     if (traffic_on && auto_cycle >= window_start && auto_cycle < auto_cycles &&
         (figure_kind != 3 || !stall_mask[thread]))
       window_retire += n;
-    if (last != 4'd0) begin
+    if (last != 4'd0 && !op_released[thread][head[thread] - 8'd1]) begin
       stopped[thread] = 1'b1;
+      stop_seen[thread] = 1'b1;
+      stop_position[thread] = head[thread] - 8'd1;
       if (traffic_on) begin
         exception_flush_pending[thread] = 1'b1;
         exception_flush_position[thread] = head[thread] - 8'd1;
@@ -638,13 +831,24 @@ module rob_tb;
   endtask
 
   task automatic apply_completions();
-    int thread;
+    int thread, slot;
     logic [7:0] position;
     logic [8:0] index;
     for (int k = 0; k < 8; k++) begin
       if (!(cmp_valid[k] && cmp_ready[k])) continue;
       cmp_busy[k] = 1'b0;
       index = cmp_index[9*k+:9];
+
+      // Late completion of a freed op
+      if (cmp_source_valid[k]) begin
+        slot = cmp_source_serial[k] % RING;
+        if (ring_state[cmp_source_thread[k]][slot] == S_FLUSHED && ring_freed_cycle[cmp_source_thread[k]][slot] < cycle)
+          fail($sformatf("bench rule: port %0d completes thread %0d serial %0d %0d edges after the flush that freed it",
+                         k, cmp_source_thread[k], cmp_source_serial[k],
+                         cycle - ring_freed_cycle[cmp_source_thread[k]][slot]));
+      end
+      cmp_source_valid[k] = 1'b0;
+
       if (index_flushed_now[index]) continue;
       if (index_live[index]) begin
         thread = index_thread[index];
@@ -656,7 +860,13 @@ module rob_tb;
           continue;
         end
       end
-      if (stray_count < 16'hFFFF) stray_count++;
+
+      // Stray guard
+      index_guard[index] = cycle + STRAY_EDGES;
+      if (stray_count < 16'hFFFF) begin
+        stray_count++;
+        if (index_live[index] && op_maybe[index_thread[index]][index_position[index]]) index_maybe_stray[index] = 1'b1;
+      end
       total_stray++;
     end
   endtask
@@ -679,16 +889,17 @@ module rob_tb;
 
     if (flushing && flushed_thread == 2'(thread)) begin
       if (verbose) $display("cycle %0d: thread %0d group of %0d discarded by the flush", cycle, thread, n);
-      if (disp_expect != 32'hFFFF_FFFF) fail("model expects a group that a flush discards");
+      if (disp_expect != NO_POSITION) fail("model expects a group that a flush discards");
       for (int k = 0; k < n; k++) ring_state[thread][(disp_first_serial + k) % RING] = S_DISCARDED;
       total_discarded += n;
       return;
     end
     if (n == 0) return;
-    if (disp_expect != 32'hFFFF_FFFF && 8'(disp_expect) != 8'(tail[thread] - position_base[thread]))
+    if (disp_expect != NO_POSITION && disp_expect != POSITION_FROM_BENCH &&
+        8'(disp_expect) != 8'(tail[thread] - position_base[thread]))
       fail($sformatf("thread %0d group at position %0d, model %0d", thread,
                      8'(tail[thread] - position_base[thread]), disp_expect));
-    if (disp_scripted && disp_expect == 32'hFFFF_FFFF) fail("model expects a discard, the group was taken");
+    if (disp_scripted && disp_expect == NO_POSITION) fail("model expects a discard, the group was taken");
     for (int k = 0; k < n; k++) begin
       position = tail[thread] + 8'(k);
       op_live[thread][position] = 1'b1;
@@ -696,6 +907,8 @@ module rob_tb;
       op_tagged[thread][position] = 1'b0;
       op_held[thread][position] = 1'b0;
       op_exception[thread][position] = 4'd0;
+      op_released[thread][position] = 1'b0;
+      op_maybe[thread][position] = 1'b0;
       op_serial[thread][position] = disp_first_serial + k;
       op_scripted[thread][position] = disp_scripted;
       op_epoch[thread][position] = epoch;
@@ -726,6 +939,8 @@ module rob_tb;
       if (cfg_expect_flags[1]) data[21:0] = 22'(stray_count);
       if (cfg_expect_flags[2]) data[21:0] = 22'(ignored_count);
       if (cfg_expect_flags[2:1] != 2'd0) cfg_expect_mask = 32'hFFFF_FFFF;
+      if (cfg_expect_flags[3]) data[15:0] = {8'(incomplete_of(int'(cfg_expect_request[23:22]))),
+                                             count_of(int'(cfg_expect_request[23:22]))};
       if ((cfg_rsp_data & cfg_expect_mask) !== (data & cfg_expect_mask))
         fail($sformatf("request %h: reply %h, expected %h (mask %h)", cfg_expect_request,
                        cfg_rsp_data, data, cfg_expect_mask));
@@ -763,12 +978,21 @@ module rob_tb;
     end
   endtask
 
-  // The gate may follow its inputs a few cycles late, so its rule is checked against a short
-  // history of the count, iq_occupancy and settings. Threads that may hold the extended cap,
-  // and cycles near a settings write, are left out.
+  function automatic logic gate_rule(input int count, input int iq, input logic held);
+    int on_level, off_level;
+    on_level = int'(normal_cap) - int'(gate_registers[REG_GATE_ON_MARGIN]);
+    off_level = int'(normal_cap) - int'(gate_registers[REG_GATE_OFF_MARGIN]);
+    if (on_level < 0) on_level = 0;
+    if (off_level < 0) off_level = 0;
+    if (count >= on_level || iq >= int'(gate_registers[REG_IQ_SHARE_ON])) return 1'b1;
+    if (count < off_level && iq < int'(gate_registers[REG_IQ_SHARE_OFF])) return 1'b0;
+    return held;
+  endfunction
+
+  // Threads that may hold the extended cap, and cycles near a settings write, are left out
   task automatic track_gates_and_ready();
-    int cap, on_level, off_level, iq, highest;
-    logic rise, fall, known, room;
+    int highest;
+    logic steady, room, expected;
     if (settings_window > 0 && settings_window < 1000000) settings_window--;
     // Free rows reach disp_ready a few edges after an entry is freed, so room must have lasted
     room = 1'b1;
@@ -776,41 +1000,28 @@ module rob_tb;
     room_history = {room_history[ROOM_HISTORY-2:0], room};
     room = &room_history;
     for (int t = 0; t < 4; t++) begin
-      cap = normal_cap;
-      on_level = cap - int'(gate_registers[REG_GATE_ON_MARGIN]);
-      off_level = cap - int'(gate_registers[REG_GATE_OFF_MARGIN]);
-      if (on_level < 0) on_level = 0;
-      if (off_level < 0) off_level = 0;
-      iq = int'(iq_occupancy[7*t+:7]);
-      rise = int'(count_of(t)) >= on_level || iq >= int'(gate_registers[REG_IQ_SHARE_ON]);
-      fall = int'(count_of(t)) < off_level && iq < int'(gate_registers[REG_IQ_SHARE_OFF]);
-      known = settings_window == 0 && cap_write_window == 0 && llc_recent[t] == 4'd0 && !(rise && fall) &&
-              since_reset > 8;
-      gate_on_history[t] = {gate_on_history[t][HISTORY-2:0], rise};
-      gate_off_history[t] = {gate_off_history[t][HISTORY-2:0], fall};
-      gate_known_history[t] = {gate_known_history[t][HISTORY-2:0], known};
+      for (int h = 4; h > 0; h--) count_history[t][h] = count_history[t][h-1];
+      count_history[t][0] = count_of(t);
+      for (int h = 2; h > 0; h--) iq_history[t][h] = iq_history[t][h-1];
+      iq_history[t][0] = iq_occupancy[7*t+:7];
+      steady = settings_window == 0 && cap_write_window == 0 && llc_recent[t] == 4'd0 && since_reset > 8;
+      steady_history[t] = {steady_history[t][3:0], steady};
 
-      // Gate outputs seen now were loaded after the previous sample's inputs
-      if (&gate_known_history[t]) begin
-        if (&gate_on_history[t][HISTORY-1:1] && fe_fetch_gate[t] !== 1'b1)
-          fail($sformatf("fe_fetch_gate[%0d] low while count %0d and iq %0d have been at the rise level",
-                         t, count_of(t), iq));
-        if (&gate_off_history[t][HISTORY-1:1] && fe_fetch_gate[t] !== 1'b0)
-          fail($sformatf("fe_fetch_gate[%0d] high while count %0d and iq %0d have been under the fall level",
-                         t, count_of(t), iq));
-        if (fe_fetch_gate[t] && !gate_last[t] && gate_on_history[t][HISTORY-1:1] == '0)
-          fail($sformatf("fe_fetch_gate[%0d] rose with no rise condition in the last cycles", t));
-        if (!fe_fetch_gate[t] && gate_last[t] && gate_off_history[t][HISTORY-1:1] == '0)
-          fail($sformatf("fe_fetch_gate[%0d] fell with no fall condition in the last cycles", t));
+      // The gate seen now was loaded at the previous edge e. It judges iq_occupancy as sampled at
+      // e - 1 but the count left by edge e - 3, so it can fall when the occupancy drops one cycle
+      // after the count has risen back.
+      if (&steady_history[t]) begin
+        expected = gate_rule(int'(count_history[t][4]), int'(iq_history[t][2]), gate_last[t]);
+        if (fe_fetch_gate[t] !== expected)
+          fail($sformatf("fe_fetch_gate[%0d] %b after gate %b, count %0d and iq %0d, expected %b",
+                         t, fe_fetch_gate[t], gate_last[t], count_history[t][4], iq_history[t][2], expected));
       end
       gate_last[t] = fe_fetch_gate[t];
 
       // Far under its cap, with room in every macro, a thread must be offered dispatch
-      highest = int'(count_of(t));
-      for (int h = 0; h < 4; h++) if (int'(count_history[t][h]) > highest) highest = int'(count_history[t][h]);
-      for (int h = 3; h > 0; h--) count_history[t][h] = count_history[t][h-1];
-      count_history[t][0] = count_of(t);
-      if (room && known && since_reset > 16 && highest + FAR_UNDER_CAP <= normal_cap && disp_ready[t] !== 1'b1) begin
+      highest = 0;
+      for (int h = 0; h < 5; h++) if (int'(count_history[t][h]) > highest) highest = int'(count_history[t][h]);
+      if (room && steady && since_reset > 16 && highest + FAR_UNDER_CAP <= normal_cap && disp_ready[t] !== 1'b1) begin
         int fullest;
         fullest = 0;
         for (int m = 0; m < 8; m++) if (macro_live[m] > fullest) fullest = macro_live[m];
@@ -820,9 +1031,24 @@ module rob_tb;
     end
   endtask
 
+  // Offer bound
+  task automatic track_offers(input logic [3:0] head_ready);
+    for (int t = 0; t < 4; t++) begin
+      if ((ret_valid && ret_thread == 2'(t)) || !ret_ready || !head_ready[t]) offer_wait[t] = 0;
+      else offer_wait[t]++;
+      if (offer_wait[t] > worst_offer_wait) worst_offer_wait = offer_wait[t];
+      if (offer_wait[t] > RETIRE_BOUND) begin
+        fail($sformatf("thread %0d head position %0d done and not offered in %0d cycles of ret_ready high",
+                       t, head[t], RETIRE_BOUND));
+        offer_wait[t] = 0;
+      end
+    end
+  endtask
+
   task automatic monitor();
     logic [1:0] flushed_thread;
     logic flushing;
+    logic [3:0] head_ready;
     if (!reset_seen) begin
       if (rst_n === 1'b0) begin
         reset_seen = 1'b1;
@@ -837,15 +1063,25 @@ module rob_tb;
     // Outputs loaded at the previous edge
     if (in_reset) check_reset_outputs();
     else begin
+      resolve_flush();
       check_holds();
       check_tag();
       check_retire_offer();
     end
+    for (int t = 0; t < 4; t++)
+      head_ready[t] = !in_reset && count_of(t) != 8'd0 && op_live[t][head[t]] && op_done[t][head[t]] && !stopped[t];
     for (int t = 0; t < 4; t++) llc_recent[t] = {llc_recent[t][2:0], fe_llc_wait[t]};
     if (cap_write_window > 0 && cap_write_window < 1000000) cap_write_window--;
 
     // Transfers at this edge
     if (rst_n === 1'b0) begin
+      // A reset frees every op, like a flush
+      for (int t = 0; t < 4; t++)
+        for (int p = 0; p < 256; p++)
+          if (op_live[t][p]) begin
+            ring_state[t][op_serial[t][p] % RING] = S_FLUSHED;
+            ring_freed_cycle[t][op_serial[t][p] % RING] = cycle;
+          end
       in_reset = 1'b1;
       since_reset = 0;
       clear_scoreboard();
@@ -876,6 +1112,7 @@ module rob_tb;
       if (live > peak_live) peak_live = live;
     end
     track_gates_and_ready();
+    track_offers(head_ready);
     if (!ret_valid && !pipe_valid[0] && !pipe_valid[1] && !iq_tag_valid && !disp_busy && !flush_busy &&
         cmp_busy == 8'd0)
       quiet_cycles++;
@@ -900,14 +1137,23 @@ module rob_tb;
     next_serial[thread] += lanes;
   endtask
 
-  task automatic offer_completion(input int port, input logic [8:0] index, input logic [3:0] code);
+  // The source is the op an offer comes from, and strays and probes have none
+  task automatic offer_completion(input int port, input logic [8:0] index, input logic [3:0] code,
+                                  input logic source_valid = 1'b0, input int source_thread = 0,
+                                  input logic [31:0] source_serial = 0);
+    cmp_source_valid[port] = source_valid;
+    cmp_source_thread[port] = 2'(source_thread);
+    cmp_source_serial[port] = source_serial;
     cmp_busy[port] = 1'b1;
     cmp_valid[port] = 1'b1;
     cmp_index[9*port+:9] = index;
     cmp_exception[4*port+:4] = code;
   endtask
 
-  task automatic offer_flush(input int thread, input logic [7:0] position, input logic [31:0] expect_applied);
+  task automatic offer_flush(input int thread, input logic [7:0] position, input logic [31:0] expect_applied,
+                             input logic source_valid = 1'b0, input logic [31:0] source_serial = 0);
+    flush_source_valid = source_valid;
+    flush_source_serial = source_serial;
     flush_busy = 1'b1;
     flush_valid = 1'b1;
     flush_thread = 2'(thread);
@@ -958,10 +1204,11 @@ module rob_tb;
     if (port < 0) return;
     code = 4'd0;
     if (!draining && pick(1024) < exception_rate) code = 4'(1 + pick(15));
-    offer_completion(port, op_index[thread][position], code);
+    offer_completion(port, op_index[thread][position], code, 1'b1, thread, op_serial[thread][position]);
     if (twin_ports && !draining && pick(32) == 0) begin
       port = random_free_port();
-      if (port >= 0) offer_completion(port, op_index[thread][position], 4'(pick(16)));
+      if (port >= 0)
+        offer_completion(port, op_index[thread][position], 4'(pick(16)), 1'b1, thread, op_serial[thread][position]);
     end
   endtask
 
@@ -1011,7 +1258,9 @@ module rob_tb;
       thread = pick(4);
       if (count_of(thread) != 8'd0) begin
         position = head[thread] + 8'(pick(int'(count_of(thread))));
-        if (op_live[thread][position] && op_tagged[thread][position] && op_done[thread][position])
+        // An op whose flush waits on the output register may be freed before this transfers
+        if (op_live[thread][position] && op_tagged[thread][position] && op_done[thread][position] &&
+            !op_maybe[thread][position])
           complete_on_free_port(thread, position);
       end
     end
@@ -1027,9 +1276,22 @@ module rob_tb;
         exception_flush_pending[t] = 1'b0;
         return;
       end
-    if (draining || pick(1024) >= flush_rate) return;
+    if (draining) return;
+
+    // Interrupt at the edge at which the thread's group transfers. The head before that transfer
+    // judges its range, so it is applied and ends at the group.
+    if (interrupts && ret_valid && ret_ready && pick(16) == 0) begin
+      offer_flush(ret_thread, head[ret_thread] - 8'd1, 32'd1);
+      return;
+    end
+
+    if (pick(1024) >= flush_rate) return;
     thread = pick(4);
-    if (stopped[thread] || exception_flush_pending[thread]) return;
+    if (interrupts && count_of(thread) != 8'd0 && pick(4) == 0) begin
+      offer_flush(thread, head[thread] - 8'd1, 32'd1);
+      return;
+    end
+
     // Only flushes beyond the tail of a waiting thread, which must cost the others nothing
     if (stalled_flushes) begin
       if (stall_mask[thread] && count_of(thread) < 8'd255)
@@ -1037,16 +1299,13 @@ module rob_tb;
       return;
     end
     if (count_of(thread) != 8'd0 && pick(4) != 0) begin
-      // Wrong path: keep an op that is not done
+      // Wrong path: keep an op that is not done, also behind an exception that waits for its own flush
       position = head[thread] + 8'(pick(int'(count_of(thread))));
       if (!op_live[thread][position] || !op_tagged[thread][position] || op_done[thread][position] ||
           op_offered(op_index[thread][position]))
         return;
-      // An older exception keeps its own flush, so the stop is never cleared under an offered group
-      for (logic [7:0] older = head[thread]; older != position; older++)
-        if (op_done[thread][older] && op_exception[thread][older] != 4'd0) return;
       op_held[thread][position] = 1'b1;
-      offer_flush(thread, position, 32'hFFFF_FFFF);
+      offer_flush(thread, position, NO_POSITION, 1'b1, op_serial[thread][position]);
     end else if (count_of(thread) == 8'd0 && pick(2) == 0) begin
       offer_flush(thread, head[thread] - 8'd1, 32'hFFFF_FFFF);
     end else if (count_of(thread) < 8'd255) begin
@@ -1110,6 +1369,18 @@ module rob_tb;
 
   // Every interface is busy through a reset, so the first cycle after it has an offer on each
   task automatic offers_for_reset();
+    // Offers from ops that the reset drops are withdrawn, as the clusters are reset too
+    for (int k = 0; k < 8; k++)
+      if (cmp_source_valid[k]) begin
+        cmp_busy[k] = 1'b0;
+        cmp_valid[k] = 1'b0;
+        cmp_source_valid[k] = 1'b0;
+      end
+    if (flush_source_valid) begin
+      flush_busy = 1'b0;
+      flush_valid = 1'b0;
+      flush_source_valid = 1'b0;
+    end
     if (!disp_busy) offer_dispatch(pick(4), 8, 1'b0, 32'hFFFF_FFFF);
     if (cmp_busy == 8'd0) offer_completion(pick(8), 9'h1F7, 4'd0);
     if (!flush_busy) offer_flush(pick(4), pick(2) == 0 ? 8'hFF : 8'(pick(256)), 32'hFFFF_FFFF);
@@ -1166,6 +1437,7 @@ module rob_tb;
     stall_limit = int'(flags[27:20]);
     empty_groups = flags[28];
     stalled_flushes = flags[29];
+    interrupts = flags[30];
     exception_rate = int'(rates[9:0]);
     flush_rate = int'(rates[19:10]);
     idle_rate = int'(rates[29:20]);
@@ -1252,10 +1524,11 @@ module rob_tb;
       thread = int'(word[97:96]);
       case (int'(word[127:120]))
         C_DISP: offer_dispatch(thread, int'(word[67:64]), 1'b1, word[63:32]);
-        C_FLUSH: offer_flush(thread, word[71:64] + position_base[thread], word[63:32]);
+        C_FLUSH: offer_flush(thread, word[71:64] + position_base[thread], word[63:32], word[31:0] != 32'd0,
+                             real_serial(thread, word[31:0] - 32'd1));
         C_CMP: begin
           serial = real_serial(thread, word[95:64]);
-          offer_completion(int'(word[2:0]), ring_index[thread][serial % RING], word[35:32]);
+          offer_completion(int'(word[2:0]), ring_index[thread][serial % RING], word[35:32], 1'b1, thread, serial);
         end
         default: fail("bad command in an edge bundle");
       endcase
@@ -1278,7 +1551,8 @@ module rob_tb;
       case (op)
         C_END: begin
           for (int t = 0; t < 4; t++) begin
-            while (stream[stream_next[t]][63:56] != 8'hFF && stream[stream_next[t]][63:56] != 8'(t))
+            while (stream[stream_next[t]][63:56] != 8'hFF &&
+                   (stream[stream_next[t]][63:56] != 8'(t) || stream[stream_next[t]][15]))
               stream_next[t]++;
             if (stream[stream_next[t]][63:56] != 8'hFF)
               fail($sformatf("thread %0d never retired serial %0d that the model expects", t,
@@ -1335,7 +1609,15 @@ module rob_tb;
           case (int'(word[111:96]))
             SET_LLC: fe_llc_wait = word[67:64];
             SET_IQ: iq_occupancy[7*int'(word[33:32])+:7] = word[70:64];
-            SET_RET_READY: ret_ready_chance = int'(word[95:64]);
+            SET_RET_READY: begin
+              ret_ready_chance = int'(word[95:64]);
+              ret_hold_thread = -1;
+              ret_ready = retire_ready_now();
+            end
+            SET_RET_HOLD: begin
+              ret_hold_thread = int'(word[65:64]);
+              ret_ready = retire_ready_now();
+            end
             SET_RSP_READY: rsp_ready_chance = int'(word[95:64]);
             default: fail("bad input in a SET command");
           endcase
@@ -1343,6 +1625,14 @@ module rob_tb;
         end
         C_WAITRET: begin
           state = E_WAITRET;
+          return;
+        end
+        C_WAITSHOWN: begin
+          state = E_WAITSHOWN;
+          return;
+        end
+        C_REBASE: begin
+          state = E_REBASE;
           return;
         end
         C_RESET: begin
@@ -1412,7 +1702,7 @@ module rob_tb;
         cmp_exception[4*k+:4] = 4'(next_random());
       end
     if (!req_busy) cfg_req_data = next_random();
-    ret_ready = chance(ret_ready_chance);
+    ret_ready = retire_ready_now();
     cfg_rsp_ready = chance(rsp_ready_chance);
 
     stuck_cycles++;
@@ -1489,6 +1779,18 @@ module rob_tb;
         thread = int'(word[97:96]);
         serial = real_serial(thread, word[95:64]);
         if (ring_state[thread][serial % RING] == S_RETIRED) begin
+          pc++;
+          start_command();
+        end
+      end
+      E_WAITSHOWN: if (ret_valid === 1'b1 && ret_thread == script[pc][97:96]) begin
+        pc++;
+        start_command();
+      end
+      E_REBASE: begin
+        thread = int'(script[pc][97:96]);
+        if (count_of(thread) == 8'd0 && !stopped[thread] && !flush_open && !(ret_valid && ret_thread == 2'(thread))) begin
+          position_base[thread] = head[thread];
           pc++;
           start_command();
         end
@@ -1574,6 +1876,12 @@ module rob_tb;
     total_groups = 0;
     total_checks = 0;
     peak_live = 0;
+    total_clamped = 0;
+    total_kept_stops = 0;
+    total_released_stops = 0;
+    worst_offer_wait = 0;
+    total_unready_loads = 0;
+    total_transfer_flushes = 0;
     running_measured = 1'b0;
     cycle = 0;
     pc = 0;
@@ -1588,6 +1896,7 @@ module rob_tb;
       llc_recent[t] = 4'd0;
       for (int r = 0; r < RING; r++) begin
         ring_state[t][r] = S_NONE;
+        ring_freed_cycle[t][r] = 0;
         ring_tagged[t][r] = 1'b0;
       end
     end
@@ -1600,8 +1909,10 @@ module rob_tb;
     cmp_busy = '0;
     flush_busy = 1'b0;
     req_busy = 1'b0;
-    flush_expect = 32'hFFFF_FFFF;
-    disp_expect = 32'hFFFF_FFFF;
+    flush_expect = NO_POSITION;
+    disp_expect = NO_POSITION;
+    flush_source_valid = 1'b0;
+    for (int k = 0; k < 8; k++) cmp_source_valid[k] = 1'b0;
     traffic_on = 1'b0;
     dispatch_on = 1'b0;
     draining = 1'b0;
@@ -1611,6 +1922,7 @@ module rob_tb;
     figure_kind = 0;
     turn = 0;
     ret_ready_chance = ALWAYS;
+    ret_hold_thread = -1;
     rsp_ready_chance = ALWAYS;
     iq_occupancy = '0;
     fe_llc_wait = '0;
