@@ -102,8 +102,18 @@ $$($(1)_dir)/8_droute.odb: $$($(1)_dir)/stamps/droute
 	@grep -h 'Router DRC markers\|Antenna violations' $$($(1)_dir)/logs/8_droute.log
 	@cat $$($(1)_dir)/reports/stages_droute.txt
 
+# Routing ECO on the routed database
+.PHONY: $(1)-eco
+$(1)-eco: $$($(1)_dir)/9_eco.odb
+$$($(1)_dir)/stamps/eco: $$($(1)_dir)/8_droute.odb FORCE
+	@$(STAMP) $$@ $$< $$($(1)_inputs) flow/eco.tcl $$($(1)_sdc)
+$$($(1)_dir)/9_eco.odb: $$($(1)_dir)/stamps/eco
+	$$(call run_openroad,$(1),9_eco,,flow/eco.tcl)
+	@grep -h 'ECO:\|Router DRC markers' $$($(1)_dir)/logs/9_eco.log
+	@cat $$($(1)_dir)/reports/stages_eco.txt
+
 # The final database, DEF, netlist and SPEF, then the GDS streamed from the DEF
-$$($(1)_dir)/stamps/final: $$($(1)_dir)/8_droute.odb $$(if $$(filter rob_top,$(1)),$(BUILD_DIR)/rob_bank/6_final.gds) FORCE
+$$($(1)_dir)/stamps/final: $$($(1)_dir)/9_eco.odb $$(if $$(filter rob_top,$(1)),$(BUILD_DIR)/rob_bank/6_final.gds) FORCE
 	@$(STAMP) $$@ $$< $$($(1)_inputs) flow/final.tcl flow/stream_gds.py $$($(1)_sdc) \
 	  $$(if $$(filter rob_top,$(1)),$(BUILD_DIR)/rob_bank/6_final.gds)
 $$($(1)_dir)/6_final.odb: $$($(1)_dir)/stamps/final

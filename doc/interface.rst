@@ -390,17 +390,18 @@ lowest-numbered wins. The thread keeps the extended cap while
 and loses it at the first edge where either fails. It then dispatches
 nothing until its count falls back under the normal cap rule.
 
-``fe_fetch_gate[T]`` rises when ``count[T] >= cap - GATE_ON_MARGIN`` (taken
-as 0 when the margin is larger than the cap) or
+``fe_fetch_gate[T]`` rises when ``count[T] >= cap - GATE_ON_MARGIN`` or
 ``iq_occupancy[T] >= IQ_SHARE_ON``. It falls only when both
-``count[T] < cap - GATE_OFF_MARGIN`` and ``iq_occupancy[T] <
-IQ_SHARE_OFF``. Otherwise it holds, and where both hold (an off margin
-below the on margin) it rises. ``cap`` is the current cap. The output follows its inputs within three
-cycles, and the two inputs are not sampled together: the gate loaded at
-edge ``e`` judges ``count[T]`` as the ports left it after edge ``e - 3`` and
-``iq_occupancy[T]`` as sampled at edge ``e - 1``. So the gate can fall, for example, when the
-occupancy drops below its level one cycle after the count has risen back
-above its own.
+``count[T] < cap - GATE_OFF_MARGIN`` and ``iq_occupancy[T] < IQ_SHARE_OFF``.
+Otherwise it holds, and where both hold (an off margin below the on margin)
+it rises. ``cap`` is the current cap, and a level ``cap - margin`` below 0
+is taken as 0.
+
+The output follows its inputs within three cycles, and the two inputs are
+not sampled together: the gate loaded at edge ``e`` judges ``count[T]`` as
+the ports left it after edge ``e - 3`` and ``iq_occupancy[T]`` as sampled at
+edge ``e - 1``. So the gate can fall, for example, when the occupancy drops
+below its level one cycle after the count has risen back above its own.
 
 Changing a cap while threads are running takes effect within three cycles.
 A thread whose count is above a lowered cap keeps its ops and dispatches

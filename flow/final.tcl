@@ -3,7 +3,7 @@ source flow/common.tcl
 source flow/$level/settings.tcl
 
 read_platform_corners
-read_checkpoint 8_droute.odb
+read_checkpoint 9_eco.odb
 
 set stage_summary $reports_dir/stages_final.txt
 close [open $stage_summary w]
