@@ -219,7 +219,9 @@ signoff:
 
 own-checks: $(own_checks)
 
-rob_bank-final-scan-shift: $(BUILD_DIR)/rob_bank/6_final.odb
-	$(PYTHON) scripts/scan_shift.py rob_bank --db $<
-rob_top-final-scan-shift: $(BUILD_DIR)/rob_top/6_final.odb $(BUILD_DIR)/rob_bank/6_final.odb
-	$(PYTHON) scripts/scan_shift.py rob_top --db $< --bank-db $(BUILD_DIR)/rob_bank/6_final.odb
+# These read the final databases as they stand and fail when one is missing; they never build.
+rob_bank-final-scan-shift:
+	$(PYTHON) scripts/scan_shift.py rob_bank --db $(BUILD_DIR)/rob_bank/6_final.odb
+rob_top-final-scan-shift:
+	$(PYTHON) scripts/scan_shift.py rob_top --db $(BUILD_DIR)/rob_top/6_final.odb \
+	  --bank-db $(BUILD_DIR)/rob_bank/6_final.odb

@@ -438,7 +438,8 @@ A read's reply carries the value at the time of the read. While
 Registers. A write of a value above a register's largest value stores the
 largest value: 255 for the 8-bit registers and 127 for the issue-queue
 shares. A write to a counter clears it, and an event at the same edge as the
-write is not counted.
+write is not counted. Bits of ``data`` above a register's fields read 0, so
+bits 21 to 18 of every reply are 0.
 
 .. list-table::
    :header-rows: 1

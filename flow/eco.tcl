@@ -28,6 +28,8 @@ set marker_limit 5000
 set pass_limit 4
 set pass_iterations 10
 
+# The routed database stands as the ECO's result until a pass of the router succeeds
+file copy -force $level_dir/8_droute.odb $level_dir/9_eco.odb
 set drc_report $reports_dir/eco_drc.rpt
 file copy -force $reports_dir/droute_drc.rpt $drc_report
 set markers [router_markers $drc_report]
@@ -37,7 +39,13 @@ if {$markers > $marker_limit} {
   puts "ECO: more than $marker_limit markers, left to the placement"
 } else {
   for {set pass 1} {$pass <= $pass_limit && $markers > 0} {incr pass} {
-    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $pass_iterations
+    # The router can stop on a pin it finds no access to (DRT-1231), even on a net the pass
+    # did not touch. The database from detailed routing then stands.
+    if {[catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $pass_iterations} message]} {
+      puts "ECO: the router stopped ($message); the database from detailed routing stands"
+      puts "Router DRC markers: $markers"
+      exit 0
+    }
     set left [router_markers $drc_report]
     puts "ECO: pass $pass, $left router markers"
     if {$left >= $markers} {

@@ -12,6 +12,25 @@ global_connect
 check_placement
 check_supply_pins
 
+# In a Verilog netlist a net cannot share an instance's name, and a net named like a port
+# bit is that port. Port buffering leaves the register side of an output with the port's
+# name (cmp_ready[0] on the register, cmp_ready[0]8901 on the port), so such nets get a
+# suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set port [$block findBTerm $name]
+  if {[$block findInst $name] ne "NULL" || ($port ne "NULL" && [$port getNet] ne $net)} {
+    $net rename "${name}_net"
+    incr renamed
+  }
+}
+puts "Final: $renamed nets renamed apart from instances and ports"
+
 # Database and DEF go out before extraction, which drops the router's patches
 write_db $level_dir/6_final.odb
 write_def $level_dir/6_final.def

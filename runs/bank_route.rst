@@ -97,11 +97,72 @@ M1 to M5 and the core held to 54% at the start, the netlist needs fewer or
 shorter horizontal wires. That is work for the RTL and the floorplan, which
 has not been done.
 
-Attempt 3
----------
+Attempt 3: the first full pass
+------------------------------
 
 Placement keeps the shares of attempt 2, and global routing keeps back only
 15% of M2 and 10% of the other layers, so that its guides stay direct and
 the detailed router spreads the wires. The detailed router stops after its
 fifth iteration whatever is left, so that the first full pass reaches a
-database, a GDS and sign-off.
+database, a GDS and sign-off. Eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup WNS (ps)
+     - SS hold WNS (ps)
+     - FF hold WNS (ps)
+     - cell area (um2)
+     - utilization
+   * - detailed placement (ideal clock)
+     - -2.5
+     -
+     -
+     - 3,247
+     - 59.4%
+   * - clock tree, repaired
+     - +6.7
+     - +26.5
+     - +9.6
+     - 3,644
+     - 65.7%
+   * - global route, repaired (64 gcells over)
+     - -119.4
+     - +4.5
+     - -21.7
+     - 3,672
+     - 66.2%
+   * - final, extracted
+     - -190.6 (TNS -16,010)
+     - +18.6
+     - -13.1 (TNS -15.3)
+     -
+     -
+
+The detailed router left 32,207 markers after five iterations (96 minutes):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 76769.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 58705.
+   [INFO DRT-0199]   Number of violations = 61437.
+   [INFO DRT-0199]   Number of violations = 50680.
+   [INFO DRT-0199]   Number of violations = 46192.    (iteration 4, then 32,207 markers)
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Short                0   7405    543   3209    105   3241     92    235
+   eolKeepOut           0   7650      0   4848      0   6593      0    804
+
+Spreading the cells did not cure it, so attempts 1 and 3 agree with the
+global router of attempt 2: the bank needs less horizontal wiring in the
+middle of its core. The routing ECO stage was skipped, since no pass of the
+router mends tens of thousands of markers. Setup after extraction is worse
+than after global routing because the detours of an unfinished route are
+extracted as wires. The final database, netlist, SPEF and GDS of this pass
+stand as the bank's first full pass, and sign-off was run on them
+(``runs/signoff.rst``).
+
+Next, in the RTL and the floorplan: the per-port lookups of each completed
+entry's thread and state (eight 128-way selections that meet in the middle)
+can become per-entry counts, and the entries of each half can be kept on
+their own side of the core.

@@ -3,10 +3,11 @@ Runs
 
 One row per run that decided something. Slacks are worst setup slack (WNS)
 and total negative slack (TNS) at SS with the flow's constraints, 5% OCV and
-35 ps uncertainty, with ideal clocks, since no clock tree is built yet. Hold
-is judged after the clock tree, so it is not given for placement runs. The
-top's figures rest on the bank's abstract and are estimates. Overflow and
-DRC counts need global and detailed routing, which no run has reached.
+35 ps uncertainty: with ideal clocks for placement runs, with the clock tree
+after it, and with extracted parasitics at the final stage. Hold is the
+worst hold slack at FF. Figures of the top rest on the bank's views and are
+estimates. Overflow is that of the global router, DRC the detailed router's
+markers.
 
 .. list-table::
    :header-rows: 1
@@ -66,3 +67,39 @@ DRC counts need global and detailed routing, which no run has reached.
      - 
      - 
      - die 285.984 x 209.250 um, 3,610 um2 cells
+   * - :doc:`bank_route` attempt 1
+     - rob_bank
+     - detailed route, stopped
+     - +2.0 (global route)
+     - 0
+     - +10.0 ps
+     - 0
+     - 63,354 (iteration 1)
+     - 3,609 um2 cells, 65.2%
+   * - :doc:`bank_route` attempt 2
+     - rob_bank
+     - global route, stopped
+     - -429.7 (before repair)
+     - -81,032
+     - -151.2 ps
+     - 33,048
+     -
+     - 3,644 um2 cells, 65.7%
+   * - :doc:`bank_route` attempt 3
+     - rob_bank
+     - final and GDS
+     - -190.6
+     - -16,010
+     - -13.1 ps
+     - 64
+     - 32,207
+     - 3,672 um2 cells, 66.2%
+   * - :doc:`top_route`
+     - rob_top
+     - final and GDS
+     - -66.7 (estimate)
+     - -938
+     - -23.7 ps
+     - 0
+     - 133
+     - 4,568 um2 cells

@@ -73,3 +73,55 @@ clustering and without clustering gave the same hold picture (total hold
 slack at SS of -60 to -67 ns before repair), so the cure is a clock
 structure of the project's own over the L (a trunk to each hub with
 balanced branches), which has not been built yet.
+
+Detailed routing converged quickly and stopped at its fifth iteration with
+133 markers:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 13274.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2505.
+   [INFO DRT-0199]   Number of violations = 269.
+   [INFO DRT-0199]   Number of violations = 133.
+
+The routing ECO stage then ran the router again on the routed database, and
+the router stopped ten minutes in on a pin of the bank's abstract:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_bank3/cmp_exception[29] does not have access point
+
+The database from detailed routing stands, with its 133 markers. Destroying
+the wires of the nets that the router cannot reach and running it again is
+the known cure, which has not been tried yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup WNS (ps)
+     - SS hold WNS (ps)
+     - FF hold WNS (ps)
+   * - detailed route (estimated wires)
+     - +8.8
+     - +11.4
+     - -4.9 (TNS -64)
+   * - final, extracted
+     - -66.7 (TNS -938)
+     - -9.5 (TNS -36)
+     - -23.7 (TNS -1,944)
+
+Two faults of the flow showed only at sign-off and were fixed in the final
+stage. The resizer buffers an output port and leaves the register side of it
+with the port's name (``cmp_ready[0]`` on the register, ``cmp_ready[0]8901``
+on the port), which a Verilog netlist reads as the port itself: two drivers
+and a loop, and nine outputs that differed from the RTL. Clock buffers that
+the clock-tree script adds for the list macros also shared their nets'
+names. The final stage now renames such nets (nine at the top, two in the
+bank). After that, structure and equivalence pass at the top.
+
+The top's stages after global routing ran outside make, on the databases
+that make had built, because the level's settings file changed (a
+placement-only variable, ``place_layer_adjustments``) after the top's run
+had started, and make would otherwise have rebuilt the level from its
+floorplan. ``make rob_top-final`` rebuilds all of it.

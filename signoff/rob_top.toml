@@ -35,6 +35,11 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement; the RTL ties the top's own scan_out bits low"
 
+[[allow]]
+what = "constant_output"
+names = ["cfg_rsp_data[18]", "cfg_rsp_data[19]", "cfg_rsp_data[20]", "cfg_rsp_data[21]"]
+reason = "the reply's data field is 22 bits and no register is wider than 18, so bits 21 to 18 of every reply are 0 (Kanjiroba-ROB interface, section Configuration)"
+
 # functional ports in shift keep their ps budgets
 [[timing.port]]
 name = ["disp_*", "ret_*"]
