@@ -46,10 +46,40 @@ Top
 ---
 
 The top's figures rest on the bank's views, written from the bank's
-clock-tree database, so they are estimates. The results of the full run are
-in ``signoff/pending`` and below.
+clock-tree database, so they are estimates. The whole run with ``--record``
+did not finish: during DRC and LVS of the top's 128 MB GDS the sign-off
+process grew to 43.7 GB and the kernel killed it for want of memory, while
+the continuous-integration trial ran beside it. The checks were therefore
+taken from two runs: every group but the decks
+(``--only function,logic,timing,layout,project``), which had finished before, and
+DRC and LVS alone (DECKS_RESULT). The top has no row in ``runs/signoff.csv``
+yet.
 
-TOP_RESULTS
+.. code-block:: text
+
+   FAIL  slack        29 of 36 items passed
+           fail setup/func/SS: -0.066749 ns (at least 0), group_pending_thread[0]$_DFF_P_/QN to list_write_enable[4]$_SDFF_PP0_/D; 63 of 10003 endpoints miss
+           fail hold/func/FF: -0.023507 ns (at least 0), disp_payload[48] to u_dispatch.pin_payload[48]$_DFF_P_/D; 331 of 10003 endpoints miss
+   FAIL  clocks       6 of 10 items passed
+           fail port_skew/func/SS/clk: 0.069132 ns (at most 0.0588) ...; 38 of 1446 port registers over
+           fail slew/func/TT: 473.75 ps (at most 60), bank_gather_position[29]$_DFF_P_/CLK; 379 of 4024 pins over
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 2.0866 % (at most 2) ...
+           fail drop/VSS: 27.276 % (at most 2), 191 mV at wire17496 (2.484, 153.9)
+   FAIL  rtl          4 of 6 items passed
+           fail macros: 60 of 2296 macro inputs differ from the RTL: u_index_list.g_macro[7].u_list.u_macro/wdata_in[9] ...
+   FAIL  routing      (114 violations in sign-off's own check)
+   figures: power_mw=71.107 setup_slack_ns=-0.066749 hold_slack_ns=-0.023507 clock_latency_ns=0.467 clock_skew_ns=0.186
+
+Structure, equivalence with the synthesized netlist, crossings, the SDC
+checks, constraints, exceptions, placement, the grid's connectivity, the
+bench, coverage and mutants pass at the top. The first try of these checks
+showed two netlist faults of the flow (a net named like a port, and nets
+named like instances), which ``runs/top_route.rst`` describes; the final
+stage now renames them. ``levels`` fails because the bank's own run does not
+pass. The top's 27% drop on VSS is far beyond what the grid's straps allow
+and points to a break or a narrow joint in the VSS grid at the west edge,
+which has not been traced yet.
 
 Own scripts
 -----------
@@ -61,12 +91,24 @@ Own scripts
      - result
    * - scan shift through every chain, final databases (``make
        rob_bank-final-scan-shift rob_top-final-scan-shift``)
-     - bank: four chains of 672 to 673 flops pass. SCAN_TOP
+     - pass: the bank's four chains of 672 to 673 flops, and the top's 20
+       chains (its own four of 996 flops and the banks' sixteen through the
+       top's scan ports)
    * - four-state reset simulation (``make reset-x``)
-     - RESET_X
+     - fail: 3,025 samples with an unknown control output after reset,
+       first ``ret_valid`` at cycle 112, then ``disp_ready`` and
+       ``fe_fetch_gate``. The unknowns start at list rows read from slots
+       that were never written and reach the retire scan's wake logic. This
+       check passed on the RTL before this session's changes to the retire
+       unit (commit ``71c17c0``), and whether the Yosys conversion or the RTL
+       lets them through has not been traced yet.
    * - flat timing across both levels (``make flat-timing``)
      - func: setup -154 ps at SS (227 endpoints), hold -13 ps at SS, -21 ps
-       at TT and -23 ps at FF. shift: FLAT_SHIFT
+       at TT and -23 ps at FF. shift: setup +6.22 ns and hold +7 ps at worst,
+       but each shift session fails on 18,431 endpoints that ``check_setup``
+       calls unconstrained: with ``scan_en`` held at 1, OpenSTA passes no
+       rising edge through an ASAP7 clock gate, so the registers behind the
+       gates have no clock in the script's shift sessions
    * - sizes (``make rob_bank-sizes rob_top-sizes``)
      - SLVT 2.70% of the bank's cells and 0.95% of the top's; the bank at
        53.82% at the floorplan and 66.19% at the end; channels 10.260 and

@@ -150,8 +150,9 @@ if {$level eq "rob_bank"} {
         $start_pct $utilization_start_pct $utilization_start_tolerance]
     }
   }
-  report bank_utilization_start $problems [format "%.2f%% at the floorplan (%s), %.2f%% at the end" \
-    $start_pct $floorplan_file $end_pct]
+  set detail [expr {$start_pct eq "" ? "" : [format "%.2f%% at the floorplan (%s), %.2f%% at the end" \
+    $start_pct $floorplan_file $end_pct]}]
+  report bank_utilization_start $problems $detail
 }
 
 if {$level ne "rob_top"} {
