@@ -49,11 +49,19 @@ The top's figures rest on the bank's views, written from the bank's
 clock-tree database, so they are estimates. The whole run with ``--record``
 did not finish: during DRC and LVS of the top's 128 MB GDS the sign-off
 process grew to 43.7 GB and the kernel killed it for want of memory, while
-the continuous-integration trial ran beside it. The checks were therefore
-taken from two runs: every group but the decks
-(``--only function,logic,timing,layout,project``), which had finished before, and
-DRC and LVS alone (DECKS_RESULT). The top has no row in ``runs/signoff.csv``
-yet.
+the continuous-integration trial ran beside it. DRC and LVS were then run
+alone (``--only drc,lvs -j 2``), and the process was killed again at
+48.5 GB, the whole machine:
+
+.. code-block:: text
+
+   Out of memory: Killed process 26243 (python3) total-vm:49585772kB, anon-rss:48463316kB
+
+So the top has no DRC or LVS result, and no row in ``runs/signoff.csv``.
+The other checks come from the run with ``--only
+function,logic,timing,layout,project``, which had finished before. The
+pending list carries DRC and LVS as faults of the tool on this machine,
+with no stand-in check yet.
 
 .. code-block:: text
 
