@@ -960,14 +960,44 @@ gather, wait, commit, read and payload stages, the output register and the
 retire event). ``ret_ready`` drives the enable of the output register's gate
 in its own cycle (see Retire).
 
-Each bank gets its own clock tree at its clock-tree stage, from its ``clk``
-pin to its flops, clock gates and payload macros, and its abstract then
-carries that insertion delay in its Liberty views. The top's tree drives its
-own sinks and the four banks' ``clk`` pins, and is balanced so that each
-bank's pin is reached earlier by that bank's insertion delay. The clock nets
-are estimated as M5 wires. Neither tree is built yet. Both levels have been
-placed with ideal clocks, and the bank's current views, written from its
-placed database, carry no insertion delay.
+Each bank has its own tree, from its ``clk`` pin to its flops, clock gates and
+payload macros. The payload macros' clock pins come off the net before the
+tree builder runs, since it would give them a tree of their own clocked well
+ahead of the registers, and each then gets a buffer beside the nearest leaf of
+the register tree. After the tree, delay buffers come off the free registers'
+chain while those are later than the gated ones, and each gate's clock pin
+moves up its own path to the net that brings its registers nearest the free
+ones. The abstract writes the bank's mean insertion delay beside each Liberty
+view: 248.7 ps at SS, 185.4 ps at TT and 149.4 ps at FF on the routed bank.
+
+The top's tree drives its own registers, the eight list macros and the four
+banks' ``clk`` pins, in these steps (``flow/cts.tcl`` and
+``flow/rob_top/clock.tcl``):
+
+#. The banks' and list macros' clock pins come off the net.
+#. A clock gate whose registers spread over more than 60 um gets a copy for
+   each 60 um group of them, with the same clock, enable and test enable. The
+   retire gates reach registers beside all four banks, and the tree builder
+   otherwise hangs such registers on leaf nets up to 180 um long.
+#. The tree builder builds the tree, with leaf clusters of at most 16 sinks
+   within 30 um.
+#. A ``BUFx16f`` beside the ``clk`` pin drives the wire to the root, which the
+   port's driving cell would otherwise see (68 fF and 290 ps of slew at SS).
+#. Each list macro gets a buffer beside the nearest leaf, and each bank a
+   ``BUFx24`` beside its clock pin.
+#. Gated and free registers are balanced as in the bank, and leaf drivers are
+   sized up or split while a register sees more than 160 ps of slew.
+#. Each bank's driver is tapped from the ungated tree where the bank's
+   registers, at the pin's arrival plus the bank's insertion delay, come
+   nearest the mean arrival of the top's registers.
+#. The input budgets count from a register at the mean arrival. A register at
+   an input pin shares little of its clock path with that one, so the 5%
+   derates cost it about a tenth of its latency in hold. The gates and leaf
+   drivers of the pin registers therefore move up their path until those
+   registers are clocked at 90% of the mean arrival. The list macros' write
+   pins need 50 ps of hold, so their buffers move up to 85%.
+
+The clock nets are estimated as M5 wires up to global routing.
 
 Scan
 ----

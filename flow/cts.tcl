@@ -12,6 +12,9 @@ set stage_summary $reports_dir/stages_cts.txt
 close [open $stage_summary w]
 set block [ord::get_db_block]
 source flow/clock_gates.tcl
+if {[file exists flow/$level/clock.tcl]} {
+  source flow/$level/clock.tcl
+}
 
 # The tree builder gives macros a tree of their own, clocked well ahead of the registers.
 # Their clock pins come off the net here, and each macro gets a leaf buffer of its own
@@ -35,6 +38,10 @@ foreach inst [$block getInsts] {
       $iterm disconnect
     }
   }
+}
+
+if {$level eq "rob_top"} {
+  split_clock_gates $cts_gate_span
 }
 
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \

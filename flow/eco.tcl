@@ -32,6 +32,83 @@ proc cell_states {} {
   return $states
 }
 
+# Drive strength of a cell name (x1p5 is 1.5), or empty for one without
+proc drive_of {name} {
+  if {![regexp {^(.+)x(\d+)(p(\d+))?(f?)_(ASAP7_75t_\w+)$} $name -> function whole -> fraction fast library]} {
+    return ""
+  }
+  return [expr {$whole + ($fraction eq "" ? 0 : "0.$fraction")}]
+}
+
+# Drivers of nets whose slew passes the limit (ps) at a load, one drive strength up
+proc size_slew_nets {limit} {
+  global flow_dont_use
+  set resized 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$driver eq "" || $worst <= $limit} {
+      continue
+    }
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    set drive [drive_of $name]
+    regexp {^(.+)x[\dp]+f?_(ASAP7_75t_\w+)$} $name -> function library
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        set candidate [$master getName]
+        if {![string match ${function}x*_$library $candidate]} {
+          continue
+        }
+        set candidate_drive [drive_of $candidate]
+        if {$candidate_drive eq "" || $candidate_drive <= $drive} {
+          continue
+        }
+        set barred 0
+        foreach pattern $flow_dont_use {
+          if {[string match $pattern $candidate]} {
+            set barred 1
+          }
+        }
+        if {!$barred && ($best eq "" || $candidate_drive < $best_drive)} {
+          set best $master
+          set best_drive $candidate_drive
+        }
+      }
+    }
+    if {$best ne ""} {
+      puts [format "ECO: %s %s to %s, %.0f ps of slew on its net" [$inst getName] $name [$best getName] $worst]
+      $inst swapMaster $best
+      incr resized
+    }
+  }
+  return $resized
+}
+
+# Sizing keeps the routed wires, where a new buffer would be timed from a stale route.
+# A driver goes up again while its net still passes the limit, three rounds at most.
+proc size_slew_drivers {limit} {
+  for {set round 0} {$round < 3} {incr round} {
+    set resized [size_slew_nets $limit]
+    puts "ECO: $resized drivers sized up for slew"
+    if {!$resized} {
+      break
+    }
+  }
+}
+
 # Timing repair. Cells that the repair adds, resizes or moves lose the wires of their nets,
 # which global and detailed routing then lay again; every other wire stays.
 if {[info exists ::env(ECO_TIMING)]} {
@@ -52,6 +129,8 @@ if {[info exists ::env(ECO_TIMING)]} {
 
   remove_fillers
   set before [cell_states]
+  # The libraries give every input pin 320 ps of slew at SS
+  size_slew_drivers 320.0
   set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
   global_route -start_incremental
   # Sizing and threshold swaps only: new buffers on a routed net would be timed from its

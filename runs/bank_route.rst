@@ -280,3 +280,32 @@ its figures were overwritten, so that result is not counted.
 The bank now routes on M1 to M5 with no router marker. Setup at SS misses by
 20.8 ps on the flow's constraints. Sign-off's own figures are in
 ``runs/signoff.rst``.
+
+ECO with slew sizing
+--------------------
+
+Sign-off of attempt 4 found six input pins over the libraries' 320 ps slew
+limit at SS, all on two nets. The ECO stage sized cells for timing but never
+for slew, so it now first takes each net whose slew at a load passes 320 ps
+and gives its driver the next drive strength of the same cell, in up to three
+rounds. Sizing keeps the routed wires, where a new buffer would be timed from
+a stale global route. Only the ECO stage reran (``make rob_bank-final`` on
+eight threads), on the same routed database:
+
+.. code-block:: text
+
+   ECO: _38305_ INVx1_ASAP7_75t_L to INVx2_ASAP7_75t_L, 480 ps of slew on its net
+   ECO: input5306 BUFx2_ASAP7_75t_L to BUFx3_ASAP7_75t_L, 340 ps of slew on its net
+   ECO: 2 drivers sized up for slew
+   ECO: 0 drivers sized up for slew
+   ECO: 546 nets routed again after the timing repair
+   ECO: the timing repair stands, setup -24.2 ps and hold 10.1 ps, against -35.3 and 8.8 ps before
+   ECO: 0 router markers before the routing passes
+
+The two drivers are the input buffer of ``alloc_valid[1]`` and an inverter
+ahead of the payload macros' read enables. The timing repair that follows the
+sizing ended 3.4 ps short of its earlier result (-24.2 against -20.8 ps on
+the flow's constraints). The worst path, from ``flush_base`` through the
+entries' compare, passes through neither cell, and we have not traced why the
+repair's choices changed. The bank's views changed by less than 0.1 ps an arc
+and its insertion delay not at all.

@@ -258,6 +258,42 @@ foreach {side min_max} {setup max hold min} {
   dict set figures $side [list $worst $total [sta::endpoint_violation_count $min_max]]
 }
 
+# Clock insertion delay at the registers, in the top and in the banks, and the skew between
+# the earliest and the latest, in ps
+set arrivals {top {} banks {}}
+foreach pattern {SDFH* DFFH*} {
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"] {
+    set pin [sta::find_pin "[get_full_name $cell]/CLK"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      fail "register [get_full_name $cell] has no CLK pin"
+    }
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict size $times]} {
+      fail "no clock reaches [get_full_name $cell]"
+    }
+    set part [expr {[string match u_bank* [get_full_name $cell]] ? "banks" : "top"}]
+    dict lappend arrivals $part [sta::time_sta_ui [lindex [dict values $times] 0]]
+  }
+}
+set clock_lines {}
+dict set arrivals all [concat [dict get $arrivals top] [dict get $arrivals banks]]
+dict for {part values} $arrivals {
+  if {![llength $values]} {
+    fail "no register found in the $part"
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  set mean [expr {$sum / [llength $values]}]
+  lappend clock_lines [format "clock at %-5s %6d registers  insertion %6.1f to %6.1f ps, mean %6.1f  skew %6.1f ps" \
+    $part [llength $values] $low $high $mean [expr {$high - $low}]]
+  puts [format "FIGURE flat_clock_insertion_%s_%s_%s_ps %.1f" $part $mode $corner $mean]
+  puts [format "FIGURE flat_clock_skew_%s_%s_%s_ps %.1f" $part $mode $corner [expr {$high - $low}]]
+}
+
 set handle [open $report w]
 puts $handle "Flat timing of rob_top, mode $mode, corner $corner"
 puts $handle "top $top_netlist, $top_spef"
@@ -267,6 +303,8 @@ foreach key [array names ::clock_arrival::chosen] {
   puts $handle [format "port budgets from %s, mean clock arrival %.1f ps" \
     [string range $key [expr {[string first , $key] + 1}] end] [mean_clock_arrival clk]]
 }
+puts $handle ""
+puts $handle [join $clock_lines \n]
 puts $handle ""
 dict for {side values} $figures {
   lassign $values worst total count

@@ -70,13 +70,19 @@ set check_utilization_max 0.60
 set check_scan_imbalance 1
 
 # Clock tree; the list macros' clock pins go on the register tree's leaves, and the banks
-# stay sinks of the tree with the insertion delay of their views
+# get drivers of their own aimed by the insertion delay of their views
 set cts_leaf_macros {fakeregfile_32x46}
 set cts_macro_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
-set cts_cluster_size 20
-set cts_cluster_diameter 50
+set cts_cluster_size 16
+set cts_cluster_diameter 30
+
+# Clock gates are copied for each 60 um group of their registers. Registers at input pins
+# are clocked at 90% of the mean arrival and the list macros at 85% (flow/rob_top/clock.tcl).
+set cts_gate_span 60
+set clock_pin_lead 0.90
+set clock_macro_lead 0.85
 
 # Repair after the tree and at global route, margins in ps
 set repair_setup_margin 10
