@@ -89,6 +89,25 @@ proc register_sides {gates} {
   return [list $gated $free]
 }
 
+# Inputs of the tree's buffers on the way up from a pin's net, nearest first
+proc tree_path {iterm} {
+  set inputs {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    lappend inputs $input
+  }
+  return $inputs
+}
+
 # Removes a buffer from a chain, its loads going to its input net
 proc bypass_buffer {inst} {
   set input [[$inst findITerm A] getNet]
@@ -161,20 +180,10 @@ proc balance_clock_gates {} {
     set wanted [expr {$target - ([mean_arrival $sinks] - $gate_arrival)}]
     set best [$clock_iterm getNet]
     set best_error [expr {abs($gate_arrival - $wanted)}]
-    set net $best
-    while {1} {
-      set driver [net_driver $net]
-      if {$driver eq "" || ![is_buffer [$driver getInst]]} {
-        break
-      }
-      set input [[$driver getInst] findITerm A]
-      set net [$input getNet]
-      if {$net eq "NULL"} {
-        break
-      }
+    foreach input [tree_path $clock_iterm] {
       set error [expr {abs([clock_pin_arrival $input] - $wanted)}]
       if {$error < $best_error} {
-        set best $net
+        set best [$input getNet]
         set best_error $error
       }
     }

@@ -276,3 +276,76 @@ before the reference register that the input hold budgets count from, and
 brings the gated and free registers together without lengthening the tree.
 The 2,606 endpoints that missed hold after the padded tree have not been
 sorted by kind.
+
+Third pass: gate copies and pin registers clocked early
+--------------------------------------------------------
+
+The tree of the second pass was judged at the clock-tree stage by sorting
+every hold miss before repair by its endpoint and startpoint. Each form below
+was built by a probe script in a separate build from the same placed top (the
+second pass's, on the routed bank's views), up to the tree and the bank
+drivers, without pads:
+
+.. list-table:: hold misses at FF before repair (endpoints, total slack)
+   :header-rows: 1
+
+   * - form
+     - input port to pin register
+     - scan link
+     - register to register
+     - macro pins
+     - all
+   * - tree builder, banks tapped
+     - 719, -36.0 ns
+     - 486, -13.2 ns
+     - 163, -3.5 ns
+     - 525, -18.6 ns
+     - 1,893, -71.3 ns
+   * - gates copied within 60 um, port buffer, gates balanced
+     - 583, -13.7 ns
+     - 413, -6.0 ns
+     - 82, -1.1 ns
+     - 498, -28.8 ns
+     - 1,576, -49.5 ns
+   * - as above, pin registers at 90% and list macros at 85% of the mean
+     - 177, -4.9 ns
+     - 435, -7.3 ns
+     - 93, -1.3 ns
+     - 22, -0.03 ns
+     - 727, -13.6 ns
+
+The tree builder gave each retire gate one tree over registers beside all
+four banks, with leaf nets up to 180 um long (65 leaf nets over 50 um), and
+built no clusters for gates of fewer than about 200 registers. A copy of the
+gate for each 60 um group of its registers (136 to 146 copies of the ten
+gates) keeps every gated tree local. The clock port drove 68 fF of wire to
+the root with 290 ps of slew at SS, so a ``BUFx16f`` now stands beside the
+pin. The two largest kinds left were the input pins, whose budgets count from
+a register at the mean arrival while the 5% derates on the unshared part of
+the clock paths cost about a tenth of the latency, and the list macros'
+write pins, which need 50 ps of hold. Moving the drivers of those registers
+and the macros' buffers up their own path, to 90% and 85% of the mean arrival,
+took the misses from -49.5 to -13.6 ns, and hold repair then needed 2,486
+buffers in the probe. ``doc/plan.rst`` (Clocking) gives the steps as built.
+
+A first form of the lead also counted the banks as pin registers, since an
+input port reaches their pins through buffers, and moved the driver of
+``u_bank3`` back onto the clock port's own net, 250 um long. The pin search
+now leaves out macros.
+
+The main run (``make rob_top-final`` on eight threads, the bank's views from
+its ECO rerun in ``runs/bank_route.rst``) placed the top again and built the
+tree with 146 gate copies:
+
+.. code-block:: text
+
+   Clock gates: 146 copies within 60 um
+   Clock gates: free registers at 470.6 ps, gated at 470.9 ps
+   Clock balance tree: 530 register groups at SS, 406.5 to 514.2 ps
+   Clock lead: 12 drivers of pin registers moved toward 90% of 462.8 ps
+   Clock lead: 8 list macro buffers moved
+   cts_tree   SS setup -150.3 -4696.9 hold -114.6 -14673.6 latency 440.0  FF ... hold -94.4 -23681.0
+   cts        SS setup    4.9     0.0 hold   11.6      0.0 latency 440.0  FF ... hold   9.8      0.0
+
+Hold repair at the tree inserted 4,054 buffers (6,205 in the second pass),
+and the latency at SS fell from 577 to 440 ps.

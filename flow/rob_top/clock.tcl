@@ -114,17 +114,8 @@ proc split_leaf {net} {
     $iterm disconnect
     $iterm connect $branch
   }
-  foreach {inst half} [list $driver $near $copy $far] {
-    set x 0
-    set y 0
-    foreach iterm $half {
-      lassign [$iterm getAvgXY] -> pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-    }
-    $inst setLocation [expr {$x / [llength $half]}] [expr {$y / [llength $half]}]
-    $inst setPlacementStatus PLACED
-  }
+  place_at_centre $driver $near
+  place_at_centre $copy $far
 }
 
 # Leaf drivers one size up while a register on the net sees more than the slew limit; a net
@@ -383,20 +374,10 @@ proc pin_registers {} {
 proc tap_on_path {iterm wanted} {
   set best [$iterm getNet]
   set best_gap ""
-  set net $best
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
-      break
-    }
-    set input [[$driver getInst] findITerm A]
-    set net [$input getNet]
-    if {$net eq "NULL"} {
-      break
-    }
+  foreach input [tree_path $iterm] {
     set gap [expr {$wanted - [clock_pin_arrival $input]}]
     if {$gap >= 0 && ($best_gap eq "" || $gap < $best_gap)} {
-      set best $net
+      set best [$input getNet]
       set best_gap $gap
     }
   }
