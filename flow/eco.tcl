@@ -32,6 +32,33 @@ proc cell_states {} {
   return $states
 }
 
+# The router can stop on a pin it finds no access to (DRT-1231), even on a net that the ECO
+# did not touch, because that net's old wires cover the pin. We take those wires off and run
+# the router again, which then routes the net anew; eight such nets at most.
+proc route_with_access_cure {drc_report iterations} {
+  set unrouted {}
+  set log [file rootname $drc_report].log
+  set command [list detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $iterations]
+  while {[catch {tee -file $log $command} message]} {
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {![regexp {Pin (\S+) does not have access point} $text -> pin_name] || [llength $unrouted] >= 8} {
+      error $message
+    }
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL"} {
+      error "the router stopped on $pin_name, which has no net"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend unrouted [$net getName]
+    puts "ECO: no access to $pin_name, wires of [$net getName] taken off"
+  }
+}
+
 # Drive strength of a cell name (x1p5 is 1.5), or empty for one without
 proc drive_of {name} {
   if {![regexp {^(.+)x(\d+)(p(\d+))?(f?)_(ASAP7_75t_\w+)$} $name -> function whole -> fraction fast library]} {
@@ -172,7 +199,7 @@ if {[info exists ::env(ECO_TIMING)]} {
   }
   puts "ECO: [dict size $touched] nets routed again after the timing repair"
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $reports_dir/eco_timing_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
+  route_with_access_cure $reports_dir/eco_timing_drc.rpt $route_end_iteration
   set fill_masters {}
   foreach tag $vt_tags {
     foreach cell $fill_cells {
@@ -192,11 +219,17 @@ if {[info exists ::env(ECO_TIMING)]} {
 
 close [open $stage_summary w]
 set timing_result $level_dir/9_eco_timing.txt
-exec env ECO_TIMING=$timing_result openroad -no_init -exit -threads $::env(THREADS) flow/eco.tcl \
-  > $level_dir/logs/9_eco_timing.log 2>@1
-set handle [open $timing_result]
-set result [read $handle]
-close $handle
+file delete -force $timing_result
+if {[catch {exec env ECO_TIMING=$timing_result openroad -no_init -exit -threads $::env(THREADS) flow/eco.tcl \
+      > $level_dir/logs/9_eco_timing.log 2>@1} message]} {
+  puts "ECO: the timing repair's session failed ($message, logs/9_eco_timing.log)"
+}
+set result ""
+if {[file exists $timing_result]} {
+  set handle [open $timing_result]
+  set result [read $handle]
+  close $handle
+}
 
 # The repair stands only if neither worst slack got worse, since rerouted nets can detour
 set database 8_droute.odb
@@ -244,33 +277,11 @@ set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 if {$markers > $marker_limit} {
   puts "ECO: more than $marker_limit markers, left to the placement"
 } else {
-  set unrouted_limit 8
-  set unrouted {}
   for {set pass 1} {$pass <= $pass_limit && $markers > 0} {incr pass} {
-    # The router can stop on a pin it finds no access to (DRT-1231), even on a net the pass
-    # did not touch, because that net's old wires cover the pin. We take those wires off
-    # and run the pass again; the router then routes the net anew.
-    if {[catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $pass_iterations} message]} {
-      if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]
-          || [llength $unrouted] >= $unrouted_limit} {
-        puts "ECO: the router stopped ($message); the database before the routing passes stands"
-        puts "Router DRC markers: $markers"
-        exit 0
-      }
-      set block [ord::get_db_block]
-      set iterm [$block findITerm $pin_name]
-      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-      if {$net eq "NULL"} {
-        puts "ECO: the router stopped on $pin_name, which has no net; the database before the routing passes stands"
-        exit 0
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend unrouted [$net getName]
-      puts "ECO: no access to $pin_name, wires of [$net getName] taken off"
-      incr pass -1
-      continue
+    if {[catch {route_with_access_cure $drc_report $pass_iterations} message]} {
+      puts "ECO: the router stopped ($message); the database before the routing passes stands"
+      puts "Router DRC markers: $markers"
+      exit 0
     }
     set left [router_markers $drc_report]
     puts "ECO: pass $pass, $left router markers"
