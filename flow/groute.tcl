@@ -30,22 +30,16 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $repair_setup_margin
-
-# Hold repair on the global routes as they stand. Their parasitics are written and read back,
-# so that only the nets that the repair changes are estimated again, from placement: with
-# incremental global routing after each buffer, the top's repair of 1,236 endpoints had not
-# finished its first pass after 40 minutes.
-# The estimate writes a file for each corner, named with the corner after the file's stem
-estimate_parasitics -global_routing -spef_file $level_dir/7_groute_estimate.spef
-estimate_parasitics -placement
-foreach corner $repair_corners {
-  read_spef -corner $corner $level_dir/7_groute_estimate_$corner.spef
-}
 global_route -start_incremental
-repair_hold $repair_hold_margin $repair_hold_buffer_pct
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
+
+# Hold is repaired in the ECO stage, on extracted wires. At the top, hold repair on these
+# routes with incremental routing after each buffer had not finished its first pass after 40
+# minutes. Repaired from the routes' parasitics read back, with one incremental route
+# afterwards, the top read -1,438 ps of setup at SS, with guides of 500 and 620 um, mostly on
+# M2 and M3, on nets that span about 100 um; the cause was not traced.
 
 # Antennas
 set antennas [check_antennas -report_file $reports_dir/groute_antennas.txt]

@@ -349,3 +349,29 @@ tree with 146 gate copies:
 
 Hold repair at the tree inserted 4,054 buffers (6,205 in the second pass),
 and the latency at SS fell from 577 to 440 ps.
+
+Global routing of the new tree, first in separate builds from the same
+clock-tree database, showed the crowding at the notch gone:
+
+.. code-block:: text
+
+   M2              668298        189113           28.30%             1 /  0 /  3
+   M6              750867        135386           18.03%             1 /  0 /  3
+   Total          5024698        994334           19.79%             2 /  0 /  6
+   groute_raw    SS setup -251.4 -27110.0 hold -138.3 -7212.8 latency 609.5  FF ... hold -161.8 -38910.5
+
+Six overflowing gcells against 1,356 in the second pass. The latency at SS
+rose from 510 to 610 ps between the placement estimate and the global routes,
+and unevenly, so hold at FF read -162 ps (TNS -38.9 ns) again. Hold repair on
+those routes, with the global router called again after each buffer, stalled
+as in the second pass: 1,364 endpoints and no pass finished after 10 minutes.
+A second form wrote the routes' parasitics out and read them back, so that
+only the changed nets were estimated again, and routed the changed nets once
+at the end. Its repair took seconds, but the stage then read -1,438 ps of
+setup at SS. Two of the worst nets, which span about 100 um, had 500 and 620
+um of guides, mostly on M2 and M3. A fresh global route of that database, in
+a session of its own, found 58,291 overflowing gcells and 24% usage against
+20%, as if it counted the old guides too (not checked), so it told us
+nothing. We did not trace the cause. The global-route
+stage now repairs setup only, and hold is left to the ECO stage on extracted
+wires, whose repair stands only if neither worst slack gets worse.
