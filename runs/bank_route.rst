@@ -309,3 +309,37 @@ the flow's constraints). The worst path, from ``flush_base`` through the
 entries' compare, passes through neither cell, and we have not traced why the
 repair's choices changed. The bank's views changed by less than 0.1 ps an arc
 and its insertion delay not at all.
+
+Global route without hold repair
+--------------------------------
+
+The global-route stage now repairs setup only and leaves hold to the ECO
+stage on extracted wires (``runs/top_route.rst``, third pass, gives the
+top's reasons). The bank was taken through the changed stages from its
+clock-tree database in a separate build, on six threads where make uses
+eight, so its figures are a check of the scripts rather than the bank that
+sign-off judged (that one is the ECO with slew sizing above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup WNS (ps)
+     - FF hold WNS (ps)
+     - router markers
+   * - global route, setup repaired
+     - +4.9
+     - -17.6 (TNS -416)
+     -
+   * - detailed route
+     - +4.9 (estimated wires)
+     - -17.6
+     - 0
+   * - ECO, extracted
+     - -13.7 before, -7.6 after (TNS -26.5)
+     - -16.6 before, +9.0 after
+     - 0
+
+The ECO rerouted 670 nets and found no net over the slew limit. Setup at SS
+ends 17 ps better than in the signed-off bank; we have not compared the
+paths of the two runs.

@@ -112,3 +112,21 @@ markers.
      - 0
      - 0
      - 3,737 um2 cells, 67.5%
+   * - :doc:`bank_route` ECO with slew sizing
+     - rob_bank
+     - ECO, final and GDS
+     - -24.2 (sign-off -26.4)
+     - -337 (sign-off -454)
+     - +10.1 ps (sign-off +9.9)
+     - 0
+     - 0
+     - 3,737 um2 cells, 67.5%
+   * - :doc:`top_route` third pass
+     - rob_top
+     - final and GDS, without the ECO
+     - -41.0 (sign-off -41.4)
+     - -314
+     - -116.0 ps (sign-off -116.1)
+     - 8
+     - 2
+     - 4,387 um2 cells

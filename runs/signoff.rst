@@ -6,6 +6,102 @@ modes (``func`` and ``shift``), at the slow, typical and fast corners. Every
 miss stands in ``signoff/pending``. The project's own scripts ran on the
 same databases.
 
+Third pass: the bank after the slew ECO
+---------------------------------------
+
+The bank of ``runs/bank_route.rst`` (ECO with slew sizing, commit
+``82b467b``), ``signoff run signoff/rob_bank.toml -j 5 --record``:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.026416 ns (at least 0), flush_base[1] to
+           u_entries.flushed_open[58]$_DFF_P_/D; 58 of 6011 endpoints miss, by 0.4541 ns in all
+   SIGNOFF OPEN rob_bank (not signed off): 26 passed; open: slack
+
+The six slew misses are gone and electrical passes. Setup at SS misses by
+26.4 ps on the same flush compare as before (23.0 ps in the second pass),
+and hold at FF is +9.9 ps. A first run of this check failed electrical only
+because its pending row no longer matched a miss, and the row was removed.
+The project's own scripts on this bank: all four chains shift, 5.54% of the
+cells are SLVT (5.91% of the cell area), utilization is 53.61% at the
+floorplan and 67.52% at the end, and the four-state reset simulation passes
+with no unknown sample.
+
+Third pass: the top
+-------------------
+
+The top of ``runs/top_route.rst`` third pass (final stage on the
+detailed-route database, without the ECO), on the bank above,
+``signoff run signoff/rob_top.toml -j 8 --record``, 25 minutes. It failed
+rtl and record only because their pending rows from the first pass no longer
+matched a miss. The pending rows were renewed (those of rtl, drc, lvs and
+record taken out) and the run repeated with ``-j 10``:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 366 s
+   OPEN  slack        29 of 36 items passed
+           fail setup/func/SS: -0.04143 ns, disp_valid to u_dispatch.u_pin_gate.u_icg_copy_7/ENA; 44 of 10101 endpoints miss
+           fail hold/func/FF: -0.11605 ns, head[5]$_SDFFE_PP0P_/QN to head[7]$_SDFFE_PP0P_/SI; 863 of 10101 endpoints miss, by 24.95 ns in all
+   OPEN  clocks       5 of 10 items passed
+           fail port_skew/func/SS/clk: 0.13508 ns (at most 0.0588), reset$_DFF_P_/CLK at 0.6786, mean 0.5435
+           fail slew/func/TT: 101.43 ps (at most 60), u_retire.wait_rows[9]$_DFF_P_/CLK; 30 of 4000 pins over
+   OPEN  ir           1 of 2 items passed
+           fail drop/VSS: 11.186 % (at most 2), 78.3 mV at wire13839 (28.89, 81)
+   PASS  drc          3 of 3 items passed
+   figures: power_mw=146.61 setup_slack_ns=-0.04143 hold_slack_ns=-0.11605 cell_area_um2=4386.5
+   SIGNOFF OPEN rob_top (not signed off): 22 passed; open: gatesim, routing, ir, slack, clocks, electrical, levels
+
+For the first time the top passes DRC and LVS. The bank is a black box in
+both, since its own run passed them on the same GDS, and memory stayed
+under 30 GB. Equivalence, the RTL proof (including the list macros' inputs,
+which failed in the first pass), structure, crossings, placement, the grid's
+connectivity, the SDC checks, the bench, coverage, mutants and power pass.
+Open: slack and electrical, because the ECO stage did not run on this
+database; clocks (port skew at the reset register and clock slew at TT);
+routing (the two router markers by the notch); gatesim (the RTL assertion
+that arms on one random reset cycle, as before); levels, because the bank's
+run is open; and IR. VSS drops 11.2% at (28.9, 81.0) um, in the channel
+between the bank rows at the west edge, while VDD passes at 1.82%; the grid fix of the
+second pass cured the drop at y = 153.9 um, and this one has not been traced.
+
+The project's own scripts on the same databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - scan shift (``make rob_top-final-scan-shift``)
+     - pass: the top's four chains of 1,000 flops and the banks' sixteen of
+       698 or 699 through the top's ports
+   * - sizes (``make rob_top-sizes``)
+     - pass: 427 of 32,458 cells SLVT (1.32%, 1.39% of the area), channels
+       10.260 um, the notch clear of every wire
+   * - flat timing (``make flat-timing``)
+     - fail: func setup -149 ps at SS (713 endpoints), hold -142, -133 and
+       -131 ps at SS, TT and FF; in shift 1,224 unconstrained endpoints and
+       hold misses up to 116 ps
+   * - clock report in flat timing
+     - registers at SS: top mean 543.5 ps, spread 261.2 ps; banks mean
+       447.7 ps, spread 135.2 ps; all, spread 330.1 ps (TT and FF in
+       ``build/checks/flat_timing``)
+
+The failing cases of the flat-timing script (``tests/cases/flat_timing_bad``)
+ran on these databases: each bad input failed as expected, the new one
+included (a clock cut at ``u_bank0/clkbuf_0_clk`` gives ``FAIL flat_func_SS:
+no clock reaches u_bank0/cmp_exception_q[0]$_DFF_P_``), and the good run
+printed the clock figures. Its first block, which expects the design as built
+to meet flat timing, fails four of its 20 expectations, since the design does
+not; that miss stands with the flat-timing row in ``signoff/pending``.
+
+The banks' registers come about 96 ps before the top's at SS. The bank
+drivers were tapped, on estimated wires, where the banks met the top's mean
+of 463 ps; on extracted wires the top's mean came 81 ps later and the banks'
+15 ps earlier. The 1,224 unconstrained endpoints in shift have not been sorted
+yet.
+
 Second pass: the bank of the frozen RTL
 ---------------------------------------
 

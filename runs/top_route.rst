@@ -334,7 +334,8 @@ input port reaches their pins through buffers, and moved the driver of
 now leaves out macros.
 
 The main run (``make rob_top-final`` on eight threads, the bank's views from
-its ECO rerun in ``runs/bank_route.rst``) placed the top again and built the
+its ECO rerun in ``runs/bank_route.rst``) placed the top again, at +6.6 ps
+after detailed placement with 3,743 um2 of cells and 0.2% SLVT, and built the
 tree with 146 gate copies:
 
 .. code-block:: text
@@ -375,3 +376,90 @@ a session of its own, found 58,291 overflowing gcells and 24% usage against
 nothing. We did not trace the cause. The global-route
 stage now repairs setup only, and hold is left to the ECO stage on extracted
 wires, whose repair stands only if neither worst slack gets worse.
+
+The top was then taken from the main run's clock-tree database through the
+later stages in a separate build (``BUILD_DIR`` under ``/var/cache``, eight
+threads), with the stage scripts of commit ``867551d`` and the bank's views
+of the ECO with slew sizing, because the bank's own rebuild with the changed
+global-route stage would not have left time for the top in this session. So
+``make`` would build the top again on a rebuilt bank, and the figures below
+belong to this run only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup WNS (ps)
+     - SS hold WNS (ps)
+     - FF hold WNS (ps)
+     - clock latency at SS (ps)
+     - overflow or markers
+   * - global route, before repair
+     - -343.2 (TNS -53.8 ns)
+     - -111.5
+     - -159.0 (TNS -54.6 ns)
+     - 565
+     - 8 gcells
+   * - global route, setup repaired
+     - +2.7
+     - -85.9
+     - -112.8 (TNS -41.4 ns)
+     - 562
+     -
+   * - detailed route (estimated wires)
+     - +2.6
+     - -85.9
+     - -112.8 (TNS -41.6 ns)
+     - 562
+     - 2 markers
+
+The router went from 15,009 markers to 2 in iterations 0 to 10, in 27 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 15009.
+   [INFO DRT-0199]   Number of violations = 2625.
+   [INFO DRT-0199]   Number of violations = 2152.
+   [INFO DRT-0199]   Number of violations = 232.
+   ...
+   [INFO DRT-0199]   Number of violations = 2.
+
+The ECO stage then sized 121 drivers for slew, repaired setup and hold on
+the extracted wires and began to route 6,425 nets again. Its router stopped
+twice on pins without access (DRT-1231), which the stage now cures by taking
+off the wires of the pin's net, and after 47 minutes the stage was stopped
+so that sign-off could run in this session. The final stage therefore ran on
+the detailed-route database in place of the ECO's, in the main build, and
+streamed the GDS with the bank's (197 cells, no error):
+
+.. list-table::
+   :header-rows: 1
+
+   * - final, extracted
+     - SS
+     - TT
+     - FF
+   * - setup WNS (ps)
+     - -41.0 (TNS -314)
+     -
+     - +172.7
+   * - hold WNS (ps)
+     - -95.3 (TNS -5.7 ns)
+     -
+     - -116.0 (TNS -24.6 ns)
+   * - clock latency (ps)
+     - 543.5
+     -
+     - 384.4
+
+The routed tree is slower than its estimate and unevenly so (440 ps at SS
+after the tree, 544 ps on extracted wires), and with no hold repair after
+the tree the top misses hold by up to 116 ps at FF on 863 endpoints. The
+worst are a scan link (``head[5]`` to ``head[7]``) and short paths in the
+retire pipeline (``first_row`` to ``list_lead_index``). Setup misses by 41 ps at SS on the
+dispatch pin gates' enables, whose gates are now copied and clocked early.
+Sign-off and the project's own checks of this top are in
+``runs/signoff.rst``. The next run of the top needs the ECO stage to finish
+(it reroutes about 6,400 nets, so it wants a shorter router pass for the
+changed nets), and a tree balanced on routed wires, or with the bank drivers
+tapped to allow for the 100 ps that the top's latency gained.

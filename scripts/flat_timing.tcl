@@ -272,7 +272,9 @@ foreach pattern {SDFH* DFFH*} {
       fail "no clock reaches [get_full_name $cell]"
     }
     set part [expr {[string match u_bank* [get_full_name $cell]] ? "banks" : "top"}]
-    dict lappend arrivals $part [sta::time_sta_ui [lindex [dict values $times] 0]]
+    # {clock {corner seconds}}, with one clock and the session's one corner
+    set seconds [lindex [dict values [lindex [dict values $times] 0]] 0]
+    dict lappend arrivals $part [sta::time_sta_ui $seconds]
   }
 }
 set clock_lines {}

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Flat timing in func at SS as built, then with bad inputs: a clock of 800 ps, a bank SPEF
-# that lacks a net, an SDC query that matches nothing, a bank netlist with a cell no library
-# has, and a missing SPEF.
+# that lacks a net, an SDC query that matches nothing, a clock cut at a bank's root buffer,
+# a bank netlist with a cell no library has, and a missing SPEF.
 # Usage: tests/cases/flat_timing_bad/run.sh, from the project's root; CASE_WORK moves its folder.
 build=${BUILD_DIR:-build}
 work=${CASE_WORK:-$build/own_checks_work/flat_timing_bad}
@@ -22,6 +22,9 @@ status=$?
 echo "$good"
 expect "$good" '^FIGURE flat_setup_slack_func_SS_ns [0-9]'
 expect "$good" '^FIGURE flat_hold_slack_func_SS_ns [0-9]'
+expect "$good" '^FIGURE flat_clock_insertion_top_func_SS_ps [0-9]'
+expect "$good" '^FIGURE flat_clock_skew_banks_func_SS_ps [0-9]'
+expect "$good" '^FIGURE flat_clock_skew_all_func_SS_ps [0-9]'
 expect "$good" '^PASS flat_func_SS'
 expect_exit $status 0
 
@@ -60,6 +63,15 @@ unmatched=$(flat unmatched FLAT_SDC_DIR="$work/unmatched")
 status=$?
 echo "$unmatched"
 expect "$unmatched" '^FAIL flat_func_SS: 1 SDC queries matched nothing: get_ports retire_valid'
+expect_exit $status 1
+
+echo "-- the clock cut at a bank's root buffer"
+mkdir -p "$work/cut"
+{ cat constraints/rob_top/func.sdc; echo 'set_disable_timing [get_cells u_bank0/clkbuf_0_clk]'; } > "$work/cut/func.sdc"
+cut=$(flat cut FLAT_SDC_DIR="$work/cut")
+status=$?
+echo "$cut"
+expect "$cut" '^FAIL flat_func_SS: no clock reaches u_bank0/'
 expect_exit $status 1
 
 echo "-- bank netlist with an unknown cell"
