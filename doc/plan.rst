@@ -939,7 +939,10 @@ IR drop
 The static drop on each rail may reach 3% of the supply. The top's grid takes
 2% of it and the bank's grid 1%, so a cell inside a bank, fed through both
 grids, sees at most the full 3%. The analysis counts each payload and
-list macro as 2 mW. Neither level has been through the drop analysis yet.
+list macro as 2 mW. Sign-off's analysis of the third pass gives the bank
+0.89% on VDD and 0.77% on VSS, and the top 1.82% on VDD and 11.2% on VSS,
+whose cause in the channel between the bank rows is not yet known
+(``runs/signoff.rst``).
 
 Clocking
 --------
