@@ -199,11 +199,15 @@ module rob_bank
     );
   end
 
-  // Checks wait for the first reset, because the registers start unknown
+  // Checks wait until reset has been seen at two edges in a row. The registers start
+  // unknown, and the top's reset flop ahead of this bank's can hold a stray high for
+  // one edge before the real reset arrives.
+  logic reset_seen = 1'b0;
   logic checking = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    reset_seen <= reset;
+    if (reset && reset_seen) begin
       checking <= 1'b1;
     end
   end
