@@ -202,7 +202,7 @@ test-flow: ci-bank rob_bank-place rob_top-synth rob_top-floorplan
 # Every level from a clean checkout to GDS, the bank's views from its routed database, sign-off
 # at each level in both modes and the project's own scripts on the final databases. Every part
 # runs; the target fails at the end if any part failed. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# runs/signoff.csv. The bank's sign-off runs while the top is built.
 SIGNOFF_JOBS := 8
 SIGNOFF_ARGS ?=
 own_checks := reset-x rob_bank-final-scan-shift rob_top-final-scan-shift flat-timing rob_bank-sizes rob_top-sizes
@@ -210,9 +210,12 @@ own_checks := reset-x rob_bank-final-scan-shift rob_top-final-scan-shift flat-ti
 .PHONY: signoff own-checks rob_bank-final-scan-shift rob_top-final-scan-shift
 signoff:
 	$(MAKE) THREADS=8 rob_bank-final
-	$(MAKE) THREADS=8 rob_top-final
 	@status=0; \
-	signoff run signoff/rob_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/rob_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff_rob_bank.log 2>&1 & \
+	bank_run=$$!; \
+	$(MAKE) THREADS=8 rob_top-final || { wait $$bank_run; cat $(BUILD_DIR)/signoff_rob_bank.log; exit 1; }; \
+	wait $$bank_run || status=1; \
+	cat $(BUILD_DIR)/signoff_rob_bank.log; \
 	signoff run signoff/rob_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
