@@ -31,12 +31,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pdn_cut_pitch_m6_m7
 
 # Banks: their M5 supply pins meet the M6 straps that cross them
-# The north halo is one rail pitch short of the rows' halo, so that the straps above a bank
-# reach the ground rail of the first row. With the full halo that rail gets no via and hangs
-# from the channel between the banks.
+# The north and south halos are one rail pitch short of the rows' halo, so that the straps
+# beside a bank reach the rail of the row next to it. With the full halo that rail gets no
+# via and hangs from the channels at its ends (VSS dropped 11% under the upper banks).
 define_pdn_grid -name bank -macro -cells $floorplan_bank_master \
-  -halo [list $floorplan_macro_halo $floorplan_macro_halo $floorplan_macro_halo \
-    [expr {$floorplan_macro_halo - $pdn_rail_pitch}]]
+  -halo [list $floorplan_macro_halo [expr {$floorplan_macro_halo - $pdn_rail_pitch}] \
+    $floorplan_macro_halo [expr {$floorplan_macro_halo - $pdn_rail_pitch}]]
 add_pdn_connect -grid bank -layers {M5 M6}
 
 # List macros: supply pins are M4 stripes, reached by M5 straps of their own

@@ -92,7 +92,10 @@ set repair_hold_buffer_pct 30
 # Routing. M1 carries only the cells' pins. Placement and global routing keep back the same
 # share of each layer for the detailed router, M2 the most.
 set route_signal_layers M2-M7
-set route_clock_layers M4-M7
+# The tree's upper nets run along the banks' pin edges, where M4 and M5 are full. Allowed on
+# M4, the root net of the register tree took 216 um for 70 um of span, and the routed
+# latency rose from 440 to 565 ps at SS. On M6 and M7 the global routes gave 479 ps.
+set route_clock_layers M6-M7
 set place_layer_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
 set route_layer_adjustments $place_layer_adjustments
 set route_overflow_iterations 20
