@@ -198,6 +198,10 @@ if {$mode eq "shift"} {
   }
   set_case_analysis 1 $scan_enables
   puts "shift: scan enables of [llength $scan_enables] flops held at 1"
+
+  # The freed port still drives the gates' SE pins, so it takes the scan ports' budget
+  set_input_delay {*}[at_mean_arrival clk] -max 3000 [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 }
 
 # Every driver of a net with loads annotated

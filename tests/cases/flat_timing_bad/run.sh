@@ -1,7 +1,8 @@
 #!/bin/bash
 # Flat timing in func at SS as built, then with bad inputs: a clock of 800 ps, a bank SPEF
-# that lacks a net, an SDC query that matches nothing, a clock cut at a bank's root buffer,
-# a bank netlist with a cell no library has, and a missing SPEF.
+# that lacks a net, an SDC query that matches nothing, fetch gate outputs without an output
+# delay, a clock cut at a bank's root buffer, a bank netlist with a cell no library has, and
+# a missing SPEF.
 # Usage: tests/cases/flat_timing_bad/run.sh, from the project's root; CASE_WORK moves its folder.
 build=${BUILD_DIR:-build}
 work=${CASE_WORK:-$build/own_checks_work/flat_timing_bad}
@@ -63,6 +64,15 @@ unmatched=$(flat unmatched FLAT_SDC_DIR="$work/unmatched")
 status=$?
 echo "$unmatched"
 expect "$unmatched" '^FAIL flat_func_SS: 1 SDC queries matched nothing: get_ports retire_valid'
+expect_exit $status 1
+
+echo "-- fetch gate outputs without an output delay"
+mkdir -p "$work/open_output"
+grep -v 'get_ports fe_fetch_gate\]' constraints/rob_top/func.sdc > "$work/open_output/func.sdc"
+open_output=$(flat open_output FLAT_SDC_DIR="$work/open_output")
+status=$?
+echo "$open_output"
+expect "$open_output" '^FAIL flat_func_SS: check_setup: Warning: There are 4 unconstrained endpoints'
 expect_exit $status 1
 
 echo "-- the clock cut at a bank's root buffer"
