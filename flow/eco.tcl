@@ -231,7 +231,10 @@ if {[file exists $timing_result]} {
   close $handle
 }
 
-# The repair stands only if neither worst slack got worse, since rerouted nets can detour
+# The repair stands if neither worst slack got worse, or if the worse of the two improved.
+# Rerouted nets can detour, and hold buffers can cost setup on the paths they share; on the
+# top a repair that took hold at FF from -143.6 to +5.5 ps and setup at SS from -18.5 to
+# -31.2 ps was thrown away (runs/top_route.rst, fourth pass).
 set database 8_droute.odb
 set drc_report $reports_dir/eco_drc.rpt
 file copy -force $reports_dir/droute_drc.rpt $drc_report
@@ -240,7 +243,9 @@ if {[lindex $result 0] eq "repaired"} {
   set summary [format "setup %.1f ps and hold %.1f ps, against %.1f and %.1f ps before" \
     [expr {$repaired_setup * 1e12}] [expr {$repaired_hold * 1e12}] \
     [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}]]
-  if {$repaired_setup >= min($setup_slack, 0) && $repaired_hold >= min($hold_slack, 0)} {
+  set neither_worse [expr {$repaired_setup >= min($setup_slack, 0) && $repaired_hold >= min($hold_slack, 0)}]
+  set worst_better [expr {min($repaired_setup, $repaired_hold) > min($setup_slack, $hold_slack)}]
+  if {$neither_worse || $worst_better} {
     set database 9_eco_timing.odb
     file copy -force $reports_dir/eco_timing_drc.rpt $drc_report
     puts "ECO: the timing repair stands, $summary"
