@@ -929,7 +929,10 @@ Top grid
      - macro grid, to the macros' M4 supply stripes
 
 The banks' M5 supply pins meet the M6 straps that cross them. M2 reaches M5
-through stacked vias, as in the platform's grid. The M6 to M7 vias are cut at
+through stacked vias, as in the platform's grid. The banks' macro grid keeps
+the core straps one rail pitch short of the rows' halo on the north and south
+sides, so that the rail of the row beside each bank gets its vias. With the
+full halo that rail was joined only in the channels at its ends. The M6 to M7 vias are cut at
 a 0.08 um pitch, because pdngen's default array puts the V6 cuts 34 nm apart
 and the rules want 45 nm.
 
@@ -939,10 +942,11 @@ IR drop
 The static drop on each rail may reach 3% of the supply. The top's grid takes
 2% of it and the bank's grid 1%, so a cell inside a bank, fed through both
 grids, sees at most the full 3%. The analysis counts each payload and
-list macro as 2 mW. Sign-off's analysis of the third pass gives the bank
-0.89% on VDD and 0.77% on VSS, and the top 1.82% on VDD and 11.2% on VSS,
-whose cause in the channel between the bank rows is not yet known
-(``runs/signoff.rst``).
+list macro as 2 mW. Sign-off's analysis of the release build gives the bank
+0.89% on VDD and 0.77% on VSS, and the top 1.82% on VDD and 1.78% on VSS
+(``runs/signoff.rst``, fourth pass). In the third pass the top's VSS drop
+was 11.2%, on the rail just below the upper banks, which had no via between
+the channels (see the halo above).
 
 Clocking
 --------
@@ -1000,7 +1004,12 @@ banks' ``clk`` pins, in these steps (``flow/cts.tcl`` and
    registers are clocked at 90% of the mean arrival. The list macros' write
    pins need 50 ps of hold, so their buffers move up to 85%.
 
-The clock nets are estimated as M5 wires up to global routing.
+The clock nets are estimated as M5 wires up to global routing. At the top
+they are routed on M6 and M7 only. The upper tree buffers are placed on the
+first rows above the upper banks, where the banks' pin connections fill M4
+and M5, and with M4 allowed the root net of the register tree was routed
+216 um long for a 70 um span, which added about 100 ps of latency unevenly
+(``runs/top_route.rst``, fourth pass).
 
 Scan
 ----
@@ -1379,6 +1388,12 @@ assertions that wait for the first reset (gate-level runs from random
 starts), list write data that registers only the row bits (equivalence of
 constant bits), and the retire stop qualified by its valid bit (the four-state
 reset run). From the freeze on, an RTL change needs a reason from a report, a
-review or a failing test, and its commit gives that reason. The base outline
-that the frozen bank gives at 54% utilization is the bounding box of 285.120
+review or a failing test, and its commit gives that reason. One such change
+has been made since: at commit ``ef351e1`` the bank's simulation checks arm
+only after reset has been seen at two edges in a row, because the top's
+gate-level run from a random start (seed 2) armed them on a stray reset edge
+before the real reset had passed the two reset flops. The checks leave no
+cell in the netlist, but the bank's mapping still moved, to 21,355 cells
+against 21,380 (sign-off's count). The base outline that the frozen bank
+gives at 54% utilization is the bounding box of 285.120
 x 209.250 um above, and 56,091 um2 of die once the notch is taken out.

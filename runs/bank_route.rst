@@ -343,3 +343,59 @@ sign-off judged (that one is the ECO with slew sizing above):
 The ECO rerouted 670 nets and found no net over the slew limit. Setup at SS
 ends 17 ps better than in the signed-off bank; we have not compared the
 paths of the two runs.
+
+Release build
+-------------
+
+``make signoff`` rebuilt the bank from a clean checkout on eight threads
+(``runs/signoff.rst``, fourth pass).
+
+.. image:: rob_bank_route.png
+
+The stages gave:
+
+.. code-block:: text
+
+   cts           SS setup     9.9       0.0 hold    25.1       0.0 latency 268.7  FF ... hold     9.7
+   groute        SS setup    -0.3      -0.3 hold    23.1       0.0 latency 278.3  FF ... hold    -3.8
+   droute        SS setup    -0.4      -0.4 hold    23.1       0.0 latency 278.3  FF ... hold    -3.8
+   eco_routed    SS setup   -13.0    -125.6 hold    23.0       0.0 latency 270.0  FF ... hold    -3.5
+   eco_repaired  SS setup    -8.6     -21.1 hold    28.0       0.0 latency 269.9  FF ... hold     9.7
+
+Four endpoints still miss, all on the path from ``flush_base`` through the
+entries' compare to the open-entry counts. The compare is mapped as a chain
+of six ``MAJx2`` cells, and ``flush_base`` fans out to every entry through
+three levels of buffers. The capture registers sit behind the flush gate and
+are clocked 53 ps before the register at the mean arrival that the input
+budget counts from (237 against 290 ps at SS).
+
+We probed useful skew on the final database by hand, with buffers ahead of
+the flush gate's clock pin (``BUFx2``, about 18 ps each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffers
+     - SS setup WNS (ps)
+     - SS hold WNS (ps)
+     - FF hold WNS (ps)
+   * - none
+     - -8.6
+     - +28.0
+     - +9.7
+   * - one
+     - +0.1
+     - +5.7
+     - -1.8
+   * - two
+     - -9.4
+     - -12.7
+     - -12.0
+
+With two, the paths that the flushed registers launch into the completion
+and stray counts become the worst. Skew alone buys about 9 ps, so the fix
+belongs in the flush path itself: the top already holds the old tail, and
+could send the compare's end and wrap bit in place of ``flush_span``. That is
+an RTL change of the bank's ports, not made in this pass. Synthesis with a
+tighter ABC target (900 ps) left this path as it was, since ABC does not see
+the 300 ps of input delay.

@@ -130,3 +130,30 @@ markers.
      - 8
      - 2
      - 4,387 um2 cells
+   * - :doc:`top_route` fourth pass, clock on M6 and M7 (separate build)
+     - rob_top
+     - ECO
+     - -18.5 before the repair, -31.2 after
+     - -155 before, -165 after
+     - -143.6 ps before, +5.5 ps after
+     - 0
+     - 1
+     - third pass's placement and tree
+   * - :doc:`signoff` fourth pass, ``make signoff``
+     - rob_bank
+     - final and GDS
+     - -8.6 (sign-off -8.6)
+     - -21 (sign-off -21)
+     - +9.7 ps (sign-off +9.7)
+     - 0
+     - 0
+     - 3,713 um2 cells
+   * - :doc:`signoff` fourth pass, ``make signoff``
+     - rob_top
+     - ECO, final and GDS
+     - -23.9 (sign-off -23.9)
+     - -278 (sign-off -274)
+     - -30.6 ps (sign-off -30.6)
+     - 213
+     - 2 (sign-off 1)
+     - 4,554 um2 cells

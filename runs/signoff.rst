@@ -6,6 +6,184 @@ modes (``func`` and ``shift``), at the slow, typical and fast corners. Every
 miss stands in ``signoff/pending``. The project's own scripts ran on the
 same databases.
 
+Fourth pass: make signoff from a clean checkout
+-----------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran whole for the first time, in a
+fresh clone of commit ``1c24c7d`` with its own build folder, on eight threads
+a stage and eight jobs a sign-off run. It rebuilt the bank from synthesis to
+GDS and its views (52 minutes), ran the bank's sign-off (12 minutes) while
+it built the top (2 hours 22 minutes to GDS), then ran the top's sign-off and
+the project's own scripts. The clone was moved forward twice while the bank was
+being built or checked, before the top's first stage read the files
+concerned: to ``5b25511`` (the top's grid and clock layers) and ``9f48c82``
+(flat timing), and once more, to ``f2de712`` (the ECO's rule), while the
+top was in detailed routing. The bank's ECO ran with the rule before that
+last change. Its repair improved both slacks, so it stands under either
+rule, and a clean make at ``f2de712`` would reach the same bank. The lock
+check reads ``N/A`` in this clone, since the lock folder lies outside the
+checkout, and ran in the project's own folder as before.
+
+rob_bank
+~~~~~~~~
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.008624 ns (at least 0), flush_base[1] to
+           u_entries.flushed_open[20]$_DFF_P_/D; 4 of 6011 endpoints miss, by 0.02101 ns in all
+   PASS  ir           drop/VDD 0.89143 %, drop/VSS 0.77429 % (at most 1)
+   figures: synth_cells=21355 cell_area_um2=3713.2 power_mw=18.182
+            setup_slack_ns=-0.008624 hold_slack_ns=0.009749
+   SIGNOFF OPEN rob_bank (not signed off): 25 passed; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - func
+     - SS
+     - -8.6 (TNS -21.0, 4 endpoints)
+     - +28.0
+   * - func
+     - TT
+     - +109.0
+     - +16.5
+   * - func
+     - FF
+     - +151.8
+     - +9.7
+   * - shift
+     - SS, TT, FF
+     - +6,349, +6,413, +6,449
+     - +28.0, +16.5, +9.7
+
+Every other check passes, DRC and LVS included; the gate-level runs of the
+changed RTL pass from every start. The miss is the flush compare again, by
+8.6 ps on four endpoints against 26.4 ps on 58 in the third pass
+(``runs/bank_route.rst``, release build, gives the path and the probe of
+useful skew).
+
+rob_top
+~~~~~~~
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 48 pins over; worst _23363_/B 0.8621 ns (at most 0.32)
+   OPEN  slack        31 of 36 items passed
+           fail setup/func/SS: -0.023948 ns (at least 0), flush_pin_position[3]$_DFFE_PP_/QN to
+           flush_apply_macro_freed[16]$_DFF_P_/D; 24 of 10106 endpoints miss, by 0.2742 ns in all
+           fail hold/func/FF: -0.030643 ns (at least 0), u_bank2/alloc_offer_row[7] to
+           alloc_row[13]$_DFF_P_/D; 13 of 10106 endpoints miss, by 0.2665 ns in all
+   OPEN  clocks       5 of 10 items passed
+           fail port_skew/func/SS/clk: 0.14234 ns (at most 0.0588), flush_pin_thread[0]$_DFFE_PP_/CLK
+           at 0.6309, mean 0.4886; 444 of 1446 port registers over
+           fail slew/func/TT: 98.666 ps (at most 60), bank_read_row[16]$_DFF_P_/CLK; 6 of 4000 pins over
+   OPEN  routing      5 of 6 items passed
+           fail rules/Metal_Spacing/M2: 1 ... at 207.786 170.289 um
+   FAIL  gatesim      24 of 25 items passed
+           fail pending/*: nothing fails under the pending row rob_top:gatesim: remove the row
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row rob_top:ir: remove the row
+   PASS  drc          3 of 3 items passed, 1364 s
+   figures: synth_cells=23926 cell_area_um2=4553.6 power_mw=146.54
+            setup_slack_ns=-0.023948 hold_slack_ns=-0.030643
+   SIGNOFF FAIL rob_top (not signed off): 21 passed; failed: gatesim, ir; open: routing, slack,
+           clocks, electrical, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - func
+     - SS
+     - -23.9 (TNS -274, 24 endpoints)
+     - +4.8
+   * - func
+     - TT
+     - +146.0
+     - -13.0 (TNS -35, 7 endpoints)
+   * - func
+     - FF
+     - +215.2
+     - -30.6 (TNS -267, 13 endpoints)
+   * - shift
+     - SS, TT, FF
+     - +6,455, +6,581, +6,648
+     - +4.8, -13.0, -30.6
+
+The gate-level runs now pass from every start, seed 2 included, and the
+static drop is 1.82% on VDD and 1.78% on VSS (at most 2%), against 11.2% on
+VSS in the third pass. Both checks failed only because their pending rows
+from the third pass no longer matched a miss. The rows were removed and the
+two checks run again on the same databases, ``signoff run
+signoff/rob_top.toml --only gatesim,ir`` with an output folder of its own:
+
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 176 s
+   PASS  ir           2 of 2 items passed, 421 s
+           note: static, with ideal supplies: VDD over its 26 pin shapes on M7; VSS over its 26 pin shapes on M7
+
+Hold is nearly closed: 13 endpoints at FF against 863, all on the banks'
+offer rows into the top's grant registers, and those met -4.4 ps after the
+ECO's repair; the router passes that followed it for its two markers left
+them at -30.6 ps, which we have not traced. Setup misses by 23.9 ps on the
+flush pin registers' path to the freed-entry counts. The clock checks fail on
+port-register skew: 444 of the 1,446 port registers lie more than 58.8 ps from
+the mean at SS, by up to 142 ps at ``flush_pin_thread[0]`` (631 against 489
+ps). 48 pins break the slew limit after the ECO's drive-strength sizing, the
+worst two at 862 ps behind drivers that the sizing cannot strengthen. DRC and
+LVS pass. The outline is unchanged: 285.120 x 209.250 um (59,661 um2 bounding
+box, 56,091 um2 of die). Cells: 23,926 synthesized, 33,772 placed at the end,
+4,553.6 um2. Power 146.5 mW, of which the macros' 2 mW each give 126.5.
+
+The project's own scripts, run by the same ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - four-state reset simulation (``make reset-x``)
+     - pass: no unknown sample on a control output after reset
+   * - scan shift (bank and top)
+     - pass: the bank's four chains of 698 or 699 flops; the top's four of
+       1,000 and the banks' sixteen through the top's ports
+   * - sizes, bank
+     - pass: 1,466 of 26,355 cells SLVT (5.56%, 5.82% of the area);
+       utilization 53.58% at the floorplan, 67.13% at the end
+   * - sizes, top
+     - pass: 608 of 33,772 cells SLVT (1.80%, 1.87% of the area); channels
+       10.260 um; the notch clear of every wire
+   * - flat timing
+     - fail: func setup -81 ps at SS (430 endpoints, TNS -8.1 ns), hold -32,
+       -35 and -47 ps at SS, TT and FF (14, 24 and 356 endpoints); shift
+       setup +5.9 ns, hold -17, -35 and -47 ps; no unconstrained endpoint
+   * - clock report in flat timing
+     - registers at SS: top mean 488.6 ps, spread 234.0 ps; banks mean 437.8
+       ps, spread 114.9 ps
+
+The worst flat setup path runs from the top's completion pin register
+``cmp_pin_valid[3]`` to ``u_bank1``'s completion gate enable. Its broadcast
+net to the four banks, driven by one ``BUFx8`` with 95 fF, takes 632 ps from
+that driver to the output of the first of ``u_bank1``'s three hold buffers on
+the input, most of it in the wire, and the other two buffers and the input
+buffer add 105 ps. The ECO sizes drivers but inserts no repeater, so this net needs
+buffering at global route. The banks' registers come 51 ps before the top's
+at SS (96 ps in the third pass). The whole ``make signoff`` took 3 hours 52 minutes and ended with
+status 1, because sign-off and flat timing failed.
+
+FLATBAD
+
 Third pass: the bank after the slew ECO
 ---------------------------------------
 

@@ -463,3 +463,208 @@ Sign-off and the project's own checks of this top are in
 (it reroutes about 6,400 nets, so it wants a shorter router pass for the
 changed nets), and a tree balanced on routed wires, or with the bank drivers
 tapped to allow for the 100 ps that the top's latency gained.
+
+Fourth pass: the clock tree on M6 and M7
+-----------------------------------------
+
+The third pass's routed tree was about 100 ps slower than its estimate, and
+unevenly so. We compared the clock arrival at every register and tree cell
+between the tree stage (placement estimate) and the final stage (extracted
+wires) of that pass, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree depth
+     - cells
+     - arrival gained at the input (ps)
+   * - 1 and 2 (port buffer, bank drivers)
+     - 7
+     - +3 to +4
+   * - 3
+     - 3
+     - +45
+   * - 4
+     - 5
+     - +70
+   * - 5 to 10
+     - 922
+     - +94 to +107 (spread 22 to 28)
+
+The 4,000 registers gained 103 ps on average (spread 32 ps, -9 to +213),
+the bank clock pins 5 ps and the list macros 71 ps. Almost all of it comes
+from the nets between depths 2 and 4. The root net of the register tree,
+``clknet_0_clk``, joins three cells 70 um apart in one row, and was routed
+216 um long (104 um of M5, 44 um of M4, 68 um of M6 and M7), at 19.7 ohm a
+um as the estimate assumes. The upper tree buffers all stand on the first
+row above the upper banks (y 153.9 um), where the banks' pin connections fill
+M4 and M5, so the router took these nets up into the hub and back.
+
+We then ran global routing alone on the third pass's tree database with the
+clock on M6 and M7 against M4 to M7 (three threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, before repair
+     - clock on M4 to M7
+     - clock on M6 and M7
+   * - overflow (gcells)
+     - 8
+     - 0
+   * - register clock arrival at SS, mean and spread (ps)
+     - 564.5, 53.9
+     - 478.8, 40.1
+   * - SS setup WNS, TNS
+     - -343.2 ps, -53.8 ns
+     - -215.7 ps, -23.5 ns
+   * - FF hold WNS, TNS
+     - -159.0 ps, -54.6 ns
+     - -150.0 ps, -15.0 ns
+
+The top now routes its clock on M6 and M7 (``flow/rob_top/settings.tcl``).
+The bank clock pins arrive at 139 to 195 ps, so the banks' registers, 248.7
+ps further in, are still 35 to 90 ps ahead of the top's.
+
+In the same pass, sign-off's VSS drop of 11.2% at (28.9, 81.0) um was traced
+to the rail at y 81.0 um, the top rail of the last row below the upper banks.
+The banks' macro grid kept the core's M5 straps out of its full halo on the
+south side, so that rail had via stacks only in the channels at its ends (2
+in the west half against 19 on the rail below it). The halo is now one rail
+pitch short on the south side as it already was on the north, and the rail
+gets its 19 vias (``flow/rob_top/pdn.tcl``).
+
+To see the effect through detailed routing, the third pass's tree database
+(the bank of the ECO with slew sizing, the grid before the fix above) was
+taken through the global-route, detailed-route and ECO stages with the clock
+on M6 and M7, in a separate build on six threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup WNS (ps)
+     - FF hold WNS, TNS
+     - clock latency at SS (ps)
+     - overflow or markers
+   * - global route, setup repaired
+     - +10.0 (third pass +2.7)
+     - -150.0 ps, -15.1 ns (third pass -112.8 ps, -41.4 ns)
+     - 456
+     - 0
+   * - detailed route (36 minutes)
+     - +10.0
+     - -149.9 ps, -15.2 ns
+     - 456
+     - 1 marker
+   * - ECO, extracted, before repair
+     - -18.5
+     - -143.6 ps, -15.7 ns (674 endpoints)
+     - 460
+     -
+   * - ECO, repaired and rerouted
+     - -31.2
+     - +5.5 ps
+     - 459
+     - 1 marker
+
+The ECO inserted 1,066 hold buffers and rerouted 4,075 nets in 29 minutes
+(6,425 nets in the third pass, stopped after 47). Its rule then kept the
+routed database, because setup had got worse, and threw away a repair that
+closed hold. The rule now keeps a repair when the worse of the two slacks
+improves (``flow/eco.tcl``). The worst setup path after the repair starts at
+``u_bank0/gather_exception[5]``, through a ``BUFx3`` that drives 36 fF at 101 ps
+of slew and a 200 ps ``OR4x2``, and passes a hold buffer that the repair put
+on a shared stretch of the retire commit logic.
+
+The worst hold path before the repair, -143.6 ps at FF, is a scan link
+between two retire registers behind different gate copies. The capture
+gate's clock pin hangs on a leaf net whose driver stands in the channel
+below ``u_bank1`` and whose other loads are gate copies on both sides of that
+bank, 57 to 83 um away, so that net crosses the bank on M6 and M7. Eighteen
+of the 156 gates stand more than 40 um from their clock driver. The tree
+builder's clustering does not see the banks, and we have not changed it in
+this pass.
+
+Against the tree stage's estimate, the registers' clock arrival at FF after
+the ECO's repair gained 8.3 ps on average (spread 24.6 ps), where the third
+pass gained 86 ps. 289 registers gained more than 40 ps: 70 behind the gate
+copies on that leaf net (up to 150 ps), and the others on leaves of the free
+registers' tree that reach down the channel between ``u_bank0`` and
+``u_bank1`` (68 ps at the leaf buffers' inputs) and beside the upper banks.
+These are the nets to give trees of their own in the next pass.
+
+Fourth pass: the release build
+------------------------------
+
+``make signoff`` then built the top from synthesis, with both changes above,
+on the bank it had just rebuilt (``runs/signoff.rst``, fourth pass; eight
+threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup WNS (ps)
+     - FF hold WNS, TNS
+     - clock latency at SS (ps)
+     - overflow or markers
+   * - detailed placement (ideal clock)
+     - -0.7
+     -
+     -
+     -
+   * - clock tree, before repair
+     - -161.7
+     - -105.9 ps, -19.7 ns
+     - 447
+     -
+   * - clock tree, repaired (3,814 hold buffers)
+     - +5.1
+     - +9.6 ps
+     - 447
+     -
+   * - global route, before repair
+     - -509.5
+     - -83.8 ps, -6.1 ns
+     - 488
+     - 213 gcells (M6 78, M7 130)
+   * - global route, setup repaired
+     - -7.1
+     - -58.0 ps, -6.4 ns
+     - 487
+     -
+   * - detailed route
+     - -7.2 (estimated wires)
+     - -57.9 ps
+     - 487
+     - 3 markers
+   * - ECO, extracted, before repair
+     - -27.8
+     - -61.7 ps, -6.1 ns
+     - 491
+     -
+   * - ECO, repaired and rerouted
+     - -23.9
+     - -4.4 ps, -4.4 ps
+     - 489
+     - 2 markers
+   * - ECO, after the router passes; final
+     - -23.9 (TNS -278)
+     - -30.6 ps, -267 ps
+     - 489
+     - 2 markers
+
+The grid change gave a placement with 213 overflowing gcells at global route
+against 0 in the probe on the third pass's placement, most on M6 and M7 in
+small counts, and setup before repair read -509.5 ps; the repair brought it
+to -7.1 ps, and detailed routing ended with 3 markers. The routed tree's
+latency is 41 ps over its estimate (488.6 against 447.2 ps), against 104 ps
+in the third pass. The ECO sized 131 drivers for slew, met hold at SS and
+reached -4.4 ps at FF with 69 hold buffers and cell sizing, and rerouted
+3,071 nets without a pin-access stop; the stage took 45 minutes. Its two router passes
+for the remaining markers then moved the worst hold at FF to -30.6 ps, on
+the banks' offer rows into ``alloc_row``; we have not traced which rerouted
+net did it. The final stage streamed 203 cells into the GDS with no error.
+
+.. image:: rob_top_route.png
