@@ -134,9 +134,10 @@ signoff/rob_top.toml --only gatesim,ir`` with an output folder of its own:
            note: static, with ideal supplies: VDD over its 26 pin shapes on M7; VSS over its 26 pin shapes on M7
 
 Hold is nearly closed: 13 endpoints at FF against 863, all on the banks'
-offer rows into the top's grant registers, and those met -4.4 ps after the
-ECO's repair; the router passes that followed it for its two markers left
-them at -30.6 ps, which we have not traced. Setup misses by 23.9 ps on the
+offer rows into the top's grant registers. The ECO's repair session read
+-4.4 ps at FF on its own database, where a fresh session on that database
+reads these -30.6 ps (``runs/top_route.rst``, fourth pass); the cause is not
+yet found. Setup misses by 23.9 ps on the
 flush pin registers' path to the freed-entry counts. The clock checks fail on
 port-register skew: 444 of the 1,446 port registers lie more than 58.8 ps from
 the mean at SS, by up to 142 ps at ``flush_pin_thread[0]`` (631 against 489
@@ -182,7 +183,14 @@ buffering at global route. The banks' registers come 51 ps before the top's
 at SS (96 ps in the third pass). The whole ``make signoff`` took 3 hours 52 minutes and ended with
 status 1, because sign-off and flat timing failed.
 
-FLATBAD
+The failing cases of the flat-timing script (``tests/cases/flat_timing_bad``,
+with ``BUILD_DIR`` at the release build) ran on these databases: every bad
+input failed as expected, the new one included (the fetch gate outputs
+without an output delay give ``FAIL flat_func_SS: check_setup: Warning:
+There are 4 unconstrained endpoints.``), 18 expectations passed and 4
+failed. The 4 are those of the as-built block, which expects the design to
+meet flat timing; that miss stands with the flat-timing row in
+``signoff/pending``.
 
 Third pass: the bank after the slew ECO
 ---------------------------------------

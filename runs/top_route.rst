@@ -644,7 +644,7 @@ threads):
      - -61.7 ps, -6.1 ns
      - 491
      -
-   * - ECO, repaired and rerouted
+   * - ECO, repaired and rerouted, in the repair's session
      - -23.9
      - -4.4 ps, -4.4 ps
      - 489
@@ -661,10 +661,15 @@ small counts, and setup before repair read -509.5 ps; the repair brought it
 to -7.1 ps, and detailed routing ended with 3 markers. The routed tree's
 latency is 41 ps over its estimate (488.6 against 447.2 ps), against 104 ps
 in the third pass. The ECO sized 131 drivers for slew, met hold at SS and
-reached -4.4 ps at FF with 69 hold buffers and cell sizing, and rerouted
-3,071 nets without a pin-access stop; the stage took 45 minutes. Its two router passes
-for the remaining markers then moved the worst hold at FF to -30.6 ps, on
-the banks' offer rows into ``alloc_row``; we have not traced which rerouted
-net did it. The final stage streamed 203 cells into the GDS with no error.
+read -4.4 ps at FF with 69 hold buffers and cell sizing, and rerouted 3,071
+nets without a pin-access stop; the stage took 45 minutes. The final stage
+and sign-off read -30.6 ps at FF on the banks' offer rows into
+``alloc_row``. We first took that for the work of the two router passes that
+follow the repair, but a fresh session on the repair's own database,
+extracted again, reads the same -30.6 ps on the same path, with the same
+clock and data arrivals as the final database. So the repair session's
+figure of -4.4 ps disagrees with a fresh session on one database, and we
+have not found why. The final stage streamed 203 cells into the GDS with no
+error.
 
 .. image:: rob_top_route.png
