@@ -20,7 +20,9 @@ concerned: to ``5b25511`` (the top's grid and clock layers) and ``9f48c82``
 (flat timing), and once more, to ``f2de712`` (the ECO's rule), while the
 top was in detailed routing. The bank's ECO ran with the rule before that
 last change. Its repair improved both slacks, so it stands under either
-rule, and a clean make at ``f2de712`` would reach the same bank. The lock
+rule. Run again afterwards in the clone with the new rule (``make THREADS=8
+rob_bank-final`` at ``2c66e2f``), the ECO stage wrote a database identical
+to the first, byte for byte, so a clean make reaches the same bank. The lock
 check reads ``N/A`` in this clone, since the lock folder lies outside the
 checkout, and ran in the project's own folder as before.
 
