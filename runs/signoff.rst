@@ -138,8 +138,8 @@ signoff/rob_top.toml --only gatesim,ir`` with an output folder of its own:
 Hold is nearly closed: 13 endpoints at FF against 863, all on the banks'
 offer rows into the top's grant registers. The ECO's repair session read
 -4.4 ps at FF on its own database, where a fresh session on that database
-reads these -30.6 ps (``runs/top_route.rst``, fourth pass); the cause is not
-yet found. Setup misses by 23.9 ps on the
+reads these -30.6 ps: after its repair, that session no longer times the
+paths that the banks launch (``runs/top_route.rst``, fourth pass). Setup misses by 23.9 ps on the
 flush pin registers' path to the freed-entry counts. The clock checks fail on
 port-register skew: 444 of the 1,446 port registers lie more than 58.8 ps from
 the mean at SS, by up to 142 ps at ``flush_pin_thread[0]`` (631 against 489

@@ -667,9 +667,15 @@ and sign-off read -30.6 ps at FF on the banks' offer rows into
 ``alloc_row``. We first took that for the work of the two router passes that
 follow the repair, but a fresh session on the repair's own database,
 extracted again, reads the same -30.6 ps on the same path, with the same
-clock and data arrivals as the final database. So the repair session's
-figure of -4.4 ps disagrees with a fresh session on one database, and we
-have not found why. The final stage streamed 203 cells into the GDS with no
-error.
+clock and data arrivals as the final database. We then ran the repair
+session again on a copy of the detailed-route database, with two reports
+added. Before the repair it times the path from ``u_bank2/alloc_offer_row[7]``
+to ``alloc_row[13]`` at -33.6 ps; after the repair and the reading of the
+extracted wires, ``report_checks -through u_bank2/alloc_offer_row[7]`` finds
+no path at all, and the worst hold path into ``alloc_row[13]`` is the top's
+own, at +21.4 ps. So after its repair the session no longer times the paths
+that the banks launch, and its figures leave them out. Which step of the
+session drops them is not yet known. The final stage streamed 203 cells
+into the GDS with no error.
 
 .. image:: rob_top_route.png
