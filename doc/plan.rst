@@ -164,12 +164,13 @@ drives the input is loaded.
      - 1, 2
      - direct
      - free every matching entry at ``e + 1``
-   * - ``flush_base``, ``flush_span``
+   * - ``flush_base``, ``flush_end``, ``flush_wrap``
      - in
-     - 8, 8
+     - 8, 8, 1
      - direct
-     - ``p + 1`` and ``(tail - p - 1) mod 256``; an entry matches when it
-       is valid, of the thread, and ``(position - base) mod 256 < span``
+     - ``p + 1``, the thread's tail, and ``end < base``; an entry matches
+       when it is valid, of the thread, and ``base <= position < end``,
+       or with ``flush_wrap`` set ``position >= base`` or ``position < end``
    * - ``count_flushed``
      - out
      - 8
@@ -454,7 +455,7 @@ Pins use only the M5 tracks that the supply straps and their clearance leave
 free, and each pin has at least two free tracks to itself. The payload bits
 of each half take an 18 um segment that starts 0.5 um from their macro's pin
 column. The other groups share the middle of the edge from west to east, one
-pin slot apart. The bank's floorplan run placed all 558 pins.
+pin slot apart. The bank's floorplan run placed all 559 pins.
 
 .. list-table:: Bank pins, west to east
    :header-rows: 1
@@ -471,8 +472,9 @@ pin slot apart. The bank's floorplan run placed all 558 pins.
        ``alloc_row``, ``alloc_position``, ``alloc_thread``
      - 60
    * - middle
-     - ``flush_valid``, ``flush_thread``, ``flush_base``, ``flush_span``
-     - 19
+     - ``flush_valid``, ``flush_thread``, ``flush_base``, ``flush_end``,
+       ``flush_wrap``
+     - 20
    * - middle
      - ``cmp_valid``, ``cmp_index``, ``cmp_exception``
      - 112
@@ -1262,7 +1264,7 @@ Direct inputs
    The bank uses them in the cycle they arrive. The top drives them from
    flops, but they cross up to 250 um of the top (235 ps with the derate).
    The bank's longest path is the flush compare, where every entry checks
-   its position against ``flush_base`` and ``flush_span`` and clears its
+   its position against ``flush_base`` and ``flush_end`` and clears its
    valid flop.
 
 Registered inputs

@@ -24,7 +24,8 @@ module rob_bank_entries
   input  logic                                               flush_valid,
   input  logic [THREAD_BITS-1:0]                             flush_thread,
   input  logic [POSITION_BITS-1:0]                           flush_base,
-  input  logic [POSITION_BITS-1:0]                           flush_span,
+  input  logic [POSITION_BITS-1:0]                           flush_end,
+  input  logic                                               flush_wrap,
   output logic [7:0]                                         count_flushed,
 
   input  logic [1:0]                                         free_valid,
@@ -78,11 +79,9 @@ module rob_bank_entries
     end
   end
 
-  // Flush range [base, base + span), wrapping at 256
-  logic [POSITION_BITS:0] flush_end;
+  // Flush range [base, end), which passes 255 when wrap is set. The top sends the end
+  // and the wrap bit rather than a span, so that no adder sits ahead of the compare.
   logic [1:0][ROWS-1:0] flush_match;
-
-  assign flush_end = {1'b0, flush_base} + {1'b0, flush_span};
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -91,8 +90,8 @@ module rob_bank_entries
         logic below_end;
         logic in_range;
         above_base = entry_position[h][r] >= flush_base;
-        below_end = entry_position[h][r] < flush_end[POSITION_BITS-1:0];
-        in_range = above_base ? (flush_end[POSITION_BITS] || below_end) : (flush_end[POSITION_BITS] && below_end);
+        below_end = entry_position[h][r] < flush_end;
+        in_range = above_base ? (flush_wrap || below_end) : (flush_wrap && below_end);
         flush_match[h][r] = flush_valid && entry_valid[h][r] && entry_thread[h][r] == flush_thread && in_range;
       end
     end

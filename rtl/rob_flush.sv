@@ -1,6 +1,6 @@
 // Flush registers the flush at the pins and in the next cycle judges it
 // against the thread's head and tail. An applied flush goes out to the banks
-// as a window of positions to free, and to the rest of the top with the
+// as the window of positions to free, [base, end) with a wrap bit, and to the rest of the top with the
 // number of ops and rows it frees in each macro. Any other flush is only
 // counted.
 module rob_flush
@@ -34,7 +34,8 @@ module rob_flush
   output logic        bank_flush_valid,
   output logic [1:0]  bank_flush_thread,
   output logic [7:0]  bank_flush_base,
-  output logic [7:0]  bank_flush_span
+  output logic [7:0]  bank_flush_end,
+  output logic        bank_flush_wrap
 );
 
   // Pin register
@@ -51,10 +52,10 @@ module rob_flush
     end
   end
 
-  // Range test, (p - head + 1) mod 256 <= (tail - head) mod 256, made for
-  // every thread in parallel so that the thread mux comes after the adders.
-  // Ops up to front are in the retire output register or gone, and count as
-  // retired, so the freed window never starts below front.
+  // Range test, (p - head + 1) mod 256 <= (tail - head) mod 256, and the freed window
+  // with its rows per macro, made for every thread in parallel so that the thread mux
+  // comes last. Ops up to front are in the retire output register or gone, and count
+  // as retired, so the freed window never starts below front.
   logic [THREADS-1:0][POSITION_BITS-1:0] head_by_thread;
   logic [THREADS-1:0][POSITION_BITS-1:0] front_by_thread;
   logic [THREADS-1:0][POSITION_BITS-1:0] tail_by_thread;
@@ -62,9 +63,12 @@ module rob_flush
   logic [THREADS-1:0]                    in_range;
   logic [THREADS-1:0][7:0]               base_by_thread;
   logic [THREADS-1:0][7:0]               span_by_thread;
+  logic [THREADS-1:0]                    wrap_by_thread;
+  logic [THREADS-1:0][MACROS-1:0][5:0]   macro_freed_by_thread;
   logic                                  applies;
   logic [7:0]                            base;
   logic [7:0]                            freed;
+  logic [MACROS-1:0][5:0]                macro_freed;
 
   assign head_by_thread = head;
   assign front_by_thread = front;
@@ -82,21 +86,17 @@ module rob_flush
       in_range[t] = offset <= live;
       base_by_thread[t] = offset < retired ? front_by_thread[t] : pin_base;
       span_by_thread[t] = tail_by_thread[t] - base_by_thread[t];
+      wrap_by_thread[t] = tail_by_thread[t] < base_by_thread[t];
+      for (int m = 0; m < MACROS; m++) begin
+        logic [2:0] distance;
+        distance = 3'(m) - base_by_thread[t][2:0];
+        macro_freed_by_thread[t][m] = {1'b0, span_by_thread[t][7:3]} + {5'd0, distance < span_by_thread[t][2:0]};
+      end
     end
     applies = flush_pin_valid & in_range[flush_pin_thread];
     base = base_by_thread[flush_pin_thread];
     freed = span_by_thread[flush_pin_thread];
-  end
-
-  // Freed rows per macro: the freed positions run from base upwards
-  logic [MACROS-1:0][5:0] macro_freed;
-
-  always_comb begin
-    for (int m = 0; m < MACROS; m++) begin
-      logic [2:0] distance;
-      distance = 3'(m) - base[2:0];
-      macro_freed[m] = {1'b0, freed[7:3]} + {5'd0, distance < freed[2:0]};
-    end
+    macro_freed = macro_freed_by_thread[flush_pin_thread];
   end
 
   // Applied flush and ignored-flush event; the fields load at every edge
@@ -116,7 +116,8 @@ module rob_flush
     flush_apply_macro_freed <= macro_freed;
     bank_flush_thread <= flush_pin_thread;
     bank_flush_base <= base;
-    bank_flush_span <= freed;
+    bank_flush_end <= tail_by_thread[flush_pin_thread];
+    bank_flush_wrap <= wrap_by_thread[flush_pin_thread];
   end
 
 endmodule

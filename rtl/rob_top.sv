@@ -114,7 +114,8 @@ module rob_top
   logic         bank_flush_valid;
   logic [1:0]   bank_flush_thread;
   logic [7:0]   bank_flush_base;
-  logic [7:0]   bank_flush_span;
+  logic [7:0]   bank_flush_end;
+  logic         bank_flush_wrap;
 
   // Completion
   logic [7:0]   cmp_pin_valid;
@@ -296,7 +297,8 @@ module rob_top
     .bank_flush_valid        (bank_flush_valid),
     .bank_flush_thread       (bank_flush_thread),
     .bank_flush_base         (bank_flush_base),
-    .bank_flush_span         (bank_flush_span)
+    .bank_flush_end          (bank_flush_end),
+    .bank_flush_wrap         (bank_flush_wrap)
   );
 
   rob_occupancy u_occupancy (
@@ -459,7 +461,8 @@ module rob_top
     .flush_valid      (bank_flush_valid),
     .flush_thread     (bank_flush_thread),
     .flush_base       (bank_flush_base),
-    .flush_span       (bank_flush_span),
+    .flush_end        (bank_flush_end),
+    .flush_wrap       (bank_flush_wrap),
     .count_flushed    (bank_count_flushed[0]),
     .gather_valid     (bank_gather_valid[0]),
     .gather_row       (bank_gather_row[0]),
@@ -496,7 +499,8 @@ module rob_top
     .flush_valid      (bank_flush_valid),
     .flush_thread     (bank_flush_thread),
     .flush_base       (bank_flush_base),
-    .flush_span       (bank_flush_span),
+    .flush_end        (bank_flush_end),
+    .flush_wrap       (bank_flush_wrap),
     .count_flushed    (bank_count_flushed[1]),
     .gather_valid     (bank_gather_valid[1]),
     .gather_row       (bank_gather_row[1]),
@@ -533,7 +537,8 @@ module rob_top
     .flush_valid      (bank_flush_valid),
     .flush_thread     (bank_flush_thread),
     .flush_base       (bank_flush_base),
-    .flush_span       (bank_flush_span),
+    .flush_end        (bank_flush_end),
+    .flush_wrap       (bank_flush_wrap),
     .count_flushed    (bank_count_flushed[2]),
     .gather_valid     (bank_gather_valid[2]),
     .gather_row       (bank_gather_row[2]),
@@ -570,7 +575,8 @@ module rob_top
     .flush_valid      (bank_flush_valid),
     .flush_thread     (bank_flush_thread),
     .flush_base       (bank_flush_base),
-    .flush_span       (bank_flush_span),
+    .flush_end        (bank_flush_end),
+    .flush_wrap       (bank_flush_wrap),
     .count_flushed    (bank_count_flushed[3]),
     .gather_valid     (bank_gather_valid[3]),
     .gather_row       (bank_gather_row[3]),

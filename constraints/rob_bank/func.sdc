@@ -57,7 +57,7 @@ set_output_delay {*}$outside -max 850 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # Flush
-set inputs [get_ports {flush_valid flush_thread flush_base flush_span}]
+set inputs [get_ports {flush_valid flush_thread flush_base flush_end flush_wrap}]
 set outputs [get_ports count_flushed]
 set_input_delay {*}$outside -max 300 $inputs
 set_input_delay {*}$outside -min 0 $inputs
