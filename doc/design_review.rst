@@ -205,3 +205,59 @@ floorplan check that shows it. Run names are those of the testbench.
        if kept.
      - ``flush`` (held groups at two alignments, interrupts at 16 offsets,
        committed groups behind the held one)
+
+Review of the flush window change
+---------------------------------
+
+After RTL freeze the bank's flush ports changed, because the bank missed
+setup on its flush compare: the top now sends the window's base, its end and
+a wrap bit in place of a base and a span. The change was reviewed from the
+plan and the RTL diff alone, by working the cases below cycle by cycle and
+by comparing the old and the new match over every base, tail and position
+(no difference, since the top's span is ``tail - base`` modulo 256, so the
+old end is the tail and the old carry is ``tail < base``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - A flush frees its entries and corrects ``count[T]`` and
+       ``incomplete[T]`` within 5 cycles. Head 250, tail 6, flush at 252:
+       the banks get base 253, end 6 and the wrap bit, free 253 to 255 and
+       0 to 5, and ``incomplete[T]`` is right at ``f + 5``.
+     - none
+     - None needed.
+     - ``flush``, ``pool``, ``stalls``
+   * - F2
+     - Windows at the wrap: base exactly 0 after a wrap, end exactly 0, and
+       the longest window of 255 positions (head 100, tail 99, flush at 99).
+     - none
+     - None needed. These were reached only at random in the ``stalls``
+       runs, so directed cases were added.
+     - ``flush``
+   * - F3
+     - Flushes at ``head - 1`` (frees every live op), at ``tail - 1`` (frees
+       nothing, ``end = base``) and of an empty thread.
+     - none
+     - None needed.
+     - ``flush``, ``empty``
+   * - F4
+     - A flush meets a held retire group (S6), also with a window that
+       passes 255: group 244 to 251 held, tail 12, flush at 245 gives base
+       252, end 12 and the wrap bit, and no held entry is freed.
+     - none
+     - None needed.
+     - ``flush``, ``stalls``
+   * - F5
+     - The plan's bank port table gave ``flush_base`` as ``p + 1``, but when
+       the retire output register holds ``p + 1`` the base is ``front``.
+     - low
+     - The table now says so, and gives ``flush_end`` as the tail before
+       the flush.
+     - the plan

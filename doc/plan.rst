@@ -168,9 +168,11 @@ drives the input is loaded.
      - in
      - 8, 8, 1
      - direct
-     - ``p + 1``, the thread's tail, and ``end < base``; an entry matches
-       when it is valid, of the thread, and ``base <= position < end``,
-       or with ``flush_wrap`` set ``position >= base`` or ``position < end``
+     - the first freed position (``p + 1``, or ``front`` when the retire
+       output register holds ``p + 1``), the thread's tail before the
+       flush, and ``end < base``; an entry matches when it is valid, of the
+       thread, and ``base <= position < end``, or with ``flush_wrap`` set
+       ``position >= base`` or ``position < end``
    * - ``count_flushed``
      - out
      - 8
@@ -1396,6 +1398,19 @@ only after reset has been seen at two edges in a row, because the top's
 gate-level run from a random start (seed 2) armed them on a stray reset edge
 before the real reset had passed the two reset flops. The checks leave no
 cell in the netlist, but the bank's mapping still moved, to 21,355 cells
-against 21,380 (sign-off's count). The base outline that the frozen bank
+against 21,380 (sign-off's count).
+
+The second change, at commit ``f1d34f6``, changes the bank's ports. The
+bank's sign-off report on the release build gave setup at SS of -8.6 ps on
+four endpoints, from ``flush_base`` through the adder that made the window's
+end from ``flush_span`` and through the compare of every entry. The top now
+sends the window as ``flush_base``, ``flush_end`` (the thread's tail) and
+``flush_wrap`` (set when ``end < base``), so no adder sits ahead of the
+compare. A window of no positions has ``end = base`` and the flag clear, as
+before. The same commit makes the freed rows per macro for every thread ahead
+of the thread mux in ``rob_flush``, because the top missed setup at SS by
+23.9 ps from ``flush_pin_position`` to ``flush_apply_macro_freed``. The bank
+then mapped to 21,436 cells. The change was reviewed as in the Kanjiroba-ROB
+plan review, and its row is in the review table. The base outline that the frozen bank
 gives at 54% utilization is the bounding box of 285.120
 x 209.250 um above, and 56,091 um2 of die once the notch is taken out.

@@ -418,14 +418,15 @@ def fill(script, thread, groups, lanes=8, complete=False):
     return serials
 
 
-def fill_pool(script, starts, order):
+def fill_pool(script, starts, order, modulus=32):
     """Full groups of every thread, none completed, until every row of every payload macro is taken.
 
     Any eight consecutive positions lie in eight different macros, so the
-    pool fills evenly whatever the tails.
+    pool fills evenly whatever the tails. Each tail starts at its start
+    position mod modulus.
     """
     for thread in range(THREADS):
-        align(script, thread, starts[thread], 32)
+        align(script, thread, starts[thread], modulus)
     ops = {thread: [] for thread in range(THREADS)}
     for _ in range(ROWS_PER_MACRO * MACROS // (8 * THREADS)):
         for thread in order:
@@ -717,6 +718,74 @@ def flush_held_group(script, thread, form, alignment):
     script.read(REG_THREAD0 + thread)
     if state.uncertain:
         script.rebase(thread)
+
+
+WRAP_FORMS = (("inside",), ("zero", "inside"), ("tail", "head"), ("head",))
+
+
+def wrap_position(script, thread, kind):
+    """Flush position of one form, for a thread whose live positions run from head across 255."""
+    state = script.model.threads[thread]
+    if kind == "head":
+        return state.head - 1
+    if kind == "tail":
+        return state.tail - 1
+    if kind == "zero":
+        return POSITIONS - 1
+    return script.random.randint(state.head, POSITIONS - 2)
+
+
+def flush_pool_across_wrap(script, number):
+    """The whole pool taken, every thread's 128 ops running across position 255, then flushes.
+
+    With the pool full, every row of every payload macro holds an op that a
+    window covers. Each thread's head op and about a third of the rest are
+    left waiting, so that an entry that a bank frees by mistake, or fails to
+    free, shows in the thread's incomplete count, and a row that is never
+    freed is missed when the next fill takes every row again. The forms are
+    a window from inside the upper part into the lower one, base 0 followed
+    by a window that ends exactly at 0, tail - 1 followed by head - 1, and
+    head - 1 alone. Over four fills every thread meets every form. The
+    starts move toward 255 from fill to fill, so that the first groups,
+    which take the lowest rows, also land past the wrap.
+    """
+    low = POSITIONS // 2 + 1 + 24 * number
+    starts = [script.random.randint(low, POSITIONS - 2) for _ in range(THREADS)]
+    order = [(number + place) % THREADS for place in range(THREADS)]
+    if number % 2:
+        order.reverse()
+    ops = fill_pool(script, starts, order, POSITIONS)
+    done = [(thread, serial) for thread in range(THREADS) for serial in ops[thread][1:]
+            if script.random.randrange(3)]
+    script.complete_mixed(done)
+    script.quiet()
+    script.read_threads()
+
+    for thread in order:
+        for kind in WRAP_FORMS[(thread + number) % len(WRAP_FORMS)]:
+            script.flush(thread, wrap_position(script, thread, kind), applied=True)
+    script.quiet()
+    script.read_threads()
+    for thread in range(THREADS):
+        complete_all(script, thread)
+    script.quiet()
+    script.read_threads()
+
+
+def flush_longest(script, thread, head):
+    """255 live ops from the given head, a flush at tail - 1 that frees nothing, then one at head - 1."""
+    align(script, thread, head, POSITIONS)
+    script.quiet()
+    serials = script.dispatch(thread, 7) + fill(script, thread, 31)
+    script.complete(thread, [serial for place, serial in enumerate(serials) if place % 3 == 1],
+                    shuffle=True)
+    script.quiet()
+    script.read(REG_THREAD0 + thread)
+    state = script.model.threads[thread]
+    script.flush(thread, state.tail - 1, applied=True)
+    script.flush(thread, state.head - 1, applied=True)
+    script.quiet()
+    script.read(REG_THREAD0 + thread)
 
 
 STOP_FORMS = ("retired", "held", "held_release", "closed", "blocked", "blocked_at_stop",
@@ -1100,6 +1169,27 @@ def case_flush():
     script.read(REG_IGNORED_FLUSHES)
     script.write(REG_IGNORED_FLUSHES, 5)
     script.read(REG_IGNORED_FLUSHES)
+
+    # Windows across position 255 in a full pool, from positions 0 again
+    script.reset(2)
+    script.write(REG_NORMAL_CAP, 160)
+    for number in range(6):
+        flush_pool_across_wrap(script, number)
+
+    # The longest windows: 255 ops from head 0, from head 1 (the window ends at 0), and across 255
+    script.write(REG_NORMAL_CAP, 255)
+    for thread, head in enumerate((0, 1, 129, 200)):
+        flush_longest(script, thread, head)
+    script.read_threads()
+
+    # Held groups next to position 255, and groups held across it
+    for heads, forms in (((244, 250, 236, 246), ("interrupt_done", "inside", "last", "beyond")),
+                         ((252, 240, 254, 248), ("interrupt", "inside_done", "beyond", "last"))):
+        script.reset(2)
+        for thread in range(THREADS):
+            align(script, thread, heads[thread], POSITIONS)
+            flush_held_group(script, thread, forms[thread], heads[thread] % 8)
+        script.read_threads()
     script.finish()
     return script
 

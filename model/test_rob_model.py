@@ -92,6 +92,35 @@ class FlushTest(unittest.TestCase):
         self.assertTrue(self.model.flush(3, 3)[0])
         self.assertEqual(self.model.threads[3].tail, 4)
 
+    def test_windows_that_start_or_end_at_zero(self):
+        self.retire_to(1, 200)
+        for _ in range(8):
+            dispatch(self.model, 1, 8)
+        applied, freed, _ = self.model.flush(1, 255)
+        self.assertTrue(applied)
+        self.assertEqual([op.position for op in freed], list(range(8)))
+        self.assertEqual(self.model.threads[1].tail, 0)
+        applied, freed, _ = self.model.flush(1, 239)
+        self.assertTrue(applied)
+        self.assertEqual([op.position for op in freed], list(range(240, 256)))
+        self.assertEqual(self.model.threads[1].count, 40)
+
+    def test_longest_window_across_the_wrap(self):
+        self.model.config(packet(OP_WRITE, REG_NORMAL_CAP, 255))
+        self.retire_to(2, 129)
+        serials = dispatch(self.model, 2, 7)
+        while self.model.ready(2):
+            serials += dispatch(self.model, 2, 8)
+        self.assertEqual(self.model.threads[2].count, 255)
+        applied, freed, _ = self.model.flush(2, 127)
+        self.assertTrue(applied)
+        self.assertEqual(freed, [])
+        applied, freed, _ = self.model.flush(2, 128)
+        self.assertTrue(applied)
+        self.assertEqual([op.serial for op in freed], serials)
+        self.assertEqual(self.model.threads[2].tail, 129)
+        self.assertEqual(self.model.threads[2].count, 0)
+
     def test_flush_judged_before_retire_has_settled_is_refused(self):
         for _ in range(4):
             complete(self.model, 3, dispatch(self.model, 3, 8))
