@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: 92.988 x 70.740 um, the bank at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6578

@@ -79,3 +79,9 @@ min = 7.99
 [[goal]]
 figure = "bench_retire_per_cycle"
 min = 7.99
+
+# outline at RTL freeze: the 285.120 x 209.250 um bounding box that the banks at
+# 54% utilization, the 12 um channels and the notch's pin edges give
+[[goal]]
+figure = "die_area_um2"
+max = 59662

@@ -1,4 +1,4 @@
-# Bank floorplan: core from the netlist's area, payload macros in the north corners, taps, pins
+# Bank floorplan: fixed outline, payload macros in the north corners, taps, pins
 source flow/common.tcl
 source flow/$level/settings.tcl
 
@@ -22,17 +22,21 @@ if {[llength $payload_macros] != 2} {
   error "expected two $payload_master instances, found [llength $payload_macros]"
 }
 set cell_area [cell_area_um2]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 
-# Width in whole sites, height in pairs of rows so that both rails end alike
+# The outline was fixed at RTL freeze from the netlist at 54% utilization. Width is in
+# whole sites and height in pairs of rows, so that both rails end alike.
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {$site_width * ceil(sqrt($core_area / $core_aspect) / $site_width)}]
-set core_height [expr {2 * $row_height * ceil($core_area / $core_width / (2 * $row_height))}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "Core %.3f x %.3f um for %.1f um2 of cells and %.1f um2 of macros at %.0f%%" \
-  $core_width $core_height $cell_area $macro_area [expr {100 * $core_utilization}]]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / (2 * $row_height) - round($core_height / (2 * $row_height))) > 1e-6} {
+  error "core $core_width x $core_height um is not whole sites by pairs of rows"
+}
+puts [format "Core %.3f x %.3f um: %.1f um2 of cells and %.1f um2 of macros fill %.1f%%" \
+  $core_width $core_height $cell_area $macro_area \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

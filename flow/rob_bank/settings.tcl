@@ -1,8 +1,8 @@
 # Bank partition settings, by stage
 
-# Floorplan
+# Floorplan. The outline was set at RTL freeze by the netlist at the plan's 54% utilization.
 set core_utilization 0.54
-set core_aspect 0.75
+set die_size {92.988 70.740}
 set core_margin 1.08
 set payload_master fakeregfile_64x64
 set macro_halo {2.16 2.16}
