@@ -8,12 +8,13 @@ source flow/$level/settings.tcl
 read_platform_corners
 set stage_summary $reports_dir/stages_eco.txt
 
-# Extracted wires of a database on disk, with the SDC read again on them as in the final stage
-proc read_extracted {db} {
+# Extracted wires of a database on disk, with the SDC read again on them as in the final stage.
+# The SPEF and the extraction's log take their names from tag.
+proc read_extracted {db {tag eco}} {
   global level_dir repair_corners
-  set spef $level_dir/9_eco_extracted.spef
+  set spef $level_dir/9_${tag}_extracted.spef
   exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -no_init -exit -threads 1 flow/extract.tcl \
-    > $level_dir/logs/9_eco_extract.log 2>@1
+    > $level_dir/logs/9_${tag}_extract.log 2>@1
   foreach corner $repair_corners {
     read_spef -corner $corner $spef
   }
@@ -91,7 +92,14 @@ proc size_slew_nets {limit} {
     set inst [$driver getInst]
     set name [[$inst getMaster] getName]
     set drive [drive_of $name]
-    regexp {^(.+)x[\dp]+f?_(ASAP7_75t_\w+)$} $name -> function library
+    # A macro (the banks' offer rows) has no stronger twin. OpenDB tells the timer of a swap
+    # before it compares the pins, so a swap that fails still drops the cell's arcs from the
+    # timing graph for the rest of the session, and every path the macro launches with them.
+    if {$drive eq "" || ![regexp {^(.+)x[\dp]+f?_(ASAP7_75t_\w+)$} $name -> function library]} {
+      puts [format "ECO: %s/%s (%s) left, %.0f ps of slew on its net" \
+        [$inst getName] [[$driver getMTerm] getName] $name $worst]
+      continue
+    }
     set best ""
     foreach lib [[ord::get_db] getLibs] {
       foreach master [$lib getMasters] {
@@ -117,7 +125,9 @@ proc size_slew_nets {limit} {
     }
     if {$best ne ""} {
       puts [format "ECO: %s %s to %s, %.0f ps of slew on its net" [$inst getName] $name [$best getName] $worst]
-      $inst swapMaster $best
+      if {![$inst swapMaster $best]} {
+        error "ECO: [$inst getName] did not take [$best getName]; this session's timing graph has lost its arcs"
+      }
       incr resized
     }
   }
@@ -134,6 +144,84 @@ proc size_slew_drivers {limit} {
       break
     }
   }
+}
+
+# Endpoints with a finite setup or hold slack: the registers, macro pins and ports that some
+# clocked path reaches. A timing graph that has lost a cell's arcs counts fewer.
+proc timed_endpoints {} {
+  set count 0
+  foreach pin [sta::endpoints] {
+    if {abs([get_property $pin slack_max]) < 1e20 || abs([get_property $pin slack_min]) < 1e20} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Figures of the repair session's result file: worst setup and hold slack (s) after the
+# repair and the count of timed endpoints. A file that lacks any of them fails.
+proc repair_figures {file} {
+  if {![file exists $file]} {
+    error "ECO check: no result file $file"
+  }
+  set handle [open $file]
+  set fields [string trim [read $handle]]
+  close $handle
+  lassign $fields word -> -> setup hold endpoints
+  if {$word ne "repaired" || [llength $fields] != 6 || ![string is double -strict $setup]
+      || ![string is double -strict $hold] || ![string is integer -strict $endpoints]} {
+    error "ECO check: $file holds '$fields', not 'repaired', the slacks before, the setup and hold slack after and the count of timed endpoints"
+  }
+  return [list $setup $hold $endpoints]
+}
+
+# A fresh session's reading of the repair's database (ECO_CHECK_DB), extracted again, against
+# the repair session's figures (ECO_CHECK, its result file). The repair session's timer once
+# lost the banks' arcs and read -4.4 ps of hold at FF on a database that a fresh session reads
+# at -30.6 ps, and its figures chose the database. Both read one database with one extraction
+# and one SDC, so slacks differ only by rounding: they must agree within 0.5 ps, five steps of
+# the reports' resolution, and the endpoint counts exactly.
+if {[info exists ::env(ECO_CHECK)]} {
+  set tolerance 0.5e-12
+  lassign [repair_figures $::env(ECO_CHECK)] setup hold endpoints
+  set db [expr {[info exists ::env(ECO_CHECK_DB)] ? $::env(ECO_CHECK_DB) : ""}]
+  if {![file exists $db]} {
+    error "ECO check: no database '$db' to read"
+  }
+  file mkdir $level_dir/logs
+  read_db $db
+  set ::clock_tree_built 1
+  set_flow_parasitics
+  read_extracted $db eco_check
+  set fresh_setup [sta::worst_slack_cmd max]
+  set fresh_hold [sta::worst_slack_cmd min]
+  set fresh_endpoints [timed_endpoints]
+  puts "ECO check: fresh session figures $fresh_setup $fresh_hold $fresh_endpoints"
+  puts [format "ECO check: fresh session on %s: setup %.1f ps, hold %.1f ps, %d timed endpoints" \
+    [file tail $db] [expr {$fresh_setup * 1e12}] [expr {$fresh_hold * 1e12}] $fresh_endpoints]
+  if {!$fresh_endpoints} {
+    error "ECO check: the fresh session times no endpoint"
+  }
+  set problems {}
+  foreach side {setup hold} {
+    set fresh [set fresh_$side]
+    set reported [set $side]
+    if {!(abs($fresh - $reported) <= $tolerance)} {
+      lappend problems [format "worst %s slack %.1f ps in a fresh session, %.1f ps in the repair session" \
+        $side [expr {$fresh * 1e12}] [expr {$reported * 1e12}]]
+    }
+  }
+  if {$fresh_endpoints != $endpoints} {
+    lappend problems "$fresh_endpoints timed endpoints in a fresh session, $endpoints in the repair session"
+  }
+  foreach problem $problems {
+    puts "ECO check: $problem"
+  }
+  if {[llength $problems]} {
+    error "ECO check: a fresh session disagrees with the repair session on [llength $problems] of 3 figures"
+  }
+  puts "ECO check: the fresh session agrees with the repair session"
+  exit 0
 }
 
 # Timing repair. Cells that the repair adds, resizes or moves lose the wires of their nets,
@@ -156,6 +244,12 @@ if {[info exists ::env(ECO_TIMING)]} {
 
   remove_fillers
   set before [cell_states]
+
+  # Repeaters on the nets over the slew and capacitance limits, then one size up on the
+  # drivers of what is left. Sizing alone left 48 pins over the limit at the top on the
+  # fourth pass, up to 862 ps, behind drivers 150 um from their loads. The new cells' nets
+  # are routed again below, like every net the repair touches.
+  repair_design -slew_margin 5 -cap_margin 5
   # The libraries give every input pin 320 ps of slew at SS
   size_slew_drivers 320.0
   set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
@@ -212,7 +306,7 @@ if {[info exists ::env(ECO_TIMING)]} {
   write_db $level_dir/9_eco_timing.odb
   read_extracted $level_dir/9_eco_timing.odb
   report_corners eco_repaired
-  puts $handle "repaired $setup_slack $hold_slack [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]"
+  puts $handle "repaired $setup_slack $hold_slack [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [timed_endpoints]"
   close $handle
   exit 0
 }
@@ -238,7 +332,21 @@ if {[file exists $timing_result]} {
 set database 8_droute.odb
 set drc_report $reports_dir/eco_drc.rpt
 file copy -force $reports_dir/droute_drc.rpt $drc_report
+if {$result ne "" && [lindex $result 0] ni {met repaired}} {
+  error "eco: the timing repair's result file holds '[string trim $result]'"
+}
 if {[lindex $result 0] eq "repaired"} {
+  # The repair session's figures must be those of a fresh session on its database
+  set check_log $level_dir/logs/9_eco_check.log
+  set check_failed [catch {exec env ECO_CHECK=$timing_result ECO_CHECK_DB=$level_dir/9_eco_timing.odb \
+    openroad -no_init -exit -threads $::env(THREADS) flow/eco.tcl > $check_log 2>@1}]
+  set handle [open $check_log]
+  set check_lines [regexp -all -inline -line {ECO check: .*$} [read $handle]]
+  close $handle
+  puts [join $check_lines \n]
+  if {$check_failed} {
+    error "eco: a fresh session does not confirm the timing repair's figures (logs/9_eco_check.log)"
+  }
   lassign $result -> setup_slack hold_slack repaired_setup repaired_hold
   set summary [format "setup %.1f ps and hold %.1f ps, against %.1f and %.1f ps before" \
     [expr {$repaired_setup * 1e12}] [expr {$repaired_hold * 1e12}] \
