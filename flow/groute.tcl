@@ -22,8 +22,14 @@ global_route -congestion_report_file $reports_dir/congestion.rpt -verbose -allow
 estimate_parasitics -global_routing
 report_corners groute_raw
 
-# Repair on routed parasitics; cells that move or change are routed again
-repair_design
+# A level's own steps on the first routes (flow/LEVEL/groute_steps.tcl)
+if {[file exists flow/$level/groute_steps.tcl]} {
+  source flow/$level/groute_steps.tcl
+}
+
+# Repair on routed parasitics; cells that move or change are routed again. A level's settings
+# may add margins and a wire length limit (repair_design_options).
+repair_design {*}[expr {[info exists repair_design_options] ? $repair_design_options : {}}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_repair_design.rpt

@@ -12,11 +12,14 @@ puts "Clock balance: bank insertion delay $bank_clock_insertion ps at SS"
 
 set clock_port_buffer BUFx16f_ASAP7_75t_L
 set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_slew_limit 160.0
+# The clock pin limit is 60 ps at TT, and slews at SS run about a third higher
+set clock_slew_limit 80.0
 set balance_corner SS
 
 # Midway between early and late at the corner, in ps
 proc corner_arrival {iterm corner} {
+  # Brings the arrivals up to date after an edit
+  sta::worst_slack_cmd max
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set pin [sta::find_pin $name]
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -105,6 +108,9 @@ proc split_leaf {net} {
   set sinks [tree_loads $net]
   lassign [cluster_pins $sinks [expr {([llength $sinks] + 1) / 2}]] near far
   set name [$driver getName]_split
+  for {set number 1} {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {incr number} {
+    set name [$driver getName]_split$number
+  }
   set branch [odb::dbNet_create $block ${name}_net]
   $branch setSigType CLOCK
   set copy [odb::dbInst_create $block [$driver getMaster] $name]
@@ -242,10 +248,14 @@ proc attach_bank_driver {buffer own target candidates} {
     if {$best eq "" || $cost < $best_cost} {
       set best $net
       set best_cost $cost
+      set best_gap $gap
+      set best_distance $distance
     }
   }
   if {$best ne ""} {
     move_to $input $best
+    puts [format "Clock balance: %s to %s, %.0f um away, bank registers %+.1f ps from %.1f ps expected" \
+      [$buffer getName] [$best getName] $best_distance [expr {-$best_gap}] $target]
   }
 }
 
@@ -393,21 +403,152 @@ proc move_to {iterm net} {
   return 0
 }
 
-# The input budgets count from a register at the mean arrival. A register at a pin shares
-# little of its clock path with that one, so the 5% derates on the rest cost about a tenth
-# of the latency in hold. Gates and leaf drivers whose registers mostly sit at pins move up
-# their path until those registers come at the given fraction of the mean arrival.
-proc lead_pin_registers {fraction} {
-  set pins [pin_registers]
+# Registers on port paths, as {instance id, 1 if an input reaches it}, found through the
+# logic from each port to the first registers. The scan ports are left out, since their
+# budget is the shift clock's, and so are clock gates and macros.
+proc port_registers {} {
+  set found {}
+  set block [ord::get_db_block]
+  set forward {}
+  set backward {}
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match scan_* [$port getName]]} {
+      continue
+    }
+    if {[$port getIoType] eq "INPUT"} {
+      lappend forward $net
+    } else {
+      lappend backward $net
+    }
+  }
+
+  # Outputs first, so that a register that an input also reaches is counted as an input's
+  set seen {}
+  while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set found [$inst getId] 0
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend backward [$input getNet]
+        }
+      }
+    }
+  }
+
+  set seen {}
+  while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set found [$inst getId] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend forward [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Nets below a tree pin's instance, which it may never hang from
+proc subtree_nets {inst} {
+  set nets {}
+  foreach pin {Y GCLK} {
+    set output [$inst findITerm $pin]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    dict set nets [[$output getNet] getId] 1
+    foreach iterm [tree_loads [$output getNet]] {
+      set child [$iterm getInst]
+      if {[is_buffer $child] || [string match ICG* [[$child getMaster] getName]]} {
+        set nets [dict merge $nets [subtree_nets $child]]
+      }
+    }
+  }
+  return $nets
+}
+
+# Hangs a tree pin from the ungated net that brings its registers closest to wanted (ps),
+# counting own (ps from the pin to its registers) and about 0.2 ps a um of wire to the net's
+# driver, within reach um. Returns 1 when the pin moved.
+proc retap {input own wanted candidates reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$input getAvgXY] -> x y
+  set below [subtree_nets [$input getInst]]
+  set best [$input getNet]
+  set best_error [expr {abs([clock_pin_arrival $input] + $own - $wanted)}]
+  foreach candidate $candidates {
+    lassign $candidate net arrival driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    if {$distance > $reach || [dict exists $below [$net getId]]} {
+      continue
+    }
+    set error [expr {abs($arrival + 0.2 * $distance + $own - $wanted)}]
+    if {$error < $best_error - 5.0} {
+      set best $net
+      set best_error $error
+    }
+  }
+  return [move_to $input $best]
+}
+
+# The input budgets count from a register at the mean arrival. A register at an input pin
+# shares little of its clock path with that one, so the 5% derates on the rest cost about a
+# tenth of the latency in hold. Gates and leaf drivers whose registers are mostly port
+# registers are hung where those registers come at the given fraction of the mean arrival
+# (inputs) or at the mean (outputs). Registers on port paths must stay within 5% of the
+# period of the mean, so the fraction is kept well inside that window.
+proc aim_port_registers {fraction reach} {
+  set ports [port_registers]
   lassign [register_sides [clock_gate_insts]] gated free
   set mean [mean_arrival [concat $gated $free]]
   set ungated {}
   foreach net [ungated_nets [clock_root]] {
     dict set ungated [$net getId] 1
   }
+  set candidates [tap_candidates]
   set moved 0
+  set aimed 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match clkbuf_bank_* [$inst getName]]} {
+      continue
+    }
     if {[string match ICG* $master] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
       set input [$inst findITerm CLK]
       set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
@@ -419,20 +560,25 @@ proc lead_pin_registers {fraction} {
     } else {
       continue
     }
-    set at_pins 0
+    set at_ports 0
+    set at_inputs 0
     foreach iterm $sinks {
-      if {[dict exists $pins [[$iterm getInst] getId]]} {
-        incr at_pins
+      set id [[$iterm getInst] getId]
+      if {[dict exists $ports $id]} {
+        incr at_ports
+        incr at_inputs [dict get $ports $id]
       }
     }
-    if {!$at_pins || $at_pins * 2 < [llength $sinks]} {
+    if {!$at_ports || $at_ports * 2 < [llength $sinks]} {
       continue
     }
-    set wanted [expr {$fraction * $mean - ([mean_arrival $sinks] - [clock_pin_arrival $input])}]
-    incr moved [move_to $input [tap_on_path $input $wanted]]
+    set wanted [expr {$at_inputs * 2 >= $at_ports ? $fraction * $mean : $mean}]
+    set own [expr {[mean_arrival $sinks] - [clock_pin_arrival $input]}]
+    incr aimed
+    incr moved [retap $input $own $wanted $candidates $reach]
   }
-  puts [format "Clock lead: %d drivers of pin registers moved toward %.0f%% of %.1f ps" $moved \
-    [expr {100 * $fraction}] $mean]
+  puts [format "Clock ports: %d of %d drivers of port registers moved, inputs toward %.0f%% of %.1f ps" \
+    $moved $aimed [expr {100 * $fraction}] $mean]
 }
 
 # The list macros need 50 ps of hold on their write pins, from registers a gate or two away,
@@ -454,7 +600,7 @@ proc lead_macro_buffers {fraction} {
 }
 
 proc balance_top_clock {detached} {
-  global clock_pin_lead clock_macro_lead
+  global clock_pin_lead clock_macro_lead clock_tap_reach
   buffer_clock_port
   set drivers [drive_bank_clocks $detached]
   detailed_placement
@@ -467,9 +613,13 @@ proc balance_top_clock {detached} {
   }
   report_clock_groups tree
 
+  # Port registers and list macros first, since they move the top's mean, then the banks
+  aim_port_registers $clock_pin_lead $clock_tap_reach
+  lead_macro_buffers $clock_macro_lead
+  update_clock_timing
+
   # The banks aim at the mean arrival of the top's registers
-  lassign [register_sides [clock_gate_insts]] gated free
-  set target [mean_arrival [concat $gated $free]]
+  set target [top_register_mean]
   set delays [lmap buffer $drivers {bank_driver_delay $buffer}]
   set candidates [tap_candidates]
   foreach buffer $drivers own $delays {
@@ -478,9 +628,204 @@ proc balance_top_clock {detached} {
       [[[$buffer findITerm A] getNet] getName] $own]
   }
   update_clock_timing
-
-  lead_pin_registers $clock_pin_lead
-  lead_macro_buffers $clock_macro_lead
+  tune_bank_clocks {} {detailed_placement; update_clock_timing} update_clock_timing
+  detailed_placement
   update_clock_timing
   report_clock_groups balanced
+  report_clock_balance balanced
+}
+
+# Midway between early and late at the balance corner, as the banks' pins are timed
+proc top_register_mean {} {
+  global balance_corner
+  lassign [register_sides [clock_gate_insts]] gated free
+  set total 0.0
+  set count 0
+  foreach iterm [concat $gated $free] {
+    set arrival [corner_arrival $iterm $balance_corner]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  expr {$total / $count}
+}
+
+# Once the tree is globally routed, its arrivals come close to the routed ones: 479 ps
+# against 489 ps routed on the fourth pass, where placement had estimated 447 ps. The leaf
+# drivers and the port registers are aimed again on those routes, then the banks
+# (tune_bank_clocks), and groute.tcl routes the nets that changed.
+proc rebalance_top_clock {} {
+  global clock_pin_lead clock_tap_reach
+  report_clock_balance routed
+  set resized [size_leaf_drivers]
+  puts "Clock balance: $resized leaf drivers sized up or split on the global routes"
+  aim_port_registers $clock_pin_lead $clock_tap_reach
+}
+
+# Each bank's registers are brought to the top's mean: a chain of delay buffers after the
+# bank's driver for the coarse part, and the size of the buffer at the bank's pin for the
+# rest. The chain stands beside the pin and leaves the long net into the driver as it is,
+# so the arrivals there stay valid while the chain is tuned.
+set bank_delay_buffer BUFx4_ASAP7_75t_L
+set bank_delay_limit 8
+
+proc bank_drivers {} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clkbuf_bank_\d+$} [$inst getName]]} {
+      lappend drivers $inst
+    }
+  }
+  return $drivers
+}
+
+# The driver's chain, in order from the driver to the bank's pin
+proc bank_delay_chain {buffer} {
+  set chain {}
+  set inst $buffer
+  while {1} {
+    set loads [tree_loads [[$inst findITerm Y] getNet]]
+    set next [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match [$buffer getName]_delay_* [$next getName]]} {
+      return $chain
+    }
+    lappend chain $next
+    set inst $next
+  }
+}
+
+proc bank_pin_driver {buffer} {
+  set chain [bank_delay_chain $buffer]
+  expr {[llength $chain] ? [lindex $chain end] : $buffer}
+}
+
+proc bank_gap {buffer target} {
+  global bank_clock_insertion balance_corner
+  set pin [lindex [tree_loads [[[bank_pin_driver $buffer] findITerm Y] getNet]] 0]
+  expr {[corner_arrival $pin $balance_corner] + $bank_clock_insertion - $target}
+}
+
+proc add_bank_delay {buffer} {
+  global bank_delay_buffer
+  set block [ord::get_db_block]
+  set number 0
+  while {[$block findInst [$buffer getName]_delay_$number] ne "NULL"} {
+    incr number
+  }
+  set name [$buffer getName]_delay_$number
+  set last [bank_pin_driver $buffer]
+  set output [[$last findITerm Y] getNet]
+  set pin [lindex [tree_loads $output] 0]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $bank_delay_buffer] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $pin disconnect
+  [$delay findITerm A] connect $output
+  [$delay findITerm Y] connect $net
+  $pin connect $net
+  $delay setLocation {*}[$buffer getLocation]
+  $delay setPlacementStatus PLACED
+}
+
+# Rounds of whole buffers, then the size at the pin. Edits come between the scripts begin
+# and refresh (which legalizes the new cells and estimates their wires again), and each size
+# is judged after measure (which estimates the wires again): an edited net has no wires
+# until then, and its arrivals are far off.
+proc tune_bank_clocks {begin refresh measure} {
+  global bank_delay_limit
+  set step 24.0
+  for {set round 0} {$round < 4} {incr round} {
+    set target [top_register_mean]
+    set edits {}
+    foreach buffer [bank_drivers] {
+      set gap [bank_gap $buffer $target]
+      set length [llength [bank_delay_chain $buffer]]
+      set count [expr {max(-$length, min(round(-$gap / $step), $bank_delay_limit - $length))}]
+      puts [format "Clock balance: round %d, %s at %+.1f ps, %+d delay buffers" $round [$buffer getName] $gap $count]
+      if {$count != 0} {
+        lappend edits $buffer $count
+      }
+    }
+    if {![llength $edits]} {
+      break
+    }
+    uplevel #0 $begin
+    foreach {buffer count} $edits {
+      for {set added 0} {$added < $count} {incr added} {
+        add_bank_delay $buffer
+      }
+      for {set removed 0} {$removed < -$count} {incr removed} {
+        bypass_buffer [lindex [bank_delay_chain $buffer] end]
+      }
+    }
+    uplevel #0 $refresh
+  }
+
+  set target [top_register_mean]
+  set sizes {BUFx24 BUFx16f BUFx12 BUFx8 BUFx4}
+  set chosen {}
+  foreach buffer [bank_drivers] {
+    set last [bank_pin_driver $buffer]
+    set original [[$last getMaster] getName]
+    set best ""
+    foreach size $sizes {
+      $last swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+      uplevel #0 $measure
+      set gap [bank_gap $buffer $target]
+      if {$best eq "" || abs($gap) < abs($best_gap)} {
+        set best $size
+        set best_gap $gap
+      }
+    }
+    $last swapMaster [[ord::get_db] findMaster $original]
+    lappend chosen $last ${best}_ASAP7_75t_L
+    puts [format "Clock balance: %s, %d delay buffers, %s at the pin, bank registers %+.1f ps from the top's mean of %.1f ps" \
+      [$buffer getName] [llength [bank_delay_chain $buffer]] $best $best_gap $target]
+  }
+  uplevel #0 $begin
+  foreach {inst master} $chosen {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  uplevel #0 $refresh
+}
+
+# Figures of the balance: the top's mean, each bank's registers against it, and the port
+# registers against the window of 5% of the period around the mean
+proc report_clock_balance {label} {
+  global balance_corner bank_clock_insertion
+  set mean [top_register_mean]
+  set banks {}
+  foreach buffer [bank_drivers] {
+    set pin [lindex [tree_loads [[[bank_pin_driver $buffer] findITerm Y] getNet]] 0]
+    lappend banks [format "%s %+.1f" [[$pin getInst] getName] \
+      [expr {[corner_arrival $pin $balance_corner] + $bank_clock_insertion - $mean}]]
+  }
+  set window [expr {0.05 * 1176.0}]
+  set block [ord::get_db_block]
+  set low ""
+  set high ""
+  set outside 0
+  set count 0
+  dict for {id input} [port_registers] {
+    set iterm ""
+    foreach candidate [[odb::dbInst_getInst $block $id] getITerms] {
+      if {[[$candidate getMTerm] getSigType] eq "CLOCK"} {
+        set iterm $candidate
+      }
+    }
+    set arrival [expr {$iterm eq "" ? "" : [corner_arrival $iterm $balance_corner]}]
+    if {$arrival eq ""} {
+      continue
+    }
+    set offset [expr {$arrival - $mean}]
+    set low [expr {$low eq "" ? $offset : min($low, $offset)}]
+    set high [expr {$high eq "" ? $offset : max($high, $offset)}]
+    if {abs($offset) > $window} {
+      incr outside
+    }
+    incr count
+  }
+  puts [format "Clock %s: top mean %.1f ps at %s; banks %s; port registers %+.1f to %+.1f ps, %d of %d outside %.1f" \
+    $label $mean $balance_corner [join $banks ", "] $low $high $outside $count $window]
 }

@@ -26,8 +26,9 @@ set floorplan_junction 10.0
 set floorplan_corner_keepout 1.0
 set floorplan_notch_layers {M1 M2 M3 M4 M5 M6 M7}
 
-# Outline: empty derives it from the bank abstract, the channels and the pin table
-set floorplan_outline {}
+# Outline, fixed at RTL freeze. The floorplan stops if the bank abstract, the channels
+# and the pin table need more.
+set floorplan_outline {285.120 209.250}
 set floorplan_strip_fraction 0.10
 set floorplan_grid_x 0.432
 set floorplan_grid_y 0.27
@@ -79,12 +80,18 @@ set cts_cluster_size 16
 set cts_cluster_diameter 30
 
 # Clock gates are copied for each 60 um group of their registers. Registers at input pins
-# are clocked at 90% of the mean arrival and the list macros at 85% (flow/rob_top/clock.tcl).
+# are clocked at 93% of the mean arrival, 34 ps early at 489 ps, which keeps them 25 ps
+# inside the port window of 58.8 ps; the list macros at 85% (flow/rob_top/clock.tcl). A
+# driver may move to a tree net up to 60 um away.
 set cts_gate_span 60
-set clock_pin_lead 0.90
+set clock_pin_lead 0.93
 set clock_macro_lead 0.85
+set clock_tap_reach 60.0
 
-# Repair after the tree and at global route, margins in ps
+# Repair after the tree and at global route, margins in ps. On the fourth pass 48 pins passed
+# the 320 ps slew limit at SS after routing, the worst at 862 ps behind a buffer that stood
+# 150 um from its loads, so global route repairs with a slew margin and cuts long wires.
+set repair_design_options {-slew_margin 15 -cap_margin 15 -max_wire_length 120}
 set repair_setup_margin 10
 set repair_hold_margin 10
 set repair_hold_buffer_pct 30
