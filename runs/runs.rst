@@ -157,3 +157,12 @@ markers.
      - 213
      - 2 (sign-off 1)
      - 4,554 um2 cells
+   * - :doc:`bank_views` on the fourth pass's databases
+     - rob_top
+     - own timing on the bank's views, against flat timing
+     - -23.9 with the old views, -80.0 with the new (flat -80.9)
+     - 
+     - 
+     - 
+     - 
+     - 
