@@ -399,3 +399,58 @@ could send the compare's end and wrap bit in place of ``flush_span``. That is
 an RTL change of the bank's ports, not made in this pass. Synthesis with a
 tighter ABC target (900 ps) left this path as it was, since ABC does not see
 the 300 ps of input delay.
+
+Flush window as base, end and wrap
+----------------------------------
+
+The RTL change of commit ``f1d34f6`` takes the adder out of the flush
+compare: the top sends the window's end (the thread's tail) and a wrap bit in
+place of ``flush_span``. The outline is now fixed at 92.988 x 70.740 um, so
+the bank was built again from synthesis at that size with ``make
+rob_bank-final`` (8 threads), and signed off with ``signoff run
+signoff/rob_bank.toml``. Synthesis gave 21,436 cells, which fill 53.89% of the
+core at the floorplan.
+
+Sign-off's worst paths after the change::
+
+   SS setup  u_entries.flush_seen -> count_completed[1]          0.0174 slack (MET)
+   SS hold   entry_valid[105] -> ...                             0.0255 slack (MET)
+   FF hold   u_entries.counted[61] -> ...                        0.0100 slack (MET)
+
+The flush compare no longer appears among the worst setup paths at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - release build
+     - this build
+   * - setup WNS at SS
+     - -8.6 ps (4 endpoints)
+     - +17.4 ps
+   * - hold WNS at FF
+     - +9.7 ps
+     - +10.0 ps
+   * - hold WNS at SS, TT
+     - +28.0, +16.5 ps
+     - +25.5, +16.5 ps
+   * - cells at the end
+     - 26,355
+     - 26,954
+   * - power
+     - 18.18 mW
+     - 18.41 mW
+   * - verdict
+     - OPEN (slack)
+     - FAIL on the stale pending row and the recorded figures only
+
+The run then failed only because ``signoff/pending`` still held the row for
+the flush compare and ``runs/signoff.csv`` the old slack and wire length. The
+row was removed, and ``--only slack,routing,record --record`` renewed the
+recorded figures. Note that the ECO's repair session here ran with the new
+guard, and a fresh session agreed with it (setup 17.4 ps, hold 10.0 ps, 9,270
+timed endpoints).
+
+Placed cells by kind (``make rob_bank-sizes``): logic 16,824, registers
+2,794, clock tree 1,230 (with the clock gates), hold buffers 2,235, repair
+buffers 3,870, taps and ties 838, in all 27,791 without fill and decaps.

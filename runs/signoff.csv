@@ -8,13 +8,13 @@ rob_bank,core_area_um2,6228.98
 rob_bank,die_area_um2,6577.97
 rob_bank,excepted_endpoints,0
 rob_bank,exceptions,2
-rob_bank,hold_slack_ns,0.009749
+rob_bank,hold_slack_ns,0.010005
 rob_bank,period_ns,1.176
 rob_bank,power_mw,18.1825
-rob_bank,setup_slack_ns,-0.008624
+rob_bank,setup_slack_ns,0.017427
 rob_bank,synth_cells,21355
 rob_bank,timed_endpoints,12414
-rob_bank,wire_length_um,205617
+rob_bank,wire_length_um,216027
 rob_top,bench_alloc_per_cycle,8
 rob_top,bench_retire_per_cycle,8
 rob_top,bench_running_thread_retire_per_cycle,8

@@ -129,6 +129,45 @@ if {$slvt_pct > $slvt_max_pct} {
 report slvt_$level $problems [format "%d of %d cells (%.2f%%, %.2f%% of the cell area), at most %.0f%%" \
   [dict get $census slvt_cells] $cells $slvt_pct $slvt_area_pct $slvt_max_pct]
 
+# Placed cells by kind. The flow names the cells that it adds: clock tree buffers and
+# gate copies (clkbuf, delaybuf and the clock nets' drivers), hold buffers (hold), and
+# the buffers of placement, timing and slew repair. The rest came from synthesis.
+set kinds [dict create logic 0 registers 0 clock 0 hold 0 repair 0 taps_ties 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER}
+      || [regexp {^(DECAP|FILLER)} [$master getName]]} {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output [$iterm getNet]
+    }
+  }
+  if {[regexp {^(TAPCELL|TIEHI|TIELO)} [$master getName]]} {
+    dict incr kinds taps_ties
+  } elseif {$output ne "" && [$output getSigType] eq "CLOCK"} {
+    dict incr kinds clock
+  } elseif {[regexp {^hold\d+$} $name]} {
+    dict incr kinds hold
+  } elseif {[$master isSequential]} {
+    dict incr kinds registers
+  } elseif {[regexp {^(place|wire|rebuffer|split|input|output|fanout_tree|max_cap|max_length|clone|gate_clone)} $name]} {
+    dict incr kinds repair
+  } else {
+    dict incr kinds logic
+  }
+}
+set placed 0
+dict for {kind count} $kinds {
+  figure placed_${kind}_$level $count
+  incr placed $count
+}
+figure placed_cells_$level $placed
+report placed_$level {} [join [lmap {kind count} $kinds {format "%s %d" [string map {_ " and "} $kind] $count}] ", "]
+
 # Bank utilization at the floorplan and at the end
 if {$level eq "rob_bank"} {
   set end_pct [utilization_pct $block $census]

@@ -628,7 +628,7 @@ proc balance_top_clock {detached} {
       [[[$buffer findITerm A] getNet] getName] $own]
   }
   update_clock_timing
-  tune_bank_clocks {} {detailed_placement; update_clock_timing} update_clock_timing
+  tune_bank_clocks {} {detailed_placement; update_clock_timing}
   detailed_placement
   update_clock_timing
   report_clock_groups balanced
@@ -728,11 +728,12 @@ proc add_bank_delay {buffer} {
   $delay setPlacementStatus PLACED
 }
 
-# Rounds of whole buffers, then the size at the pin. Edits come between the scripts begin
-# and refresh (which legalizes the new cells and estimates their wires again), and each size
-# is judged after measure (which estimates the wires again): an edited net has no wires
-# until then, and its arrivals are far off.
-proc tune_bank_clocks {begin refresh measure} {
+# Rounds of whole buffers, then the size at the pin. Every edit, a size tried included,
+# comes between the scripts begin and refresh (which legalizes the cells and estimates
+# their wires again), since an edited net has no wires until then and its arrivals are far
+# off. On global routes a swap outside the incremental window also leaves the estimator
+# inconsistent, and the repair after it stops (EST-0104).
+proc tune_bank_clocks {begin refresh} {
   global bank_delay_limit
   set step 24.0
   for {set round 0} {$round < 4} {incr round} {
@@ -763,31 +764,26 @@ proc tune_bank_clocks {begin refresh measure} {
   }
 
   set target [top_register_mean]
-  set sizes {BUFx24 BUFx16f BUFx12 BUFx8 BUFx4}
-  set chosen {}
+  set sizes {BUFx24 BUFx12 BUFx8 BUFx4}
   foreach buffer [bank_drivers] {
     set last [bank_pin_driver $buffer]
-    set original [[$last getMaster] getName]
     set best ""
     foreach size $sizes {
+      uplevel #0 $begin
       $last swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-      uplevel #0 $measure
+      uplevel #0 $refresh
       set gap [bank_gap $buffer $target]
       if {$best eq "" || abs($gap) < abs($best_gap)} {
         set best $size
         set best_gap $gap
       }
     }
-    $last swapMaster [[ord::get_db] findMaster $original]
-    lappend chosen $last ${best}_ASAP7_75t_L
+    uplevel #0 $begin
+    $last swapMaster [[ord::get_db] findMaster ${best}_ASAP7_75t_L]
+    uplevel #0 $refresh
     puts [format "Clock balance: %s, %d delay buffers, %s at the pin, bank registers %+.1f ps from the top's mean of %.1f ps" \
       [$buffer getName] [llength [bank_delay_chain $buffer]] $best $best_gap $target]
   }
-  uplevel #0 $begin
-  foreach {inst master} $chosen {
-    $inst swapMaster [[ord::get_db] findMaster $master]
-  }
-  uplevel #0 $refresh
 }
 
 # Figures of the balance: the top's mean, each bank's registers against it, and the port

@@ -10,6 +10,6 @@ tune_bank_clocks {global_route -start_incremental} {
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
-} {estimate_parasitics -global_routing}
+}
 report_clock_balance rebalanced
 report_corners groute_clock
