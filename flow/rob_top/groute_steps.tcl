@@ -11,5 +11,11 @@ tune_bank_clocks {global_route -start_incremental} {
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
+
+# The edits above leave their nets in the estimator's invalid set, which an estimate from
+# the global routes does not clear, and the repair that follows would stop on it
+# (EST-0104). An estimate from placement clears it; the routes' estimate then stands again.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_clock_balance rebalanced
 report_corners groute_clock
