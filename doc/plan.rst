@@ -979,7 +979,16 @@ the register tree. After the tree, delay buffers come off the free registers'
 chain while those are later than the gated ones, and each gate's clock pin
 moves up its own path to the net that brings its registers nearest the free
 ones. The abstract writes the bank's mean insertion delay beside each Liberty
-view: 248.7 ps at SS, 185.4 ps at TT and 149.4 ps at FF on the routed bank.
+view: 253.8 ps at SS, 189.0 ps at TT and 152.1 ps at FF on the routed bank
+(``runs/bank_route.rst``, flush window as base, end and wrap).
+
+The views are written one corner a session, from the routed bank and its
+SPEF. ``write_timing_model`` gives each input check a single value taken at
+sharp edges and without the derates, which hid a 1.3 ns edge at a bank pin
+and the bank's own 5% from the top. So the flow reads each input's setup and
+hold back with the SDC's derates, at clock edges of 10 to 40 ps and data
+edges of 10 to 1,280 ps, writes them as tables, and gives every input pin the
+cells' 320 ps transition limit (``runs/bank_views.rst``).
 
 The top's tree drives its own registers, the eight list macros and the four
 banks' ``clk`` pins, in these steps (``flow/cts.tcl`` and
@@ -997,16 +1006,28 @@ banks' ``clk`` pins, in these steps (``flow/cts.tcl`` and
 #. Each list macro gets a buffer beside the nearest leaf, and each bank a
    ``BUFx24`` beside its clock pin.
 #. Gated and free registers are balanced as in the bank, and leaf drivers are
-   sized up or split while a register sees more than 160 ps of slew.
-#. Each bank's driver is tapped from the ungated tree where the bank's
-   registers, at the pin's arrival plus the bank's insertion delay, come
-   nearest the mean arrival of the top's registers.
+   sized up or split while a register sees more than 80 ps of slew at SS (the
+   limit is 60 ps at TT).
 #. The input budgets count from a register at the mean arrival. A register at
    an input pin shares little of its clock path with that one, so the 5%
    derates cost it about a tenth of its latency in hold. The gates and leaf
-   drivers of the pin registers therefore move up their path until those
-   registers are clocked at 90% of the mean arrival. The list macros' write
+   drivers whose registers are mostly port registers therefore hang from the
+   ungated tree net that brings those registers nearest 93% of the mean
+   arrival (input registers) or the mean (output registers), within 60 um.
+   At a mean of 489 ps, 93% is 34 ps early, which keeps the input registers
+   25 ps inside the port window of 5% of the period. The list macros' write
    pins need 50 ps of hold, so their buffers move up to 85%.
+#. Each bank's driver stays on the root net and gets a chain of ``BUFx4``
+   delay buffers after it, beside the bank's pin, until the bank's registers
+   (the pin's arrival plus the bank's insertion delay) come within half a
+   buffer of the top's mean. The size of the buffer at the pin does the rest.
+   Each round is measured after the new cells are legalized and their wires
+   estimated again.
+
+Once global routing has laid the tree, its arrivals come within about 10 ps
+of the routed ones, while the placement estimate is 40 to 45 ps short. So
+the port registers and the banks' chains are aimed again on the first global
+routes (``flow/rob_top/groute_steps.tcl``), before any repair.
 
 The clock nets are estimated as M5 wires up to global routing. At the top
 they are routed on M6 and M7 only. The upper tree buffers are placed on the

@@ -424,45 +424,24 @@ proc port_registers {} {
   }
 
   # Outputs first, so that a register that an input also reaches is counted as an input's
-  set seen {}
-  while {[llength $backward]} {
-    set net [lindex $backward end]
-    set backward [lrange $backward 0 end-1]
-    if {[dict exists $seen [$net getId]]} {
-      continue
-    }
-    dict set seen [$net getId] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [string match ICG* [$master getName]]} {
-        continue
-      }
-      if {[$master isSequential]} {
-        dict set found [$inst getId] 0
-        continue
-      }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend backward [$input getNet]
-        }
-      }
-    }
-  }
+  set found [cone_registers $backward isOutputSignal isInputSignal 0 $found]
+  return [cone_registers $forward isInputSignal isOutputSignal 1 $found]
+}
 
+# Registers met first through the logic from the given nets, backward (the nets' drivers,
+# then their inputs) or forward (the nets' loads, then their outputs); each is entered in
+# found with the given value. Clock gates and macros end a path.
+proc cone_registers {nets entry onward value found} {
   set seen {}
-  while {[llength $forward]} {
-    set net [lindex $forward end]
-    set forward [lrange $forward 0 end-1]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
     if {[dict exists $seen [$net getId]]} {
       continue
     }
     dict set seen [$net getId] 1
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+      if {![$iterm $entry]} {
         continue
       }
       set inst [$iterm getInst]
@@ -471,12 +450,12 @@ proc port_registers {} {
         continue
       }
       if {[$master isSequential]} {
-        dict set found [$inst getId] 1
+        dict set found [$inst getId] $value
         continue
       }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend forward [$output getNet]
+      foreach next [$inst getITerms] {
+        if {[$next $onward] && [$next getNet] ne "NULL"} {
+          lappend nets [$next getNet]
         }
       }
     }
