@@ -166,3 +166,30 @@ markers.
      - 
      - 
      - 
+   * - :doc:`eco_hold`, ECO stage with the fix, on the fourth pass's routed top
+     - rob_top
+     - ECO
+     - -20.0 (was -23.9)
+     - -168
+     - -4.8 ps (was -30.6)
+     - 
+     - 
+     - 
+   * - :doc:`bank_route`, flush window as base, end and wrap (:doc:`signoff` fifth pass)
+     - rob_bank
+     - final and GDS, SIGNOFF PASS
+     - +17.4 (sign-off +17.4)
+     - 0
+     - +10.0 ps (sign-off +10.0)
+     - 0
+     - 0
+     - 3,772 um2 cells
+   * - :doc:`top_clock` probe on the fourth pass's placement
+     - rob_top
+     - first global routes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - banks -10.5 to +1.1 ps from the top's mean, 15 port registers out

@@ -6,6 +6,71 @@ modes (``func`` and ``shift``), at the slow, typical and fast corners. Every
 miss stands in ``signoff/pending``. The project's own scripts ran on the
 same databases.
 
+Fifth pass: the bank signed off
+-------------------------------
+
+The bank was built again from synthesis in the project's own folder (so the
+lock was compared) after the flush port change of commit ``f1d34f6``, with the
+outline fixed at 92.988 x 70.740 um, ``make THREADS=8 rob_bank-final`` at
+commits ``f1d34f6`` to ``0d7a7a4``, and signed off with ``signoff run
+signoff/rob_bank.toml -j 5``. The first sign-off run failed only on the stale
+pending row for the flush compare and on the recorded slack and wire length;
+the row was removed, ``--only slack,routing,record --record`` renewed the
+figures, and the whole run was repeated.
+
+rob_bank
+~~~~~~~~
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       port_skew/func/SS/clk 0.018446 ns (at most 0.0588); 0 of 2738 port registers over
+                      slew/func/TT 38.038 ps (at most 60)
+   PASS  ir           drop/VDD 0.89129 %, drop/VSS 0.77414 % (at most 1)
+   PASS  record       18 of 18 items passed
+   figures: synth_cells=21434 die_area_um2=6578 cell_area_um2=3772 power_mw=18.41
+            setup_slack_ns=0.017427 hold_slack_ns=0.010005
+   SIGNOFF PASS rob_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - func
+     - SS
+     - +17.4
+     - +25.5
+   * - func
+     - TT
+     - +87.1
+     - +16.5
+   * - func
+     - FF
+     - +126.5
+     - +10.0
+   * - shift
+     - SS
+     - +6,324.9
+     - +25.5
+   * - shift
+     - TT
+     - +6,403.2
+     - +16.5
+   * - shift
+     - FF
+     - +6,443.1
+     - +10.0
+
+The project's own scripts on this bank: every one of its four chains shifts
+(lengths 698 and 699), the sizes script passes (53.89% of the core at the
+floorplan, 68.07% at the end, SLVT 3.90% of 26,954 cells), and the four-state
+reset run of the RTL has no unknown sample. This is a bank built in the
+working folder, not in a clean clone by ``make signoff``; that run is still
+to come.
+
 Fourth pass: make signoff from a clean checkout
 -----------------------------------------------
 
