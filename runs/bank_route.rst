@@ -350,8 +350,6 @@ Release build
 ``make signoff`` rebuilt the bank from a clean checkout on eight threads
 (``runs/signoff.rst``, fourth pass).
 
-.. image:: rob_bank_route.png
-
 The stages gave:
 
 .. code-block:: text
@@ -450,6 +448,11 @@ row was removed, and ``--only slack,routing,record --record`` renewed the
 recorded figures. Note that the ECO's repair session here ran with the new
 guard, and a fresh session agreed with it (setup 17.4 ps, hold 10.0 ps, 9,270
 timed endpoints).
+
+.. image:: rob_bank_route.png
+
+The routed bank after the flush change, with the payload macros in the north
+corners and the pin edge along the north side.
 
 Placed cells by kind (``make rob_bank-sizes``): logic 16,824, registers
 2,794, clock tree 1,230 (with the clock gates), hold buffers 2,235, repair
