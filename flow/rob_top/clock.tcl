@@ -781,6 +781,7 @@ proc report_clock_balance {label} {
   set low ""
   set high ""
   set outside 0
+  set outliers {}
   set count 0
   dict for {id input} [port_registers] {
     set iterm ""
@@ -798,9 +799,14 @@ proc report_clock_balance {label} {
     set high [expr {$high eq "" ? $offset : max($high, $offset)}]
     if {abs($offset) > $window} {
       incr outside
+      lappend outliers [list $offset [[odb::dbInst_getInst $block $id] getName]]
     }
     incr count
   }
   puts [format "Clock %s: top mean %.1f ps at %s; banks %s; port registers %+.1f to %+.1f ps, %d of %d outside %.1f" \
     $label $mean $balance_corner [join $banks ", "] $low $high $outside $count $window]
+  foreach outlier [lrange [lsort -real -decreasing -index 0 [lmap entry $outliers {
+      list [expr {abs([lindex $entry 0])}] {*}$entry}]] 0 9] {
+    puts [format "Clock %s: port register %s at %+.1f ps" $label [lindex $outlier 2] [lindex $outlier 1]]
+  }
 }
