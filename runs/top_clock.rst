@@ -87,3 +87,62 @@ routes), and this pass's own run:
      - 15 of 1,442
      - 13 of 1,442
      - 8 of 1,442
+
+The port window and the banks now hold on the first routes, but the tree got
+deeper. Its mean at the tree stage was 487.2 ps on this pass against 447.2 ps
+on the fourth (the placement estimate in both), and 531.9 ps on the first
+routes. The free registers' root carries four delay buffers (three before),
+which the tree builder adds to match the gated side, and the lower leaf slew
+limit sized up or split more leaf drivers. Since the input budgets count from
+the mean arrival, a later mean leaves less time to logic that the clock
+reaches early. That showed at the first routes as the new worst setup path,
+-167.1 ps at SS after the repairs of the global route stage:
+
+.. code-block:: text
+
+   Startpoint: ret_ready (input port clocked by clk)
+   Endpoint: u_retire.u_gate_output.u_icg (rising clock gating-check end-point clocked by clk)
+                         420.0  986.3 v input external delay        (reference register at 566.3 ps)
+      5   57.1   31.9  143.8 1306.0 v rebuffer10447/Y (BUFx16f_ASAP7_75t_SL)
+                758.8  252.2 1558.2 v u_retire.u_gate_output.u_icg/ENA (ICGx1_ASAP7_75t_L)
+                        0.9 1564.4 ^ u_retire.u_gate_output.u_icg/CLK (ICGx1_ASAP7_75t_L)
+                      -138.3 1391.1   library setup time
+                             -167.1   slack (VIOLATED)
+
+``ret_ready`` must act in its own cycle on the output register's gates, and
+those gates were copied for each 60 um group of the output register, so its
+enable net reaches 18 copies across hub B (759 ps of slew at the first gate),
+while the gates' clock pins are at about 388 ps, 178 ps before the reference
+register.
+
+Probes on the fourth pass's placement (tree stage only, 4 threads), against
+the register groups' spread of 416.0 to 516.1 ps after the tree builder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - register groups at SS after the balance
+     - hold buffers at the tree stage
+   * - this pass's scripts (the pass itself, on its own placement)
+     - 385.5 to 547.0 ps (393.0 to 569.6 ps)
+     - 4,805 (5,057)
+   * - ``clock_tree_synthesis -balance_levels``
+     - 375.8 to 541.6 ps (the tree itself unchanged)
+     - 4,685
+   * - ``-obstruction_aware``
+     - 375.8 to 541.6 ps (the tree itself unchanged)
+     - 4,685
+   * - every leaf driver and gate hung nearest the mean, twice
+     - 393.3 to 660.9 ps (156 of 206 drivers moved, each loading the net it
+       joined)
+     - not reached
+   * - fourth pass, for comparison
+     - 
+     - 3,814
+
+Neither option of the tree builder changed the tree, and retapping every
+group by the same model made the spread worse, so that change was not kept.
+Most of the hold buffers sit on scan paths between registers of different
+groups (``QN`` to ``SI``, up to 200 ps apart), so the spread between the
+tree's groups is what drives the placed count, and it stays open.
