@@ -164,19 +164,6 @@ foreach layer $floorplan_notch_layers {
     [to_dbu $notch_x] [to_dbu $notch_y] [to_dbu $die_width] [to_dbu $die_height]
 }
 
-# The margins between the core and the notch hold no rows and no pins below M4. On the fourth
-# pass the router ran M3 on the last track beside the notch's west edge and left an M2 jog
-# from it 13 nm off the obstruction, so M1 to M3 are kept out of both margins. They start
-# 0.108 um off the core, clear of the rails' ends.
-set rail_clearance 0.108
-foreach layer {M1 M2 M3} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] \
-    [to_dbu [expr {$inner_x + $rail_clearance}]] [to_dbu [expr {$inner_y + $rail_clearance}]] \
-    [to_dbu $notch_x] [to_dbu $die_height]
-  odb::dbObstruction_create $block [$tech findLayer $layer] \
-    [to_dbu $notch_x] [to_dbu [expr {$inner_y + $rail_clearance}]] [to_dbu $die_width] [to_dbu $notch_y]
-}
-
 # Ties, one per load. The new ties stand on their loads' pins, some inside macros, so they
 # are left unplaced for global placement (the grid check would count them as cut off).
 foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
