@@ -679,3 +679,43 @@ session drops them is not yet known. The final stage streamed 203 cells
 into the GDS with no error.
 
 .. image:: rob_top_route.png
+
+Fifth pass: the new bank, views and clock
+-----------------------------------------
+
+The top was built again on the bank of the flush change and its new views
+(input checks by edge rate, ``runs/bank_views.rst``), with the clock aimed at
+the port window and balanced against the banks (``runs/top_clock.rst``), the
+ECO's fixed repair session (``runs/eco_hold.rst``) and global route repairs
+with a slew margin and a 120 um wire limit. ``make THREADS=8 rob_top-final``
+ran synthesis to the tree stage at commit ``0d7a7a4``. Global routing then
+stopped twice in ``repair_design`` with EST-0104, and the later stages were
+run by hand with the Makefile's commands from the tree database, at commit
+``8c7f2f4`` (global route) and with the scripts of that commit through the
+ECO. A ``make`` now reruns the top from the floorplan, since the top's clock
+script changed after the tree stage.
+
+.. code-block:: text
+
+   dplace     wns     -1.4 ps  tns       -3.0 ps  cells    3840.7 um2
+   cts           SS setup    11.3       0.0 hold    13.4       0.0 latency 487.2  FF ... hold     9.9
+   groute_raw    SS setup  -372.2  -37849.3 hold   -69.3   -1389.7 latency 532.8  FF ... hold   -99.3
+   groute_clock  SS setup  -409.5  -58863.4 hold   -75.5   -2314.9 latency 531.7  FF ... hold   -96.1
+   groute        SS setup  -167.1    -777.3 hold   -71.5   -1955.3 latency 525.9  FF ... hold   -74.6
+   droute        SS setup  -167.4    -779.5 hold   -71.5   -1950.3 latency 525.8  FF ... hold   -74.8
+   eco_routed    SS setup   -27.4    -149.6 hold   -80.5   -1899.5 latency 519.9  FF ... hold   -64.1
+
+With the new views the global routes showed the slow edges at the banks'
+pins: ``repair_design`` found 432 slew violations and inserted 1,455 buffers
+(349 and 501 on the fourth pass), and took about 50 minutes. The worst setup
+path at global route runs from ``ret_ready`` to the output register's gates
+(``runs/top_clock.rst``). On extracted wires the same database reads -27.4
+ps, so the global routes' estimate of that path's slow net is pessimistic by
+about 140 ps.
+
+Synthesis gave 24,354 cells. The detailed router left 61 markers, against 3 on
+the fourth pass: 33 on M7 between the retire pins on the notch's south edge
+and the power straps, and 11 on M4 to M6 at the notch's inner corner. They
+came from keeping M1 to M3 out of the margins by the notch, which left the
+router only the upper layers to reach those pins; that keep-out was taken
+back (commit ``83ac858``).
