@@ -719,3 +719,19 @@ and the power straps, and 11 on M4 to M6 at the notch's inner corner. They
 came from keeping M1 to M3 out of the margins by the notch, which left the
 router only the upper layers to reach those pins; that keep-out was taken
 back (commit ``83ac858``).
+
+The ECO's repair session fixed hold (+23.7 ps at SS, +7.1 ps at FF, with 1,033
+hold buffers) but lost setup, from -27.4 to -96.5 ps at SS, and a fresh session
+confirmed its figures (the new check, 14,959 timed endpoints on both sides)::
+
+   eco_repaired  SS setup   -96.5    -456.6 hold    23.7       0.0 latency 519.9  FF ... hold     7.1
+   ECO check: the fresh session agrees with the repair session
+   ECO: the timing repair left setup -96.5 ps and hold 7.1 ps, against -27.4 and -80.5 ps
+        before; the routed database stands
+
+By the ECO's rule neither slack may get worse unless the worse of the two
+improves, and -96.5 ps is worse than -80.5 ps, so the routed database stood
+with hold -80.5 ps at SS and -64.1 ps at FF. The hold misses are those of the
+tree's spread between its groups (``runs/top_clock.rst``), and the hold
+buffers that mend them cost setup where they share paths; this pass is no
+better than the fourth, and the top was not signed off on it.
