@@ -193,3 +193,12 @@ markers.
      - 
      - 
      - banks -10.5 to +1.1 ps from the top's mean, 15 port registers out
+   * - :doc:`top_route` fifth pass
+     - rob_top
+     - ECO (repair not kept)
+     - -27.4 (extracted)
+     - -150
+     - -64.1 ps (-80.5 at SS)
+     - 
+     - 61 before the ECO's routing passes
+     - 4,904 um2 cells at global route
