@@ -200,5 +200,5 @@ markers.
      - -150
      - -64.1 ps (-80.5 at SS)
      - 
-     - 61 before the ECO's routing passes
+     - 7 after the ECO's routing passes (61 before)
      - 4,904 um2 cells at global route

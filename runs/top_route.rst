@@ -735,3 +735,12 @@ with hold -80.5 ps at SS and -64.1 ps at FF. The hold misses are those of the
 tree's spread between its groups (``runs/top_clock.rst``), and the hold
 buffers that mend them cost setup where they share paths; this pass is no
 better than the fourth, and the top was not signed off on it.
+
+The ECO's routing passes took the markers from 61 to 4 and then to 7; the
+loop stops when a pass mends nothing, and it keeps that last pass's result
+rather than the best one, which is a weakness of the stage. The ECO stage
+ended with::
+
+   eco           SS setup   -27.4    -157.1 hold   -80.5   -1899.6 latency 519.9  FF setup   145.9 ... hold   -64.1
+   Router DRC markers: 7
+   Antenna violations after the ECO: 0
