@@ -744,3 +744,11 @@ ended with::
    eco           SS setup   -27.4    -157.1 hold   -80.5   -1899.6 latency 519.9  FF setup   145.9 ... hold   -64.1
    Router DRC markers: 7
    Antenna violations after the ECO: 0
+
+The final stage streamed 206 cells into the GDS with no error. Placed cells by
+kind (``make rob_top-sizes``): logic 18,119, registers 4,001, clock tree 941,
+hold buffers 5,056, repair buffers 7,116, taps and ties 5,714, in all 40,947
+without fill and decaps, and 152,111 with the four banks (27,791 each). The
+hold buffers are the tree's spread (``runs/top_clock.rst``), the repair
+buffers mostly the slow edges at the banks' pins that the new views expose.
+SLVT is 2.19% of 35,556 logic cells.
