@@ -1,4 +1,5 @@
 # Clock tree additions of the top, sourced by cts.tcl
+source flow/rob_top/scan_order.tcl
 
 set bank_clock_masters {rob_bank}
 set bank_clock_buffer BUFx24_ASAP7_75t_L
@@ -612,6 +613,8 @@ proc balance_top_clock {detached} {
   update_clock_timing
   report_clock_groups balanced
   report_clock_balance balanced
+
+  order_scan_chains
 }
 
 # Midway between early and late at the balance corner, as the banks' pins are timed
