@@ -202,3 +202,12 @@ markers.
      - 
      - 7 after the ECO's routing passes (61 before)
      - 4,904 um2 cells at global route
+   * - :doc:`top_clock` scan chains by clock arrival, probe on the fifth pass's placement
+     - rob_top
+     - tree
+     - +10.5
+     - 0
+     - +10.0 ps
+     - 
+     - 
+     - 3,598 hold buffers (5,057 before)

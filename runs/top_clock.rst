@@ -146,3 +146,62 @@ group by the same model made the spread worse, so that change was not kept.
 Most of the hold buffers sit on scan paths between registers of different
 groups (``QN`` to ``SI``, up to 200 ps apart), so the spread between the
 tree's groups is what drives the placed count, and it stays open.
+
+Scan chains by clock arrival
+----------------------------
+
+The hold buffers of the fifth pass were counted by what their chains end
+at, on its tree database (``6_cts.odb``): 1,452 served scan inputs alone, 526
+scan inputs and logic, and 3,079 logic alone. Placement stitches each chain
+through its stripe by location, so a link often joins two registers on leaf
+nets far apart in the tree, and in shift mode every link from an early
+register to a late one is a hold path.
+
+``flow/rob_top/scan_order.tcl`` (commit ``d9886c2``) now orders each chain
+again once the tree is balanced, before the repairs. A chain keeps its
+registers. Its leaf nets are visited by a greedy walk that counts 3 um of
+wire against each ps by which the next leaf net comes later, and the
+registers of one leaf net nearest first. The chain report is written again
+for the scan shift simulation. Probe on the fifth pass's placement (tree
+stage, 4 threads):
+
+.. code-block:: text
+
+   Scan order: chain 0, 1001 flops, links more than 10 ps late 128 (worst +116.7 ps) before, 8 (worst +36.0 ps) after
+   Scan order: chain 1, 1000 flops, links more than 10 ps late 144 (worst +141.4 ps) before, 6 (worst +35.5 ps) after
+   Scan order: chain 2, 1000 flops, links more than 10 ps late 147 (worst +76.5 ps) before, 9 (worst +27.7 ps) after
+   Scan order: chain 3, 1000 flops, links more than 10 ps late 96 (worst +81.7 ps) before, 9 (worst +36.6 ps) after
+   [INFO RSZ-0046] Found 1447 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3598 hold buffers.
+   scan_shift_rob_top: failing_chains 0 PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, tree stage
+     - fifth pass
+     - chains by clock arrival
+   * - scan links more than 10 ps late
+     - 515 of 3,997
+     - 32 of 3,997
+   * - endpoints with hold violations before the repair
+     - 2,140
+     - 1,447
+   * - hold buffers inserted
+     - 5,057
+     - 3,598
+   * - setup and hold after the repairs (SS / FF)
+     - +11.3 / +13.4 and +200.9 / +9.9 ps
+     - +10.5 / +13.4 and +200.9 / +10.0 ps
+
+The scan shift simulation passed on all 20 scan bits of the probe's
+database. The bank keeps its chains by location, since it is signed off and
+frozen. The logic hold paths are the tree's spread between its groups and
+stay open.
+
+A second probe hung every clock gate and leaf driver whose registers lay
+more than 40 ps from the mean on the ungated net that brought them nearest
+it (79 of 96 moved, strong drivers only, one move a net). The tree's mean
+went from 487 to 660 ps and hold at SS to -480.7 ps before the repair,
+because the model of 0.2 ps a um leaves out the load that each move adds to
+the net it joins. It was not kept.
