@@ -1077,7 +1077,14 @@ chains, and bits ``4b + 7`` to ``4b + 4`` are the chains of ``u_bank<b>``.
 Each link runs from a flop's ``QN`` to the next flop's ``SI``, so the shift
 data is inverted at every flop. A bit shifted in at ``scan_in`` reaches
 position ``p`` inverted ``p`` times, and the register at position ``p``
-reaches ``scan_out`` inverted ``length - p`` times. The stitch writes
+reaches ``scan_out`` inverted ``length - p`` times. At the top the chains are ordered
+again once the clock tree is built (``flow/rob_top/scan_order.tcl``). Each
+chain keeps its flops, but visits its leaf clock nets from late to early where
+the distance allows, at 3 um of wire for each ps by which the next leaf net
+comes later, so that few links run from an early register to a later one.
+Every such link is a hold path in shift mode, and the order by location alone
+made 515 of them more than 10 ps late on the fifth pass (``runs/``, top clock
+record). The stitch, and at the top the new order, write
 ``reports/scan_chains.txt`` with one line per flop (chain, position,
 instance, and these two inversion parities), which the test patterns must
 follow. The floorplan check traces each chain through buffers but
