@@ -22,29 +22,23 @@ common_scripts := flow/common.tcl
 help:
 	@echo "make synth | LEVEL-STAGE with LEVEL rob_bank or rob_top and STAGE synth, floorplan, pdn, gplace, place,"
 	@echo "  cts, groute, droute or final (6_final.odb, .def, .v, .spef and .gds)"
+	@echo "make rob_top_strip-STAGE, the reduced outline from the top's netlist, STAGE floorplan to final"
 	@echo "make rob_bank-abstract (ABSTRACT_SOURCE=5_dplace.odb) | make ci-bank"
 	@echo "make LEVEL-scan-shift | make reset-x | make flat-timing | make LEVEL-sizes"
 
 # Runs a stage script and shows the end of its log when it fails
-# $(1) level, $(2) log name, $(3) environment, $(4) script
+# $(1) build, $(2) log name, $(3) environment, $(4) script
 define run_openroad
 	@mkdir -p $(BUILD_DIR)/$(1)/logs
 	@echo "$(1): $(4) $(3)"
-	@LEVEL=$(1) FLOW_SDC=$($(1)_sdc) $(3) $(OPENROAD) $(4) > $(BUILD_DIR)/$(1)/logs/$(2).log 2>&1 \
+	@$($(1)_env) FLOW_SDC=$($(1)_sdc) $(3) $(OPENROAD) $(4) > $(BUILD_DIR)/$(1)/logs/$(2).log 2>&1 \
 	  || { grep -v 'STA-1212\|ODB-0227' $(BUILD_DIR)/$(1)/logs/$(2).log | tail -25; exit 1; }
 endef
 
-define level_rules
-$(1)_dir := $(BUILD_DIR)/$(1)
-$(1)_sdc := $$(or $$(FLOW_SDC),constraints/$(1)/flow.sdc)
-$(1)_inputs := $(common_scripts) $$(wildcard flow/$(1)/*) $$(if $$(filter rob_top,$(1)),$$(bank_views) --value variant=$$(TOP_VARIANT))
-
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gplace $(1)-place
+# Synthesis of a level
+define synth_rules
+.PHONY: $(1)-synth
 $(1)-synth: $$($(1)_dir)/1_synth.v
-$(1)-floorplan: $$($(1)_dir)/2_floorplan.odb
-$(1)-pdn: $$($(1)_dir)/3_pdn.odb
-$(1)-gplace: $$($(1)_dir)/4_gplace.odb
-$(1)-place: $$($(1)_dir)/5_dplace.odb
 
 $$($(1)_dir)/stamps/synth: FORCE
 	@$(STAMP) $$@ flow/synth.tcl --design $(design_$(1))
@@ -54,16 +48,34 @@ $$($(1)_dir)/1_synth.v: $$($(1)_dir)/stamps/synth
 	@LEVEL=$(1) yosys -q -l $$($(1)_dir)/logs/1_synth.log -c flow/synth.tcl > /dev/null 2>&1 \
 	  || { tail -25 $$($(1)_dir)/logs/1_synth.log; exit 1; }
 	@grep -E 'cells$$$$|Chip area' $$($(1)_dir)/reports/synth_stat.txt
+endef
 
-$$($(1)_dir)/stamps/floorplan: $$($(1)_dir)/1_synth.v $$(if $$(filter rob_top,$(1)),$$(bank_views)) FORCE
+# The stages of a build from its netlist: $(1) the build's folder, $(2) its level. An outline
+# variant of the top (rob_top_<variant>) reads its own settings after the top's, and its
+# stamps count only that variant's settings.
+define level_rules
+$(1)_dir := $(BUILD_DIR)/$(1)
+$(1)_sdc := $$(or $$(FLOW_SDC),constraints/$(2)/flow.sdc)
+$(1)_env ?= LEVEL=$(2) TOP_VARIANT=
+$(1)_inputs := $(common_scripts) $$(filter-out flow/$(2)/settings_%.tcl,$$(wildcard flow/$(2)/*)) \
+  $$(if $$($(1)_variant),flow/$(2)/settings_$$($(1)_variant).tcl) \
+  $$(if $$(filter rob_top,$(2)),$$(bank_views) --value variant=$$($(1)_variant))
+
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-gplace $(1)-place
+$(1)-floorplan: $$($(1)_dir)/2_floorplan.odb
+$(1)-pdn: $$($(1)_dir)/3_pdn.odb
+$(1)-gplace: $$($(1)_dir)/4_gplace.odb
+$(1)-place: $$($(1)_dir)/5_dplace.odb
+
+$$($(1)_dir)/stamps/floorplan: $$($(1)_dir)/1_synth.v $$(if $$(filter rob_top,$(2)),$$(bank_views)) FORCE
 	@$(STAMP) $$@ $$($(1)_dir)/1_synth.v $$($(1)_inputs)
 $$($(1)_dir)/2_floorplan.odb: $$($(1)_dir)/stamps/floorplan
-	$$(call run_openroad,$(1),2_floorplan,,flow/$(1)/floorplan.tcl)
+	$$(call run_openroad,$(1),2_floorplan,,flow/$(2)/floorplan.tcl)
 
 $$($(1)_dir)/stamps/pdn: $$($(1)_dir)/2_floorplan.odb FORCE
 	@$(STAMP) $$@ $$< $$($(1)_inputs)
 $$($(1)_dir)/3_pdn.odb: $$($(1)_dir)/stamps/pdn
-	$$(call run_openroad,$(1),3_pdn,,flow/$(1)/pdn.tcl)
+	$$(call run_openroad,$(1),3_pdn,,flow/$(2)/pdn.tcl)
 
 $$($(1)_dir)/stamps/gplace: $$($(1)_dir)/3_pdn.odb FORCE
 	@$(STAMP) $$@ $$< $$($(1)_inputs) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $$($(1)_sdc)
@@ -113,14 +125,14 @@ $$($(1)_dir)/9_eco.odb: $$($(1)_dir)/stamps/eco
 	@cat $$($(1)_dir)/reports/stages_eco.txt
 
 # The final database, DEF, netlist and SPEF, then the GDS streamed from the DEF
-$$($(1)_dir)/stamps/final: $$($(1)_dir)/9_eco.odb $$(if $$(filter rob_top,$(1)),$(BUILD_DIR)/rob_bank/6_final.gds) FORCE
+$$($(1)_dir)/stamps/final: $$($(1)_dir)/9_eco.odb $$(if $$(filter rob_top,$(2)),$(BUILD_DIR)/rob_bank/6_final.gds) FORCE
 	@$(STAMP) $$@ $$< $$($(1)_inputs) flow/final.tcl flow/stream_gds.py $$($(1)_sdc) \
-	  $$(if $$(filter rob_top,$(1)),$(BUILD_DIR)/rob_bank/6_final.gds)
+	  $$(if $$(filter rob_top,$(2)),$(BUILD_DIR)/rob_bank/6_final.gds)
 $$($(1)_dir)/6_final.odb: $$($(1)_dir)/stamps/final
 	$$(call run_openroad,$(1),6_final,,flow/final.tcl)
 	@cat $$($(1)_dir)/reports/stages_final.txt
 	@echo "$(1): flow/stream_gds.py"
-	@LEVEL=$(1) klayout -zz -r flow/stream_gds.py > $$($(1)_dir)/logs/6_final_gds.log 2>&1 \
+	@$$($(1)_env) klayout -zz -r flow/stream_gds.py > $$($(1)_dir)/logs/6_final_gds.log 2>&1 \
 	  || { tail -25 $$($(1)_dir)/logs/6_final_gds.log; rm -f $$($(1)_dir)/6_final.gds; exit 1; }
 	@tail -1 $$($(1)_dir)/logs/6_final_gds.log
 $$($(1)_dir)/6_final.gds: $$($(1)_dir)/6_final.odb
@@ -143,7 +155,23 @@ $(bank_abstract)/rob_bank_%.lib: $(BUILD_DIR)/rob_bank/stamps/abstract
 $(bank_abstract)/rob_bank.lef: $(bank_abstract)/rob_bank_SS.lib
 	@test -f $@
 
-$(foreach level,rob_bank rob_top,$(eval $(call level_rules,$(level))))
+$(foreach level,rob_bank rob_top,$(eval $(call level_rules,$(level),$(level))))
+$(foreach level,rob_bank rob_top,$(eval $(call synth_rules,$(level))))
+
+# The reduced outline, rob_top_strip, is built from the top's netlist. The stage scripts and
+# the GDS stream write to $BUILD_DIR/$LEVEL, so the strip's stages run with a BUILD_DIR of
+# two links, rob_top to the strip's own folder and rob_bank to the bank's.
+strip_dir := $(BUILD_DIR)/rob_top_strip
+strip_levels := $(strip_dir)/levels
+rob_top_strip_variant := strip
+rob_top_strip_env := LEVEL=rob_top TOP_VARIANT=strip BUILD_DIR=$(strip_levels)
+$(eval $(call level_rules,rob_top_strip,rob_top))
+
+$(strip_dir)/1_synth.v: $(BUILD_DIR)/rob_top/1_synth.v
+	@mkdir -p $(strip_levels)
+	@ln -sfn .. $(strip_levels)/rob_top
+	@ln -sfn ../../rob_bank $(strip_levels)/rob_bank
+	cp $< $@
 
 synth: rob_bank-synth rob_top-synth
 
@@ -154,9 +182,11 @@ ci-bank: rob_bank-gplace
 FORCE:
 
 # Floorplan and scan check of a placed level
-.PHONY: rob_bank-check rob_top-check
+.PHONY: rob_bank-check rob_top-check rob_top_strip-check
 rob_bank-check rob_top-check: %-check: $(BUILD_DIR)/%/5_dplace.odb
 	LEVEL=$* openroad -no_init -exit scripts/check_floorplan.tcl
+rob_top_strip-check: $(strip_dir)/5_dplace.odb
+	LEVEL=rob_top TOP_VARIANT=strip openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Scan shift simulation of a placed level (SCAN_SHIFT_ARGS="--db FILE" for a later database),
 # and the four-state reset simulation of the RTL
