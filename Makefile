@@ -23,6 +23,7 @@ help:
 	@echo "make synth | LEVEL-STAGE with LEVEL rob_bank or rob_top and STAGE synth, floorplan, pdn, gplace, place,"
 	@echo "  cts, groute, droute or final (6_final.odb, .def, .v, .spef and .gds)"
 	@echo "make rob_top_strip-STAGE, the reduced outline from the top's netlist, STAGE floorplan to final"
+	@echo "make LEVEL-pins | LEVEL-final-pins | compare-pins, with LEVEL rob_top or rob_top_strip"
 	@echo "make rob_bank-abstract (ABSTRACT_SOURCE=5_dplace.odb) | make ci-bank"
 	@echo "make LEVEL-scan-shift | make reset-x | make flat-timing | make LEVEL-sizes"
 
@@ -187,6 +188,20 @@ rob_bank-check rob_top-check: %-check: $(BUILD_DIR)/%/5_dplace.odb
 	LEVEL=$* openroad -no_init -exit scripts/check_floorplan.tcl
 rob_top_strip-check: $(strip_dir)/5_dplace.odb
 	LEVEL=rob_top TOP_VARIANT=strip openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Pin files of both outlines from the floorplan and from the final database, and the reduced
+# outline's pins against the base's
+.PHONY: rob_top-pins rob_top_strip-pins rob_top-final-pins rob_top_strip-final-pins compare-pins
+rob_top-pins rob_top_strip-pins: %-pins: $(BUILD_DIR)/%/pins_floorplan.txt
+rob_top-final-pins rob_top_strip-final-pins: %-final-pins: $(BUILD_DIR)/%/pins_final.txt
+
+$(BUILD_DIR)/%/pins_floorplan.txt: $(BUILD_DIR)/%/2_floorplan.odb scripts/pin_file.tcl
+	PIN_DB=$< PIN_FILE=$@ openroad -no_init -exit -threads 1 scripts/pin_file.tcl
+$(BUILD_DIR)/%/pins_final.txt: $(BUILD_DIR)/%/6_final.odb scripts/pin_file.tcl
+	PIN_DB=$< PIN_FILE=$@ openroad -no_init -exit -threads 1 scripts/pin_file.tcl
+
+compare-pins: $(BUILD_DIR)/rob_top/pins_floorplan.txt $(strip_dir)/pins_floorplan.txt
+	$(PYTHON) scripts/compare_pins.py $^
 
 # Scan shift simulation of a placed level (SCAN_SHIFT_ARGS="--db FILE" for a later database),
 # and the four-state reset simulation of the RTL
