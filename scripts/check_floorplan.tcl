@@ -1,15 +1,17 @@
 # Floorplan and scan check of a placed level: openroad -no_init -exit scripts/check_floorplan.tcl
-# LEVEL (rob_bank or rob_top), and optionally BUILD_DIR, CHECK_DB, CHECK_SETTINGS, CHECK_SCAN_REPORT.
-# One line per check; exits 1 on any miss or on any input it cannot read.
+# LEVEL (rob_bank or rob_top), and optionally TOP_VARIANT, BUILD_DIR, CHECK_DB, CHECK_SETTINGS,
+# CHECK_SCAN_REPORT. One line per check; exits 1 on any miss or on any input it cannot read.
 
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : ""}]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 proc setting_or {name fallback} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $fallback}
 }
-set db_file [setting_or CHECK_DB $build_dir/$level/5_dplace.odb]
+set variant [setting_or TOP_VARIANT ""]
+set level_dir $build_dir/$level[expr {$variant ne "" ? "_$variant" : ""}]
+set db_file [setting_or CHECK_DB $level_dir/5_dplace.odb]
 set settings_file [setting_or CHECK_SETTINGS flow/$level/settings.tcl]
-set scan_report [setting_or CHECK_SCAN_REPORT $build_dir/$level/reports/scan_chains.txt]
+set scan_report [setting_or CHECK_SCAN_REPORT $level_dir/reports/scan_chains.txt]
 
 # The plan's targets
 set targets [dict create \
@@ -33,7 +35,7 @@ proc report {name problems detail} {
   }
 }
 proc finish {} {
-  puts "check_floorplan $::level: $::passed passed, $::failed failed"
+  puts "check_floorplan $::level[expr {$::variant ne "" ? " $::variant" : ""}]: $::passed passed, $::failed failed"
   exit [expr {$::failed ? 1 : 0}]
 }
 
@@ -62,15 +64,25 @@ foreach file [list $db_file $settings_file] {
 if {![llength $problems] && [catch {source $settings_file} message]} {
   lappend problems "$settings_file: $message"
 }
-if {[info exists ::env(TOP_VARIANT)] && $::env(TOP_VARIANT) ne "" && ![llength $problems]} {
-  if {[catch {source [file dirname $settings_file]/settings_$::env(TOP_VARIANT).tcl} message]} {
-    lappend problems "variant $::env(TOP_VARIANT): $message"
+
+# A variant's settings follow the base's, whose outline and strip stay at hand for the strip check
+set inputs "$db_file, $settings_file"
+if {$variant ne "" && ![llength $problems]} {
+  foreach name {floorplan_outline floorplan_strip_fraction} {
+    if {[info exists $name]} {
+      set base_$name [set $name]
+    }
   }
+  set variant_file [file dirname $settings_file]/settings_$variant.tcl
+  if {[catch {source $variant_file} message]} {
+    lappend problems "variant $variant: $message"
+  }
+  append inputs ", $variant_file"
 }
 if {![llength $problems] && [catch {read_db $db_file} message]} {
   lappend problems "$db_file: $message"
 }
-report inputs $problems "$db_file, $settings_file"
+report inputs $problems $inputs
 if {[llength $problems]} {
   finish
 }
@@ -452,12 +464,23 @@ check pins {
   }
 }
 
-# South pins west of the strip; nothing but cells in the strip
+# South pins west of the strip; nothing but cells in the strip. The reduced outline is the
+# base's less its strip.
 if {$level eq "rob_top"} {
   check strip {
-    if {abs($floorplan_strip_fraction - [dict get $target strip_fraction]) > 1e-6 \
-        && !([info exists ::env(TOP_VARIANT)] && $::env(TOP_VARIANT) ne "")} {
+    if {$variant eq "" && abs($floorplan_strip_fraction - [dict get $target strip_fraction]) > 1e-6} {
       lappend problems "strip is $floorplan_strip_fraction of the width, the plan keeps [dict get $target strip_fraction]"
+    }
+    if {$variant ne ""} {
+      lassign $base_floorplan_outline base_width base_height
+      set reduced_width [expr {$base_width * (1.0 - $base_floorplan_strip_fraction)}]
+      if {abs($die_width - $reduced_width) > 1e-3 || abs($die_height - $base_height) > 1e-3} {
+        lappend problems [format "die is %.3f x %.3f um, the base outline less its strip %.3f x %.3f" \
+          $die_width $die_height $reduced_width $base_height]
+      }
+      if {$floorplan_strip_fraction != 0.0} {
+        lappend problems "the $variant outline keeps a strip of $floorplan_strip_fraction"
+      }
     }
     foreach bterm [$block getBTerms] {
       foreach box [pin_box $bterm] {
@@ -475,6 +498,10 @@ if {$level eq "rob_top"} {
     }
     set detail [format "%.3f um from x = %.3f, south pins and macros west of it" \
       [expr {$die_width - $strip_x}] $strip_x]
+    if {$variant ne ""} {
+      set detail [format "reduced outline %.3f x %.3f um, the base's less its %.3f um strip" \
+        $die_width $die_height [expr {$base_width - $die_width}]]
+    }
   }
 }
 
