@@ -238,11 +238,13 @@ test-function: test-function-bank test-function-top
 test-function-bank test-function-top: test-function-%:
 	signoff run signoff/rob_$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(ci_dir)/rob_$*_function
 
-test-flow: ci-bank rob_bank-place rob_top-synth rob_top-floorplan
+test-flow: ci-bank rob_bank-place rob_top-synth rob_top-floorplan $(BUILD_DIR)/rob_top/pins_floorplan.txt \
+  $(strip_dir)/pins_floorplan.txt
 	signoff run signoff/rob_bank.toml --early $(BUILD_DIR)/rob_bank/4_gplace.odb --out $(ci_dir)/rob_bank_early
 	signoff run signoff/rob_top.toml --early $(BUILD_DIR)/rob_top/1_synth.v --out $(ci_dir)/rob_top_early
 	LEVEL=rob_bank CHECK_DB=$(BUILD_DIR)/rob_bank/4_gplace.odb openroad -no_init -exit scripts/check_floorplan.tcl
 	tests/cases/floorplan_bad/run.sh $(BUILD_DIR)/rob_top/2_floorplan.odb
+	tests/cases/pin_compare_bad/run.sh
 
 # Every level from a clean checkout to GDS, the bank's views from its routed database, sign-off
 # at each level in both modes and the project's own scripts on the final databases. Every part

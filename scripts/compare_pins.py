@@ -63,12 +63,12 @@ def read_pin_file(path):
     if not pins:
         raise PinFileError(f"{path}: no pins")
 
-    # The order column must count each edge's pins 1, 2, ... from its west or south end
+    # Each edge's orders are distinct and rise from its west or south end
     for edge in EDGES:
-        on_edge = [(pin["order"], name) for name, pin in pins.items() if pin["edge"] == edge]
-        on_edge.sort()
-        if [order for order, _ in on_edge] != list(range(1, len(on_edge) + 1)):
-            raise PinFileError(f"{path}: the orders on {edge} are not 1 to {len(on_edge)}")
+        on_edge = sorted((pin["order"], name) for name, pin in pins.items() if pin["edge"] == edge)
+        orders = [order for order, _ in on_edge]
+        if len(set(orders)) != len(orders):
+            raise PinFileError(f"{path}: two pins share an order on {edge}")
         axis = 1 if edge in ("west", "east", "notch_west") else 0
         along = [pins[name]["centre"][axis] for _, name in on_edge]
         if along != sorted(along):
