@@ -702,14 +702,21 @@ A tenth of the outline's width along the whole east edge is kept for the
 reduced outline, ``rob_top_strip``, in which the issue queue takes it. No bank
 or list macro may reach into it, and every south pin and the notch's south
 span end west of it. Cells are not fenced out, so hub B logic and east pin
-registers may be placed in the strip and move west when it goes. The reduced
-outline is the setting ``floorplan_strip_fraction 0.0`` in
-``flow/rob_top/settings_strip.tcl``, read when ``TOP_VARIANT=strip``. The
-derivation then gives ``W = ceil(xn + 48.5, 0.432)``, which is 257.472 um with
-the current abstract, nine tenths of the full width. The banks and macros stay
-where they were, and the east pins move to the new east edge with the same
-offsets. A different pin table or an explicit outline (``floorplan_outline``)
-can be set the same way.
+registers may be placed in the strip and move west when it goes.
+
+The reduced outline is set in ``flow/rob_top/settings_strip.tcl``, which the
+floorplan and grid scripts read after the top's settings when
+``TOP_VARIANT=strip``. It keeps the base outline less its east tenth, 256.608
+x 209.250 um (53,695 um2 of bounding box), with no strip of its own. The
+derivation would give ``W = ceil(xn + 48.5, 0.432)``, the same 256.608 um with
+the current abstract. ``make rob_top_strip-STAGE`` places and routes the base
+top's netlist again in a build folder of its own. The banks and macros stay
+where they were, the notch runs to the new east edge, and the ``iq_`` pins
+move 28.512 um west with the same offsets and order. No notch pin lies in
+the base's strip, so every other pin keeps its place and layer.
+``scripts/compare_pins.py`` compares the two outlines' pin files
+(``make compare-pins``) and fails on any other pin that moved, on a pin that
+one side lacks and on a moved pin out of order.
 
 Top pins
 ~~~~~~~~
@@ -845,7 +852,8 @@ variant's settings as the flow does.
        its edge, in its span and on its layers, with the lanes in order (at
        the bank, every signal pin is on the north edge)
    * - strip
-     - the strip is a tenth of the width (full outline), and no south pin,
+     - the strip is a tenth of the width (full outline) or the outline is the
+       base's less its strip (reduced outline), and no south pin,
        bank or list macro reaches into it
    * - macros
      - every macro is placed inside the die and the core, on the
@@ -862,10 +870,13 @@ variant's settings as the flow does.
        bank's abstract within M1 to M5
 
 ``tests/cases/floorplan_bad`` holds settings that ask for 14 um channels and
-an edge table that puts the ``iq_`` pins on the west edge. Its script runs the
-check on one database three times. It expects the project's settings to pass
-the channel and pin checks, the bad settings to fail both with a non-zero
-exit, and a missing database to fail the inputs.
+an edge table that puts the ``iq_`` pins on the west edge. Its script expects
+the project's settings to pass the channel and pin checks, the bad settings to
+fail both with a non-zero exit, a retire pin moved into the strip and the full
+outline checked as the reduced one to fail the strip check, and a missing
+database to fail the inputs. ``tests/cases/pin_compare_bad`` shifts ``clk``
+by one track and swaps two ``iq_`` pins in the reduced outline's pin file, and
+expects the pin comparison to name all three.
 
 Power grid
 ----------
