@@ -10,17 +10,17 @@ reduced=${2:-$build/rob_top_strip/pins_floorplan.txt}
 work=${CASE_WORK:-$build/own_checks_work/pin_compare_bad}
 mkdir -p "$work"
 
+# One comparison against the base; its output without the moved pins' lines goes to out
 compare() {
-  python3 scripts/compare_pins.py "$1" "$2" 2>&1 | grep -v '^moved '
-  return ${PIPESTATUS[0]}
+  out=$(python3 scripts/compare_pins.py "$base" "$1" 2>&1 | grep -v '^moved '; exit ${PIPESTATUS[0]})
+  status=$?
+  echo "$out"
 }
 
 source tests/cases/expect.sh
 
 echo "-- as built"
-out=$(compare "$base" "$reduced")
-status=$?
-echo "$out"
+compare "$reduced"
 expect "$out" '^compare_pins: [0-9]* pins in the base, [0-9]* in the reduced outline, [1-9][0-9]* moved, 0 failures'
 expect_absent "$out" '^FAIL'
 expect_exit $status 0
@@ -34,9 +34,7 @@ awk -v first="$first" -v second="$second" '
   $1 == "pin" && $2 == first { $2 = second; print; next }
   $1 == "pin" && $2 == second { $2 = first }
   { print }' "$reduced" > "$work/moved.txt"
-out=$(compare "$base" "$work/moved.txt")
-status=$?
-echo "$out"
+compare "$work/moved.txt"
 expect "$out" '^FAIL pin clk moved from '
 expect "$out" "^FAIL pin ${first//[/\\[} moved from east 1 to east 2 along its edge"
 expect "$out" "^FAIL pin ${second//[/\\[} moved from east 2 to east 1 along its edge"
@@ -45,24 +43,18 @@ expect_exit $status 1
 
 echo "-- a line cut short"
 awk '$1 == "pin" && $11 == "west" && !done { NF = 9; done = 1 } { print }' "$reduced" > "$work/short.txt"
-out=$(compare "$base" "$work/short.txt")
-status=$?
-echo "$out"
+compare "$work/short.txt"
 expect "$out" "^FAIL .*short.txt:[0-9]*: cannot read 'pin "
 expect_exit $status 1
 
 echo "-- a pin left out"
 grep -v '^pin scan_en ' "$reduced" > "$work/missing_pin.txt"
-out=$(compare "$base" "$work/missing_pin.txt")
-status=$?
-echo "$out"
+compare "$work/missing_pin.txt"
 expect "$out" '^FAIL pin scan_en is missing from '
 expect_exit $status 1
 
 echo "-- a missing file"
-out=$(compare "$base" "$work/none.txt")
-status=$?
-echo "$out"
+compare "$work/none.txt"
 expect "$out" '^FAIL cannot read .*none.txt'
 expect_exit $status 1
 
