@@ -1,7 +1,8 @@
 #!/bin/bash
 # The pin comparison of the two top outlines as built, then with a reduced outline's pin file
 # made bad: clk shifted one M4 track north (0.048 um) and the first two iq_ pins swapped, a
-# line cut short, a pin left out, and a missing file.
+# line cut short, a pin left out, and a missing file. A notch pin that lies in the strip may
+# move: with the reduced die cut back to 255.1 um, the last retire pin moves west and passes.
 # Usage: tests/cases/pin_compare_bad/run.sh [base pin file] [reduced pin file], from the
 # project's root; CASE_WORK moves its folder.
 build=${BUILD_DIR:-build}
@@ -40,6 +41,15 @@ expect "$out" "^FAIL pin ${first//[/\\[} moved from east 1 to east 2 along its e
 expect "$out" "^FAIL pin ${second//[/\\[} moved from east 2 to east 1 along its edge"
 expect "$out" '^compare_pins: .* 3 failures'
 expect_exit $status 1
+
+echo "-- the last retire pin in the strip of a reduced die 255.1 um wide, moved west in order"
+awk '$1 == "die" { $4 = "255.1000" }
+  $1 == "pin" && $2 == "ret_payload[511]" { $5 = sprintf("%.4f", $5 - 0.024); $7 = sprintf("%.4f", $7 - 0.024)
+                                            $9 = sprintf("%.4f", $9 - 0.024) }
+  { print }' "$reduced" > "$work/notch.txt"
+compare "$work/notch.txt"
+expect "$out" '^compare_pins: .* 120 moved, 0 failures (strip from x = 255.1000 um)'
+expect_exit $status 0
 
 echo "-- a line cut short"
 awk '$1 == "pin" && $11 == "west" && !done { NF = 9; done = 1 } { print }' "$reduced" > "$work/short.txt"
