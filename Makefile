@@ -275,3 +275,85 @@ rob_bank-final-scan-shift:
 rob_top-final-scan-shift:
 	$(PYTHON) scripts/scan_shift.py rob_top --db $(BUILD_DIR)/rob_top/6_final.odb \
 	  --bank-db $(BUILD_DIR)/rob_bank/6_final.odb
+
+# Hand-off views for chip integration from the final databases as they stand. Like the own
+# checks these never build a level: the stamps hash the final files and stop when one is missing.
+handoff_dir := $(BUILD_DIR)/handoff
+handoff_corners := SS TT FF
+handoff_modes := func shift
+handoff_helper := /opt/signoff/sdc.tcl
+STA = sta -no_init -no_splash -exit -threads $(THREADS)
+top_final := $(BUILD_DIR)/rob_top/6_final
+bank_final := $(BUILD_DIR)/rob_bank/6_final
+
+handoff_views := $(handoff_dir)/rob_top.gds $(handoff_dir)/rob_bank.gds $(handoff_dir)/rob_top.lef \
+  $(handoff_dir)/rob_top.v $(handoff_dir)/rob_bank.v \
+  $(foreach corner,$(handoff_corners),$(handoff_dir)/rob_top_$(corner).lib $(handoff_dir)/rob_top_$(corner).spef) \
+  $(foreach level,rob_top rob_bank,$(foreach mode,$(handoff_modes),$(handoff_dir)/$(level)_$(mode).sdc))
+
+# Pin files (name, direction, layer, x, y, edge and order) come from scripts/pin_file.tcl, run as
+# openroad -no_init -exit with the database in the environment. Their rule goes here and its
+# files into this list.
+handoff_pin_files :=
+
+.PHONY: handoff
+handoff: $(handoff_views) $(handoff_pin_files)
+	@cat $(foreach corner,$(handoff_corners),$(handoff_dir)/checks/rob_top_$(corner)_model_compare.txt) \
+	  > $(handoff_dir)/rob_top_model_compare.txt
+	@ls -l $^
+
+# GDS, netlists and SPEF as the final stage wrote them. Extraction has one set of RC figures
+# in the kit's rules, so the top's SPEF is the same file under each corner's name; only the
+# cell libraries and the Liberty models differ between corners.
+$(handoff_dir)/stamps/rob_top_copies: FORCE
+	@$(STAMP) $@ $(top_final).gds $(top_final).v $(top_final).spef
+$(handoff_dir)/stamps/rob_bank_copies: FORCE
+	@$(STAMP) $@ $(bank_final).gds $(bank_final).v
+$(handoff_dir)/rob_top.gds: $(handoff_dir)/stamps/rob_top_copies
+	cp $(top_final).gds $@
+$(handoff_dir)/rob_top.v: $(handoff_dir)/stamps/rob_top_copies
+	cp $(top_final).v $@
+$(handoff_dir)/rob_top_%.spef: $(handoff_dir)/stamps/rob_top_copies
+	cp $(top_final).spef $@
+$(handoff_dir)/rob_bank.gds: $(handoff_dir)/stamps/rob_bank_copies
+	cp $(bank_final).gds $@
+$(handoff_dir)/rob_bank.v: $(handoff_dir)/stamps/rob_bank_copies
+	cp $(bank_final).v $@
+
+# The top's abstract, with its pins, obstructions and notch checked
+$(handoff_dir)/stamps/rob_top_lef: FORCE
+	@$(STAMP) $@ $(top_final).odb $(bank_abstract)/rob_bank.lef flow/handoff.tcl $(common_scripts)
+$(handoff_dir)/rob_top.lef: $(handoff_dir)/stamps/rob_top_lef
+	$(call run_openroad,rob_top,handoff_lef,VIEW=lef,flow/handoff.tcl)
+	@grep '^Handoff LEF' $(BUILD_DIR)/rob_top/logs/handoff_lef.log
+
+# SDC by level and mode with the clock references written out, then read in a session of its
+# own with the netlist, libraries and SPEF, and its port figures held to the flow's
+define handoff_sdc_rules
+$(handoff_dir)/stamps/$(1)_$(2)_sdc: FORCE
+	@$(STAMP) $$@ $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.spef constraints/$(1)/$(2).sdc \
+	  $(handoff_helper) flow/handoff.tcl scripts/port_timing.tcl scripts/check_handoff_sdc.tcl $(common_scripts) \
+	  $$(if $$(filter rob_top,$(1)),$(bank_views))
+$(handoff_dir)/$(1)_$(2).sdc: $(handoff_dir)/stamps/$(1)_$(2)_sdc $(handoff_dir)/$(1).v \
+  $$(if $$(filter rob_top,$(1)),$(foreach corner,$(handoff_corners),$(handoff_dir)/rob_top_$(corner).spef))
+	$$(call run_openroad,$(1),handoff_sdc_$(2),VIEW=sdc MODE=$(2),flow/handoff.tcl)
+	@grep '^Handoff SDC' $(BUILD_DIR)/$(1)/logs/handoff_sdc_$(2).log
+	@mkdir -p $(handoff_dir)/logs
+	@LEVEL=$(1) MODE=$(2) $(STA) scripts/check_handoff_sdc.tcl > $(handoff_dir)/logs/$(1)_$(2)_sdc_check.log 2>&1; \
+	  status=$$$$?; grep -A9 '^Sample\|^FAIL\|^PASS' $(handoff_dir)/logs/$(1)_$(2)_sdc_check.log | grep -v '^--'; \
+	  if [ $$$$status -ne 0 ]; then mv $$@ $$@.bad; exit 1; fi
+endef
+$(foreach level,rob_top rob_bank,$(foreach mode,$(handoff_modes),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
+
+# The top's Liberty model at each corner, timed flat, and its port arcs against flat timing
+$(handoff_dir)/stamps/rob_top_model: FORCE
+	@$(STAMP) $@ $(top_final).v $(top_final).spef $(bank_final).v $(bank_final).spef constraints/rob_top/func.sdc \
+	  $(handoff_helper) flow/handoff_model.tcl scripts/port_timing.tcl scripts/check_handoff_model.tcl
+$(handoff_dir)/rob_top_%.lib: $(handoff_dir)/stamps/rob_top_model $(handoff_dir)/rob_top.v
+	@mkdir -p $(handoff_dir)/logs
+	@echo "rob_top: flow/handoff_model.tcl CORNER=$*"
+	@CORNER=$* $(STA) flow/handoff_model.tcl > $(handoff_dir)/logs/model_$*.log 2>&1 \
+	  || { grep -v 'Warning 1212\|Warning 1111\|Warning 1140' $(handoff_dir)/logs/model_$*.log | tail -25; exit 1; }
+	@CORNER=$* $(STA) scripts/check_handoff_model.tcl > $(handoff_dir)/logs/model_check_$*.log 2>&1; \
+	  status=$$?; grep -v '^Warning' $(handoff_dir)/logs/model_check_$*.log; \
+	  if [ $$status -ne 0 ]; then mv $@ $@.bad; exit 1; fi

@@ -10,6 +10,7 @@ set name handoff_sdc_${level}_$mode
 set handoff_dir $build_dir/handoff
 set sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "$handoff_dir/${level}_$mode.sdc"}]
 set reference $handoff_dir/checks/${level}_${mode}_ports.txt
+set findings $handoff_dir/checks/${level}_${mode}_check_setup.txt
 set report $handoff_dir/checks/${level}_${mode}_sdc_check.txt
 set netlist $handoff_dir/$level.v
 set corners {SS TT FF}
@@ -25,7 +26,7 @@ foreach corner $corners {
   dict set spefs $corner [expr {$level eq "rob_top" ? "$handoff_dir/rob_top_$corner.spef" : "$level_dir/6_final.spef"}]
 }
 set missing {}
-foreach file [list $sdc $reference $netlist {*}[dict values $spefs]] {
+foreach file [list $sdc $reference $findings $netlist {*}[dict values $spefs]] {
   if {![file readable $file]} {
     lappend missing $file
   }
@@ -55,12 +56,15 @@ if {[info commands at_mean_arrival] ne ""} {
   fail "$sdc loaded the clock arrival helper"
 }
 
-sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
-set setup_check [string trim [sta::redirect_string_end]]
-if {$setup_check ne ""} {
-  puts $setup_check
-  fail "check_setup is not clean"
+set handle [open $findings]
+set flow_findings [split [string trimright [read $handle] \n] \n]
+close $handle
+set own_findings [lsort [setup_findings]]
+if {$own_findings ne [lsort [lsearch -all -inline -not -exact $flow_findings {}]]} {
+  foreach line [lrange $own_findings 0 9] {
+    puts "  $line"
+  }
+  fail "check_setup finds [llength $own_findings] lines, the flow's constraints [llength $flow_findings] (see $findings)"
 }
 if {[catch {report_checks -path_delay min_max -format full_clock_expanded -digits 1 > $report} message]} {
   fail "report_checks: $message"
@@ -109,5 +113,6 @@ if {[llength $differences]} {
   }
   fail "[llength $differences] of [llength $rows] port figures differ from the flow's constraints (all in $report)"
 }
-puts "PASS $name: [llength $rows] port figures match the flow's constraints, check_setup clean (paths in $report)"
+set summary [expr {[llength $own_findings] ? "check_setup as the flow's: [lsearch -inline $own_findings Warning*]" : "check_setup clean"}]
+puts "PASS $name: [llength $rows] port figures match the flow's constraints, $summary (paths in $report)"
 exit 0

@@ -58,6 +58,14 @@ proc port_slacks {} {
   return [lsort $lines]
 }
 
+# check_setup's findings, one line each
+proc setup_findings {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  set text [string trim [sta::redirect_string_end]]
+  return [expr {$text eq "" ? {} : [split $text \n]}]
+}
+
 proc write_lines {file lines} {
   if {![llength $lines]} {
     error "no timed port to write to $file"
