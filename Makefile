@@ -291,10 +291,12 @@ handoff_views := $(handoff_dir)/rob_top.gds $(handoff_dir)/rob_bank.gds $(handof
   $(foreach corner,$(handoff_corners),$(handoff_dir)/rob_top_$(corner).lib $(handoff_dir)/rob_top_$(corner).spef) \
   $(foreach level,rob_top rob_bank,$(foreach mode,$(handoff_modes),$(handoff_dir)/$(level)_$(mode).sdc))
 
-# Pin files (name, direction, layer, x, y, edge and order) come from scripts/pin_file.tcl, run as
-# openroad -no_init -exit with the database in the environment. Their rule goes here and its
-# files into this list.
-handoff_pin_files :=
+# Pin files (name, direction, layer, x, y, edge and order) of the final database as it stands
+handoff_pin_files := $(handoff_dir)/rob_top_pins.txt
+$(handoff_dir)/stamps/rob_top_pins: FORCE
+	@$(STAMP) $@ $(top_final).odb scripts/pin_file.tcl
+$(handoff_dir)/rob_top_pins.txt: $(handoff_dir)/stamps/rob_top_pins
+	PIN_DB=$(top_final).odb PIN_FILE=$@ openroad -no_init -exit -threads 1 scripts/pin_file.tcl
 
 .PHONY: handoff
 handoff: $(handoff_views) $(handoff_pin_files)
