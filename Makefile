@@ -298,8 +298,14 @@ $(handoff_dir)/stamps/rob_top_pins: FORCE
 $(handoff_dir)/rob_top_pins.txt: $(handoff_dir)/stamps/rob_top_pins
 	PIN_DB=$(top_final).odb PIN_FILE=$@ openroad -no_init -exit -threads 1 scripts/pin_file.tcl
 
-.PHONY: handoff
-handoff: $(handoff_views) $(handoff_pin_files)
+# Both outlines: the reduced outline's views come from its own folder, whose links name the
+# strip's top rob_top and the bank rob_bank, into its own handoff folder
+.PHONY: handoff handoff-outline
+handoff:
+	$(MAKE) handoff-outline
+	$(MAKE) BUILD_DIR=$(strip_levels) handoff-outline
+
+handoff-outline: $(handoff_views) $(handoff_pin_files)
 	@cat $(foreach corner,$(handoff_corners),$(handoff_dir)/checks/rob_top_$(corner)_model_compare.txt) \
 	  > $(handoff_dir)/rob_top_model_compare.txt
 	@ls -l $^
