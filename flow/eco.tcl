@@ -258,7 +258,18 @@ if {[info exists ::env(ECO_TIMING)]} {
   # global route, which the detailed router has left behind (RSZ-0074)
   repair_timing -setup -setup_margin $repair_setup_margin -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal
-  repair_hold $repair_hold_margin $repair_hold_buffer_pct
+  # Hold buffers go where legalization finds room, in the crowded hub often tens of um from
+  # their net. On the fifth pass the hold repair buffered ret_ready's net into the output
+  # register's gates, and the routed wires then cost that path 100 ps more setup than the
+  # repair had estimated. The hold repair keeps 60 ps of setup slack wherever it buffers.
+  set eco_hold_setup_margin 60
+  if {[catch {repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $eco_hold_setup_margin \
+        -max_buffer_percent $repair_hold_buffer_pct} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "Hold repair stopped at its buffer limit: $message"
+  }
 
   # Only new and resized cells move in legalization; the others are locked meanwhile
   set locked {}
