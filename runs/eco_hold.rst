@@ -87,3 +87,80 @@ The whole ECO stage with the fix, on a copy of the release build's
 Not checked there: the repeaters that the ECO now adds ahead of the sizing
 (``repair_design``) were not in that run, and the error branch of the main
 session was not reached, since that needs a repair session that disagrees.
+
+Hold repair with a setup margin
+-------------------------------
+
+On the fifth pass (``runs/top_route.rst``) the ECO's repair took hold at SS
+from -80.5 to +23.7 ps but setup from -27.4 to -96.5 ps, so it was thrown
+away. The fresh session's worst path on the repaired database shows why:
+
+.. code-block:: text
+
+   Startpoint: ret_ready (input port clocked by clk)
+   Endpoint: u_retire.u_gate_output.u_icg (rising clock gating-check end-point clocked by clk)
+      1    1.3   16.5    2.8  975.6 v ret_ready (in)
+      3   26.4   52.3   24.6 1000.2 v hold11847/Y (BUFx4f_ASAP7_75t_SL)
+               173.2   56.0 1056.2 v hold17812/A (BUFx2_ASAP7_75t_R)
+      1    9.9   68.7   92.0 1148.2 v hold17812/Y (BUFx2_ASAP7_75t_R)
+               ...
+               436.6  145.3 1530.7 v u_retire.u_gate_output.u_icg/ENA (ICGx1_ASAP7_75t_L)
+                             -96.5   slack (VIOLATED)
+
+The hold repair had buffered ``ret_ready``'s net, which also feeds the
+output register's gates in its own cycle, and legalization put the second
+buffer far from the net, in the crowded hub by the notch: 56 ps of wire into
+it and 173 ps of slew. The repair had estimated those wires short, and the
+setup path lost about 100 ps once they were routed.
+
+``repair_timing -hold`` now runs with ``-setup_margin 60`` in the ECO (commit
+``cc22fa9``), so it buffers only where 60 ps of setup slack remain by its
+estimate. The ECO stage again on a copy of the fifth pass's ``8_droute.odb``
+(4 threads):
+
+.. code-block:: text
+
+   eco_routed    SS setup   -27.4    -149.6 hold   -80.5   -1899.5 latency 519.9  FF ... hold   -64.1
+   [INFO RSZ-0032] Inserted 1033 hold buffers.
+   eco_repaired  SS setup    -3.3      -6.5 hold     2.6       0.0 latency 519.9  FF ... hold    -4.3
+   ECO check: the fresh session agrees with the repair session
+   ECO: the timing repair stands, setup -3.3 ps and hold -4.3 ps, against -27.4 and -80.5 ps before
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, fifth pass's routed top
+     - repair without the margin
+     - repair with 60 ps of setup margin
+   * - hold buffers
+     - 1,033
+     - 1,033
+   * - setup at SS
+     - -96.5 ps
+     - -3.3 ps
+   * - hold at SS
+     - +23.7 ps
+     - +2.6 ps
+   * - hold at FF
+     - +7.1 ps
+     - -4.3 ps
+   * - the repair
+     - thrown away
+     - stands
+
+The same number of buffers went in, at other places. The repair leaves 4.3
+ps of hold at FF and 3.3 ps of setup at SS open on that database. A level
+whose routed database already meets timing skips the repair session, as the
+bank does, so the bank's ECO does not depend on this change.
+
+The stage ended with one router marker, M4 spacing between a dispatch pin's
+wire and the notch's obstruction at (207.73, 189.55) um, after one routing
+pass (61 markers had been left by the detailed router on that pass), and no
+antenna violation::
+
+   eco           SS setup    -3.3      -6.5 hold     2.6       0.0 latency 519.9  FF setup   155.6       0.0 hold    -4.3     -10.0
+   Router DRC markers: 1
+   Antenna violations after the ECO: 0
+
+That database was not signed off, and the sixth pass took the change into
+its ECO stage (``runs/signoff.rst``).

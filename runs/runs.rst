@@ -211,3 +211,12 @@ markers.
      - 
      - 
      - 3,598 hold buffers (5,057 before)
+   * - :doc:`eco_hold` hold repair with a setup margin, on the fifth pass's routed top
+     - rob_top
+     - ECO
+     - -3.3
+     - -6.5
+     - -4.3 ps (+2.6 at SS)
+     - 
+     - 1
+     - 1,033 hold buffers
