@@ -261,8 +261,9 @@ if {[info exists ::env(ECO_TIMING)]} {
   # Hold buffers go where legalization finds room, in the crowded hub often tens of um from
   # their net. On the fifth pass the hold repair buffered ret_ready's net into the output
   # register's gates, and the routed wires then cost that path 100 ps more setup than the
-  # repair had estimated. The hold repair keeps 60 ps of setup slack wherever it buffers.
-  set eco_hold_setup_margin 60
+  # repair had estimated. There the hold repair keeps 60 ps of setup slack wherever it
+  # buffers. The bank is signed off and frozen with the tool's default margin of none.
+  set eco_hold_setup_margin [dict get {rob_bank 0 rob_top 60} $level]
   if {[catch {repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $eco_hold_setup_margin \
         -max_buffer_percent $repair_hold_buffer_pct} message]} {
     if {![string match *RSZ-0060* $message]} {
