@@ -149,9 +149,13 @@ estimate. The ECO stage again on a copy of the fifth pass's ``8_droute.odb``
      - stands
 
 The same number of buffers went in, at other places. The repair leaves 4.3
-ps of hold at FF and 3.3 ps of setup at SS open on that database. A level
-whose routed database already meets timing skips the repair session, as the
-bank does, so the bank's ECO does not depend on this change.
+ps of hold at FF and 3.3 ps of setup at SS open on that database.
+
+The margin is set by level in ``flow/eco.tcl`` (commit ``e28a3d9``): 60 ps at
+the top and none, the tool's default, at the bank. The bank's routed database
+does run the repair (setup -19.2 ps before it on this session's build), and
+the bank is signed off and frozen, so its ECO keeps the repair it was signed
+off with. Commit ``cc22fa9`` had set 60 ps for both levels.
 
 The stage ended with one router marker, M4 spacing between a dispatch pin's
 wire and the notch's obstruction at (207.73, 189.55) um, after one routing
