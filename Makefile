@@ -25,7 +25,7 @@ help:
 	@echo "make rob_top_strip-STAGE, the reduced outline from the top's netlist, STAGE floorplan to final"
 	@echo "make LEVEL-pins | LEVEL-final-pins | compare-pins, with LEVEL rob_top or rob_top_strip"
 	@echo "make rob_bank-abstract (ABSTRACT_SOURCE=5_dplace.odb) | make ci-bank"
-	@echo "make LEVEL-scan-shift | make reset-x | make flat-timing | make LEVEL-sizes"
+	@echo "make LEVEL-scan-shift | make reset-x | make flat-timing | make LEVEL-sizes | make rob_top-port-margins"
 
 # Runs a stage script and shows the end of its log when it fails
 # $(1) build, $(2) log name, $(3) environment, $(4) script
@@ -217,6 +217,16 @@ reset-x:
 .PHONY: flat-timing rob_bank-sizes rob_top-sizes
 flat-timing:
 	FLAT_THREADS=$(THREADS) sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# Worst slack of each interface's ports on the top's final database, a session a corner
+.PHONY: rob_top-port-margins
+rob_top-port-margins:
+	@for corner in SS TT FF; do \
+	  LEVEL=rob_top PORT_DB=$(BUILD_DIR)/rob_top/6_final.odb PORT_SPEF=$(BUILD_DIR)/rob_top/6_final.spef \
+	    PORT_CORNER=$$corner $(OPENROAD) scripts/port_margins.tcl > $(BUILD_DIR)/rob_top/logs/port_margins_$$corner.log 2>&1 \
+	    || { tail -5 $(BUILD_DIR)/rob_top/logs/port_margins_$$corner.log; exit 1; }; \
+	  sed -n '/^Port margins/,$$p' $(BUILD_DIR)/rob_top/logs/port_margins_$$corner.log; \
+	done
 
 rob_bank-sizes rob_top-sizes: %-sizes:
 	LEVEL=$* openroad -no_init -exit -threads 1 scripts/check_sizes.tcl
