@@ -220,3 +220,30 @@ markers.
      - 
      - 1
      - 1,033 hold buffers
+   * - :doc:`signoff` sixth pass, ``make signoff`` in a clean clone
+     - rob_bank
+     - final and GDS, SIGNOFF PASS
+     - +17.4 (sign-off +17.4)
+     - 0
+     - +10.0 ps (sign-off +10.0)
+     - 0
+     - 0
+     - 3,772 um2 cells
+   * - :doc:`top_route` sixth pass, ``make signoff`` in a clean clone
+     - rob_top
+     - final and GDS, sign-off open
+     - -88.1 (extracted)
+     - -3,779
+     - -57.2 ps (-26.0 at SS)
+     - 
+     - 1 (sign-off's routing check)
+     - 4,727 um2 cells, 2,761 hold buffers
+   * - :doc:`strip_route` first pass
+     - rob_top_strip
+     - final and GDS
+     - -8.0 (extracted)
+     - -104
+     - -61.0 ps (-56.5 at SS)
+     - 
+     - 4 after the ECO's routing passes (14 before)
+     - 4,615 um2 cells at global route

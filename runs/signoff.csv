@@ -3,31 +3,31 @@ rob_bank,bench_alloc_per_cycle,8
 rob_bank,bench_retire_per_cycle,8
 rob_bank,bench_running_thread_retire_per_cycle,8
 rob_bank,bench_single_thread_retire_per_cycle,8
-rob_bank,cell_area_um2,3713.18
+rob_bank,cell_area_um2,3772.01
 rob_bank,core_area_um2,6228.98
 rob_bank,die_area_um2,6577.97
 rob_bank,excepted_endpoints,0
 rob_bank,exceptions,2
 rob_bank,hold_slack_ns,0.010005
 rob_bank,period_ns,1.176
-rob_bank,power_mw,18.1825
+rob_bank,power_mw,18.4098
 rob_bank,setup_slack_ns,0.017427
-rob_bank,synth_cells,21355
+rob_bank,synth_cells,21434
 rob_bank,timed_endpoints,12414
 rob_bank,wire_length_um,216027
 rob_top,bench_alloc_per_cycle,8
 rob_top,bench_retire_per_cycle,8
 rob_top,bench_running_thread_retire_per_cycle,8
 rob_top,bench_single_thread_retire_per_cycle,8
-rob_top,cell_area_um2,4553.55
+rob_top,cell_area_um2,4727.2
 rob_top,core_area_um2,58508.7
 rob_top,die_area_um2,59661.4
 rob_top,excepted_endpoints,0
 rob_top,exceptions,2
-rob_top,hold_slack_ns,-0.030643
+rob_top,hold_slack_ns,-0.057165
 rob_top,period_ns,1.176
-rob_top,power_mw,146.545
-rob_top,setup_slack_ns,-0.023948
-rob_top,synth_cells,23926
-rob_top,timed_endpoints,21622
-rob_top,wire_length_um,583864
+rob_top,power_mw,147.858
+rob_top,setup_slack_ns,-0.088082
+rob_top,synth_cells,24342
+rob_top,timed_endpoints,21582
+rob_top,wire_length_um,594690

@@ -6,6 +6,132 @@ modes (``func`` and ``shift``), at the slow, typical and fast corners. Every
 miss stands in ``signoff/pending``. The project's own scripts ran on the
 same databases.
 
+Sixth pass: make signoff in a clean clone beside the lock
+---------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of the project
+that sits beside the folder of the locked limits, so ``lock`` compared the
+limits rather than reading N/A. The clone began at commit ``d9886c2`` with
+``make THREADS=8 rob_bank-final rob_bank-abstract`` (07:38 to 08:30) and the
+top's synthesis beside it, then ran ``make signoff``, which found the bank
+built and went on with the top (08:30 to 12:02), the two sign-off runs and
+the project's own scripts.
+
+While the top was in global routing the clone was moved forward to commit
+``e28a3d9``, so that the top's ECO stage would take the hold repair's setup
+margin (``runs/eco_hold.rst``). Make reads each stage's inputs by content
+when it reaches the stage, so the top's ECO and final stages ran with that
+commit's ``flow/eco.tcl``. No other file that those stages or the own scripts
+read changed between the two commits (the others are the reduced outline's
+settings, which the base does not read, the Makefile's rules for the reduced
+outline, the hand-off and the tests, documents and run records). The bank
+was built at ``d9886c2``. At ``e28a3d9`` the bank's ECO keeps its earlier
+repair, and the bank's ECO stage was run again at that commit on a copy of
+this build: its ``9_eco.odb`` came out byte for byte the same (md5
+``3a23a5f9280737b0f8d33038d7bc0163``), and make then found the bank's final
+stage up to date.
+
+rob_bank
+~~~~~~~~
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 101 s
+   PASS  clocks       10 of 10 items passed, 388 s
+   PASS  ir           2 of 2 items passed, 518 s
+   PASS  drc          3 of 3 items passed, 556 s
+   PASS  mutants      2 of 2 items passed, 594 s
+   figures: synth_cells=21434 die_area_um2=6578 core_area_um2=6229 cell_area_um2=3772 wire_length_um=2.1603e+05
+            power_mw=18.41 period_ns=1.176 setup_slack_ns=0.017427 hold_slack_ns=0.010005
+   SIGNOFF PASS rob_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The bank signs off from a clean clone with the lock compared. Its figures are
+those of the fifth pass: setup +17.4 ps at SS, hold +10.0 ps at FF, port
+skew 18.4 ps, clock slew 38.0 ps at TT, IR drop 0.89% (VDD) and 0.77% (VSS).
+
+rob_top
+~~~~~~~
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   OPEN  electrical   7 of 13 items passed, 207 s
+           fail slew/func/SS: 17 pins over; worst place7106/A 0.6026 ns (at most 0.32), wire14353/A 0.5235 ns (at most 0.32)
+   OPEN  slack        29 of 36 items passed, 208 s
+           fail setup/func/SS: -0.088082 ns (at least 0), u_bank0/gather_exception[5] to u_retire.commit_next[7]$_SDFFE_PP0P_/D;
+                80 of 10086 endpoints miss, by 3.773 ns in all
+           fail hold/func/SS: -0.02597 ns (at least 0), u_retire.commit_ahead[15]$_DFF_P_/QN to bank_read_valid[2]$_SDFF_PP0_/D;
+                41 of 10086 endpoints miss, by 0.4072 ns in all
+           fail hold/func/TT: -0.042684 ns (at least 0), flush_apply_macro_freed[34]$_DFF_P_/QN to u_occupancy.flush_delay[34]$_SDFF_PP0_/D;
+                84 of 10086 endpoints miss, by 1.451 ns in all
+           fail hold/func/FF: -0.057165 ns (at least 0), flush_apply_macro_freed[34]$_DFF_P_/QN to u_occupancy.flush_delay[34]$_SDFF_PP0_/D;
+                156 of 10086 endpoints miss, by 2.975 ns in all
+   OPEN  clocks       5 of 10 items passed, 535 s
+           fail port_skew/func/SS/clk: 0.06631 ns (at most 0.0588), iq_tag_valid$_DFF_P_/CLK at 0.5337, mean 0.4674;
+                3 of 1446 port registers over
+           fail slew/func/TT: 182.03 ps (at most 60), u_retire.out_rows[8]$_DFF_P_/CLK; 27 of 4001 pins over
+   OPEN  routing      5 of 6 items passed, 546 s
+           fail rules/Metal_Spacing/M2: 1 ... net7093 and obstruction ... at 207.786 187.875 um
+   PASS  ir           2 of 2 items passed, 560 s
+   PASS  drc          3 of 3 items passed, 1262 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row rob_top:levels: remove the row
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: synth_cells=24342 die_area_um2=59661 core_area_um2=58509 cell_area_um2=4727.2 wire_length_um=5.9469e+05
+            power_mw=147.86 period_ns=1.176 setup_slack_ns=-0.088082 hold_slack_ns=-0.057165
+   SIGNOFF FAIL rob_top (not signed off): 24 passed; failed: levels; open: routing, slack, clocks, electrical;
+            not applicable: frozen, antenna, rebuilt, faults, record
+
+The top is not signed off. Its one failure is the stale ``rob_top:levels``
+row: the levels check itself now passes, and the row has been removed, so
+the same results read OPEN. Every other miss stands in ``signoff/pending``
+with this run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth pass (release build)
+     - sixth pass (this run)
+   * - setup at SS
+     - -23.9 ps, 24 endpoints
+     - -88.1 ps, 80 endpoints
+   * - hold at FF / TT / SS
+     - -30.6 / -13.0 / passed
+     - -57.2 / -42.7 / -26.0 ps
+   * - port registers over 58.8 ps at SS
+     - 444 of 1,446 (142 ps)
+     - 3 of 1,446 (66.3 ps)
+   * - clock slew at TT
+     - 98.7 ps on 6 pins
+     - 182.0 ps on 27 pins
+   * - slew pins over 320 ps at SS
+     - 48 (862 ps)
+     - 17 (603 ps)
+   * - router markers
+     - 1
+     - 1
+   * - IR drop, VDD / VSS
+     - 1.82% / 1.78%
+     - 1.82% / 1.78%
+   * - placed cells, top
+     - 33,772
+     - 33,208
+   * - power on the workload
+     - 146.5 mW
+     - 147.9 mW
+
+The clock's aim at the port window holds after routing: 3 port registers
+are over against 444, and the banks' registers sit at 478.8 ps against the
+top's 467.4 ps at SS in flat timing (+11.4 ps). Setup and hold are worse than
+on the fourth pass because the ECO's repair was thrown away: it mended hold
+(+5.8 ps at FF), but its incremental route detoured one net on the worst
+setup path, which then read -304.9 ps (``runs/top_route.rst``, sixth pass).
+The same ECO had closed to -3.3 ps and -4.3 ps on the fifth pass's database.
+The clock slew at TT is on the clock pins of the retire output register
+(``u_retire.out_rows``); its cause has not been traced.
+
 Fifth pass: the bank signed off
 -------------------------------
 

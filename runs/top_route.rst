@@ -752,3 +752,89 @@ without fill and decaps, and 152,111 with the four banks (27,791 each). The
 hold buffers are the tree's spread (``runs/top_clock.rst``), the repair
 buffers mostly the slow edges at the banks' pins that the new views expose.
 SLVT is 2.19% of 35,556 logic cells.
+
+Sixth pass: chains by clock arrival, the release build
+------------------------------------------------------
+
+The top was built again by ``make signoff`` in a clean clone beside the lock
+(``runs/signoff.rst``, sixth pass), from synthesis, with the scan chains
+ordered by clock arrival after the tree (``runs/top_clock.rst``) and the ECO's
+hold repair keeping 60 ps of setup slack (``runs/eco_hold.rst``).
+
+.. code-block:: text
+
+   dplace     wns     -0.6 ps  tns       -0.6 ps  cells    3836.3 um2
+   cts           SS setup    10.1       0.0 hold    21.6       0.0 latency 438.5  FF ... hold     9.9
+   groute_raw    SS setup  -428.0  -58944.7 hold   -20.2     -93.6 latency 483.7  FF ... hold   -72.4
+   groute_clock  SS setup  -428.0  -68021.5 hold   -10.8     -34.3 latency 484.9  FF ... hold   -44.7
+   groute        SS setup   -85.7   -3699.6 hold   -32.9    -764.9 latency 473.8  FF ... hold   -48.4
+   droute        SS setup   -85.7   -3702.0 hold   -21.5    -213.0 latency 473.8  FF ... hold   -48.5
+   eco_routed    SS setup   -88.1   -3779.2 hold   -26.0    -407.2 latency 467.4  FF ... hold   -57.2
+   eco_repaired  SS setup  -304.9  -27431.4 hold    20.1       0.0 latency 467.6  FF ... hold     5.8
+
+The new placement gave a shallower tree than the fifth pass's (438.5 ps at
+the tree stage against 487.2 ps, 125 gate copies against 135), and the tree
+stage inserted 2,761 hold buffers (5,057 on the fifth pass). On the first
+global routes the clock was aimed again: the banks came within -12.3 to +1.4
+ps of the top's mean of 484.7 ps, and 1 of 1,442 port registers lay outside
+the window (``iq_tag_valid`` at +69.3 ps).
+
+Setup did not recover at global route. The worst path runs from the
+northwest bank's ``gather_exception`` outputs into the retire commit
+(``commit_next``, ``stop_limit``), the gather results of a bank at the far
+end of the L from hub B::
+
+   Startpoint: u_bank0 (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_retire.commit_next[7]$_SDFFE_PP0P_
+                         230.3 ^ u_bank0/clk (rob_bank)
+     1   17.9   80.7  565.3  795.6 v u_bank0/gather_exception[5] (rob_bank)
+     2   34.3   20.5   71.2  917.7 v wire14094/Y (BUFx16f_ASAP7_75t_SL)
+     2    5.1   46.2  182.2 1099.9 v _27605_/Y (OR4x2_ASAP7_75t_SL)
+     ...
+                             -85.7   slack (VIOLATED)
+
+The ECO's repair fixed hold (+20.1 ps at SS, +5.8 ps at FF, 773 hold
+buffers) and its sizing had estimated setup at +10.2 ps, but after the
+repaired nets were routed again the same path read -304.9 ps: the net from
+``wire14092`` into ``_27605_/C`` came back from the incremental route with
+51.7 fF, 651 ps of slew and 217 ps of wire. Both cells stayed where they
+were, 98 um apart, so the route must have detoured; we have not looked at the
+route itself. By the ECO's rule the repair was
+thrown away and the routed database stood, with setup -88.1 ps and hold
+-57.2 ps at FF on extracted wires.
+
+Worst paths of the sign-off run at each corner (``func``, extracted wires,
+the banks' views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+   * - SS
+     - -88.1 ps, ``u_bank0/gather_exception[5]`` to ``u_retire.commit_next[7]``
+     - -26.0 ps, ``u_retire.commit_ahead[15]`` to ``bank_read_valid[2]``
+   * - TT
+     - +134.8 ps, ``rst_n`` to ``flush_pin_position[3]``
+     - -42.7 ps, ``flush_apply_macro_freed[34]`` to ``u_occupancy.flush_delay[34]``
+   * - FF
+     - +203.4 ps, ``rst_n`` to ``flush_pin_position[6]``
+     - -57.2 ps, ``flush_apply_macro_freed[34]`` to ``u_occupancy.flush_delay[34]``
+
+The hold misses at TT and FF are the tree's spread between the free
+registers' branches, here 143 ps at FF between two leaves of the same tree::
+
+   launch   clkbuf_leaf_2_clk_regs/Y  (BUFx8)   0.2628   flush_apply_macro_freed[34]/CLK at 0.2650
+   capture  clkbuf_2_3_0_clk_regs/Y   (BUFx12)  0.2870   (0.0660 of it on this buffer's wire)
+            clkbuf_leaf_86_clk_regs/Y (BUFx8)   0.4072   (0.0810 on this leaf)
+                                                         u_occupancy.flush_delay[34]/CLK at 0.4079
+                                                -0.0572  slack (VIOLATED)
+
+The same far leaves of the free registers' tree (``clkbuf_leaf_75`` to
+``_86_clk_regs``) were the latest groups on the fifth pass too, 580 to 627 ps
+at SS against a mean of 520 ps (``runs/top_clock.rst``).
+
+The top's final database holds 33,208 placed cells (sign-off's count, without
+the banks), 594,690 um of wire and one router marker, and streams 200 cells
+into the GDS with no error.
