@@ -1375,6 +1375,13 @@ an inverted output, so a register that passes data straight through needs an
 inverter a bit, and the synthesized top holds 3,382 ``INVx1`` and 2,266
 ``BUFx2`` beside its flops.
 
+The corrected size of the top's own logic is therefore about 24,000
+synthesized cells, not 14,000: 24,342 after the flush port change, and
+33,208 placed on the release build with its hold and repair buffers, taps and
+ties (``runs/signoff.rst``, sixth pass). The estimate had counted the
+functions but not the 2,000 bits of port-wide registers that the budgets
+require at the pins, nor the inverter that each of them needs.
+
 .. list-table:: Sizes and margins
    :header-rows: 1
    :widths: 46 30 24
