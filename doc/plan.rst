@@ -1379,8 +1379,9 @@ The corrected size of the top's own logic is therefore about 24,000
 synthesized cells, not 14,000: 24,342 after the flush port change, and
 33,208 placed on the release build with its hold and repair buffers, taps and
 ties (``runs/signoff.rst``, sixth pass). The estimate had counted the
-functions but not the 2,000 bits of port-wide registers that the budgets
-require at the pins, nor the inverter that each of them needs.
+functions but not the 1,677 bits of the dispatch pin, alloc and retire output
+registers that the budgets and the banks require, nor the inverter that each
+of them needs.
 
 .. list-table:: Sizes and margins
    :header-rows: 1
