@@ -45,3 +45,51 @@ outlines)::
 
 Not done on this pass: a full ``make signoff`` of the strip, and its ECO with
 the hold repair's setup margin.
+
+Sign-off, physical checks only
+------------------------------
+
+``signoff run signoff/rob_top_strip.toml --only lock,placement,macros,grid,
+frozen,goals,routing,parasitics,corners,slack,clocks,electrical,ir,lvs,size
+-j 6`` in the strip's clone, which sits beside the lock folder. The function
+checks (bench, coverage, mutants, gate-level runs, equivalence) were left
+out: the netlist is the base's, which passes them on the release build.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 70 s
+   PASS  grid         7 of 7 items passed, 89 s
+   FAIL  frozen       2 of 3 items passed, 170 s
+           fail pin_order: 362 changes: ret_exception[10] (was top edge after ret_exception[9], is right edge after iq_tag_valid), ...
+           note: pins: frozen.except allows 119 changes
+   FAIL  electrical   7 of 13 items passed, 283 s
+           fail slew/func/SS: 7 pins over; worst clkbuf_bank_3/A 0.6298 ns (at most 0.32), wire14272/A 0.5661 ns (at most 0.32)
+   FAIL  slack        29 of 36 items passed, 284 s
+           fail setup/func/SS: -0.007995 ns (at least 0), u_bank1/gather_exception[5] to u_retire.g_thread[1].stop_limit[6]$_DFFE_PP_/D
+           fail hold/func/FF: -0.060965 ns (at least 0), alloc_payload[192]$_DFF_P_/QN to u_bank3/alloc_payload[0]; 629 of 10083 endpoints miss
+   PASS  lvs          7 of 7 items passed, 329 s
+   FAIL  routing      5 of 6 items passed, 420 s
+           fail rules/Metal_Spacing/M4: 2 ... disp_payload[294] and obstruction ...
+   FAIL  clocks       5 of 10 items passed, 473 s
+           fail port_skew/func/SS/clk: 0.11159 ns (at most 0.0588), bank_free_valid[6]$_SDFF_PP0_/CLK at 0.614, mean 0.5024; 7 of 1447 port registers over
+           fail slew/func/TT: 139.09 ps (at most 60), bank_free_row[20]$_DFF_P_/CLK; 33 of 4001 pins over
+   PASS  ir           2 of 2 items passed, 499 s
+   ERROR goals        2 of 4 items passed, 0 s
+   figures: synth_cells=24342 die_area_um2=53695 core_area_um2=52604 cell_area_um2=4615.3 wire_length_um=5.5711e+05
+            period_ns=1.176 setup_slack_ns=-0.007995 hold_slack_ns=-0.060965
+   SIGNOFF FAIL rob_top_strip (not signed off): 9 passed; failed: frozen, routing, slack, clocks, electrical, goals
+
+The die-area goal (at most 53,696 um2) passes at 53,695 um2. The goals check
+errs only on the bench's throughput goals, which need the bench that this
+run left out. IR drop, LVS, the grid and placement pass.
+
+The pin-order item of ``frozen`` is a fault of the command for this outline,
+not of the pins. It orders the pins along the edges of the bounding box, and
+a retire pin on the notch's south edge belongs to whichever box edge is
+nearer: the top edge in the base, the right edge once the east edge has moved
+28.512 um west. None of those pins moved (the pin comparison above). The row
+``rob_top_strip:frozen`` in ``signoff/pending`` says so with ``tool:``, and
+the project's pin comparison stands in. The other misses are the base's
+kinds, and each has its row. The hand-off views of this pass are in the
+strip's folder (``make handoff``).
