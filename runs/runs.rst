@@ -247,3 +247,12 @@ markers.
      - 
      - 4 after the ECO's routing passes (14 before)
      - 4,615 um2 cells at global route
+   * - :doc:`handoff` views of both outlines
+     - rob_top, rob_top_strip
+     - hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every view's check passes

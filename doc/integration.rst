@@ -1,0 +1,375 @@
+Kanjiroba-ROB integration notes
+===============================
+
+Kanjiroba-ROB is delivered as one hard block, ``rob_top``, with the four
+``rob_bank`` partitions inside it. Chip integration places it once per core,
+against the rename block in its northeast notch, the execution clusters to
+the south, the issue queue to the east and the front end to the west. The
+block comes in two outlines: the base, and a reduced outline that gives the
+east tenth of the width to the issue queue. The reduced outline waits on the
+issue queue owner's approval of the floorplan, so both are delivered, and
+integration can take either without a change to the core's netlist.
+
+Neither outline is signed off yet. The bank is, and the figures below are
+those of the base's release build (``runs/signoff.rst``, sixth pass) and of
+the reduced outline's first pass (``runs/strip_route.rst``), as each table
+says. ``signoff/pending`` lists what each level still misses.
+
+Outlines
+--------
+
+Both outlines are an L: the bounding box less the notch that the rename block
+fills. The banks, the list macros and every pin outside the east edge are in
+the same place in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base (``rob_top``)
+     - reduced (``rob_top_strip``)
+   * - bounding box
+     - 285.120 x 209.250 um
+     - 256.608 x 209.250 um
+   * - area of the L
+     - 56,091 um2
+     - 51,441 um2
+   * - notch
+     - x 207.792 to 285.120, y 163.080 to 209.250 um
+     - x 207.792 to 256.608, y 163.080 to 209.250 um
+   * - east strip, kept for the issue queue
+     - x 256.608 to 285.120 um, hub B logic and east pins only
+     - none
+
+Inside the block we route on M1 to M7, and the banks on M1 to M5. The
+abstract obstructs M1 to M7 over the whole L, so the chip can route over the
+block on M8 and M9 only. Nothing of the block, no cell, wire, via or strap,
+lies in the notch on any layer, and the notch is the rename block's. The supply
+pins, VDD and VSS, are the top's M7 straps.
+
+Pins
+----
+
+``make handoff`` writes a pin file from the final database, one line a pin
+with its name, direction, layer, centre, shape, edge and order along the
+edge. The pins come from one edge table, in lane order where the interface
+has lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 16 42
+
+   * - interface
+     - edge
+     - layers
+     - span
+   * - dispatch (``disp_``)
+     - notch, west edge
+     - M4, M6
+     - 1.0 to 45.0 um above the notch's corner
+   * - retire (``ret_``)
+     - notch, south edge
+     - M5, M7
+     - 1.0 to 47.5 um east of the notch's corner
+   * - completion (``cmp_``)
+     - south
+     - M5, M7
+     - 46.0 to 12.0 um west of the strip
+   * - flush (``flush_``)
+     - south
+     - M5, M7
+     - 10.0 to 2.0 um west of the strip
+   * - issue queue (``iq_``)
+     - east
+     - M4, M6
+     - 45.0 to 2.0 um below the notch
+   * - configuration, front end, reset, clock, scan
+     - west
+     - M4, M6
+     - the top 45 um of the west edge
+
+In the reduced outline the 119 ``iq_`` pins move 28.512 um west with the east
+edge and keep their order. No notch pin lies in the strip, so every other pin
+keeps its place, layer and shape. ``make compare-pins`` compares the two
+outlines' pin files and fails on any other move.
+
+Clock
+-----
+
+The block has one clock pin, ``clk``, on the west edge (M4), at 850 MHz in
+``func`` and up to 100 MHz in ``shift``. Inside, one tree drives the top's
+registers, the eight list macros and the four banks' clock pins, and each
+bank has its own tree behind its pin. The insertion delay below is the mean
+clock arrival at the top's registers, from the pin, on the release build's
+routed database (``runs/signoff.rst``, sixth pass). The port budgets count
+from it, so chip integration should balance ``clk`` at the block's pin
+against the core's other blocks with these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - insertion delay, top's registers
+     - 467.4 ps
+     - 366.0 ps
+     - 309.1 ps
+   * - insertion delay, banks' registers (flat timing)
+     - 478.8 ps
+     -
+     -
+   * - the bank's own insertion behind its pin
+     - 253.8 ps
+     - 189.0 ps
+     - 152.1 ps
+
+The spread of the top's registers is 169.9 ps at SS. The clock pin's limit on
+slew inside the block is 60 ps at TT, which the release build misses on 27
+register clock pins (182 ps).
+
+Port budgets
+------------
+
+Every budget is the specification's, counted from the mean clock arrival at
+the port registers, with a minimum delay of 0. The table gives the worst
+slack of any path through an interface's ports on the release build's
+routed database, in ``func`` (``make rob_top-port-margins``). A negative
+figure is a miss of the block, not of the budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 8 14 10 12 12
+
+   * - interface
+     - ports
+     - in
+     - out
+     - setup at SS, in / out
+     - hold at SS, in / out
+     - setup at FF, in / out
+     - hold at FF, in / out
+   * - rename
+     - ``disp_*``, ``ret_*``
+     - 420
+     - 470
+     - -32.4 / +303.3
+     - +5.7 / +94.8
+     - +265.9 / +484.5
+     - -1.6 / +48.1
+   * - issue queue
+     - ``iq_*``
+     - 470
+     - 470
+     - +420.2 / +209.4
+     - +63.2 / +99.8
+     - +541.1 / +396.5
+     - +12.0 / +51.9
+   * - execution clusters
+     - ``cmp_*``, ``flush_*``
+     - 590
+     - 590
+     - +221.1 / +262.8
+     - +18.2 / +215.9
+     - +350.6 / +389.8
+     - -10.7 / +117.8
+   * - front end
+     - ``fe_*``
+     - 640
+     - 640
+     - +207.1 / +276.0
+     - +114.5 / +126.5
+     - +340.6 / +399.0
+     - +49.4 / +49.6
+   * - configuration and reset
+     - ``cfg_*``, ``rst_n``
+     - 530
+     - 530
+     - +11.3 / +435.4
+     - +59.6 / +68.4
+     - +203.4 / +526.8
+     - +38.0 / +24.3
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - 350
+     - 350
+     - +177.2 / +263.9
+     - +1.2 / +116.5
+     - +392.4 / +475.8
+     - -4.3 / +46.9
+
+At TT the hold slack of the execution clusters' inputs is -1.2 ps and every
+other figure is positive. The rename inputs miss setup at SS on the path from
+``disp_thread`` to the enables of the dispatch pin register's clock gates,
+whose clock pins come 145 ps before the mean arrival. The hold misses at FF
+are on paths from inputs into their first registers. Both are among the
+block's open misses in ``signoff/pending``. The reduced outline keeps the
+same budgets.
+
+Power and IR drop
+-----------------
+
+Sign-off's power analysis runs the testbench's sustained four-thread workload
+(5,358 ns) and gives the top 147.9 mW at TT, of which 127.4 mW are the
+macros: each bank counts with the 18.41 mW of its own run and each list macro
+with 2 mW, since the macros' views carry no power. The block draws it from
+VDD and VSS on its M7 straps. The static IR-drop limit of 3% a rail is shared
+as 2% in the top's grid and 1% in the bank's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - level
+     - VDD
+     - VSS
+     - share of the 3%
+   * - top (release build)
+     - 1.82%
+     - 1.78%
+     - 2%
+   * - bank (release build)
+     - 0.89%
+     - 0.77%
+     - 1%
+
+The drops are static, with ideal supplies at the pins, and rest on the
+macros' estimated power.
+
+Scan
+----
+
+Every flop is on a scan chain, and every clock gate passes the clock while
+``scan_en`` is high. The top has 20 ``scan_in`` and 20 ``scan_out`` bits.
+Bits 3 to 0 are the top's own four chains. Bits ``4b + 7`` to ``4b + 4``
+are the four chains of ``u_bank<b>``, wired straight from the top's ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - chains
+     - bits
+     - length
+   * - the top's own
+     - 0 to 3
+     - 1,001, 1,000, 1,000 and 1,000 flops
+   * - each bank's
+     - 4 to 19, four a bank
+     - 699, 699, 698 and 698 flops
+
+To shift, hold ``scan_en`` at 1 and clock ``clk`` at up to 100 MHz. The
+shift mode's budgets on ``scan_in`` and ``scan_out`` are 3.0 ns each way.
+Every link runs from a flop's ``QN`` to the next flop's ``SI``, so a bit
+shifted in reaches position ``p`` inverted ``p`` times, and the flop at
+position ``p`` reaches ``scan_out`` inverted ``length - p`` times. The flow
+writes both parities with each flop's name in ``reports/scan_chains.txt`` of
+each level, and the test patterns must follow it. The top orders its own
+chains by clock arrival after the tree is built, so the order changes with
+each build of the top. The macros' contents are not on a chain.
+
+Views
+-----
+
+``make handoff`` builds the views of both outlines from their final
+databases, the base's into ``build/handoff`` and the reduced outline's into
+``build/rob_top_strip/levels/handoff``. It never runs a flow stage, and it
+stops when a final database is missing, so ``make signoff`` (which builds
+every level) comes first. Each view is rebuilt when the content of its inputs
+changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - what it is, and how it is made and checked
+   * - GDS
+     - the top with the four banks, and the bank alone, as the final stage
+       streams them
+   * - LEF
+     - the top's abstract, with every pin on its layer and shape and
+       obstructions on M1 to M7 over the L, none in the notch
+   * - Liberty
+     - a timing model of the top at SS, TT and FF, each written in a session
+       of its own from the flat netlist and SPEF of the top and the banks,
+       and compared arc by arc with flat timing of the same database
+   * - Verilog
+     - the top's and the bank's netlists
+   * - SPEF
+     - the top's parasitics under each corner's name
+   * - SDC
+     - ``func`` and ``shift`` for the top and the bank, with the reference
+       register of the port budgets written out, read back in a session of
+       its own and held to the flow's port figures
+   * - pins
+     - the pin file described above
+
+What the views leave out or estimate:
+
+* The kit's extraction rules have one set of RC figures, so the SPEF is the
+  same at every corner. Only the cell libraries differ between corners.
+* The payload and list macros have a typical view only. The constraints
+  derate them by 10% each way to cover SS and FF, so every figure through a
+  macro is an estimate.
+* The Liberty model keeps one clock-to-output table for both the early and
+  the late side. Its early delays are too long, which is optimistic for hold
+  at the receiver, and its late delays too short, which is optimistic for
+  setup (table below). Its input checks are scalar, at ideal edges and
+  without derates, and it has no arcs of ``scan_en``, so it serves ``func``
+  only.
+* The model must be timed with a propagated clock. With an ideal clock the
+  timer takes the model's clock tree delay out of its arcs.
+* The LEF's ``SIZE`` is the bounding box, since the kit's technology has no
+  overlap layer. Only the obstructions show the L.
+* The delivered SDC refers its budgets to the one register nearest the mean
+  clock arrival with the three corners loaded together. A session with one
+  corner picks its own register, so the budgets there differ by the latency
+  between the two registers.
+
+``make handoff`` compares every port arc of each corner's model, 5,788 of
+them, with flat timing of the same routed top and banks (``func``, no
+derates, ideal input edges, 10 fF loads). The largest differences, model less
+flat, on the base outline's release build (``runs/signoff.rst``, sixth pass):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - corner
+     - setup to ``clk``
+     - hold to ``clk``
+     - ``clk`` to output, late
+     - ``clk`` to output, early
+   * - SS
+     - 0.0 ps
+     - 0.0 ps
+     - -28.3 ps (``ret_thread[0]``)
+     - +61.1 ps (``iq_tag_thread[0]``)
+   * - TT
+     - 0.0 ps
+     - 0.0 ps
+     - -18.4 ps (``iq_tag_position[4]``)
+     - +42.1 ps (``iq_tag_thread[0]``)
+   * - FF
+     - 0.0 ps
+     - 0.0 ps
+     - -13.1 ps (``iq_tag_position[4]``)
+     - +31.6 ps (``iq_tag_thread[0]``)
+
+On the reduced outline's first pass (``runs/strip_route.rst``) the same
+comparison gives -27.8 and +58.8 ps at SS, -18.1 and +40.4 ps at TT and -12.8
+and +30.6 ps at FF for the late and early clock-to-output arcs, and no
+difference on the input checks. Chip integration should therefore add about
+28 ps to the block's clock-to-output at SS for setup and take about 61 ps off
+it for hold, or time the block flat from the delivered netlist and SPEF.
+
+Each delivered SDC was read back in a session of its own with the netlist,
+libraries and SPEF, and every port figure matched the flow's (17,364 in
+``func`` and 9,612 in ``shift`` at the top of the base outline). In ``shift``
+that session reports 5,311 unconstrained endpoints, as the flow's own session
+on the same constraints does. We have not yet examined them.
+

@@ -1,0 +1,71 @@
+Hand-off views, both outlines
+=============================
+
+``make handoff`` wrote the views of the base's release build (``make
+BUILD_DIR=<release clone>/build THREADS=4 handoff-outline``, with the scripts of
+commit ``4588955``, from the databases of ``runs/signoff.rst``, sixth
+pass) and of the reduced outline's first pass (``BUILD_DIR`` set to the
+strip's folder of links, ``runs/strip_route.rst``). Nothing of them is
+committed. The listing, in bytes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - view
+     - base (``build/handoff``)
+     - reduced (``build/rob_top_strip/levels/handoff``)
+   * - ``rob_top.gds``
+     - 115,766,836
+     - 110,715,748
+   * - ``rob_bank.gds``
+     - 47,521,640
+     - 47,521,640
+   * - ``rob_top.lef``
+     - 242,362
+     - 242,417
+   * - ``rob_top.v``
+     - 4,253,432
+     - 4,228,105
+   * - ``rob_bank.v``
+     - 3,596,064
+     - 3,596,064
+   * - ``rob_top_SS.lib``, ``_TT``, ``_FF``
+     - 1,203,637, 1,201,719, 1,200,905
+     - 1,203,741, 1,201,754, 1,200,947
+   * - ``rob_top_SS.spef``, ``_TT``, ``_FF`` (one extraction)
+     - 79,770,332 each
+     - 73,357,922 each
+   * - ``rob_top_func.sdc``, ``rob_top_shift.sdc``
+     - 4,538, 4,767
+     - 4,634, 4,647
+   * - ``rob_bank_func.sdc``, ``rob_bank_shift.sdc``
+     - 5,060, 5,365
+     - 5,060, 5,365
+   * - ``rob_top_pins.txt``
+     - 140,984 (1,453 signal pins)
+     - 141,003 (1,453 signal pins)
+
+The bank's GDS and netlist are the same files in both, since the bank is
+frozen.
+
+.. code-block:: text
+
+   Handoff LEF: 1455 pins, obstructions on LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6 M7,
+                notch 207.792 163.080 to 285.120 209.250 um kept free
+   PASS handoff_model_SS: 5788 port arcs compared
+   PASS handoff_model_TT: 5788 port arcs compared
+   PASS handoff_model_FF: 5788 port arcs compared
+   PASS handoff_sdc_rob_top_func: 17364 port figures match the flow's constraints, check_setup clean
+   PASS handoff_sdc_rob_top_shift: 9612 port figures match the flow's constraints, check_setup as the flow's:
+        Warning: There are 5311 unconstrained endpoints.
+   PASS handoff_sdc_rob_bank_func: 6684 port figures match the flow's constraints, check_setup clean
+   PASS handoff_sdc_rob_bank_shift: 6672 port figures match the flow's constraints, check_setup as the flow's:
+        Warning: There are 2508 unconstrained endpoints.
+
+The Liberty models' largest differences from flat timing are in the
+integration notes (``doc/integration.rst``, views). The unconstrained
+endpoints in ``shift`` (5,311 at the top, 2,508 at the bank) come with the
+committed constraints, as the flow's own session on them shows, and have not
+been examined. The reduced outline's views passed the same checks (9,624 port
+figures in its top's ``shift`` SDC).
