@@ -380,5 +380,12 @@ Each delivered SDC was read back in a session of its own with the netlist,
 libraries and SPEF, and every port figure matched the flow's (17,364 in
 ``func`` and 9,612 in ``shift`` at the top of the base outline). In ``shift``
 that session reports 5,311 unconstrained endpoints, as the flow's own session
-on the same constraints does. We have not yet examined them.
+on the same constraints does. Every one of them is fed only by registers
+whose clock comes through a clock gate (4,686 scan inputs, outputs and macro
+and bank pins, and 625 data inputs; 2,452 and 56 at the bank, 2,508 in all).
+In ``shift`` the gates' test enable is held at 1, and OpenSTA then passes no
+clock edge through an ``ICGx*`` cell, so those registers launch nothing in an
+OpenSTA session. This was read in an OpenSTA session on the seventh pass's
+delivered netlists; how other timers treat the gates in ``shift`` was not
+examined.
 

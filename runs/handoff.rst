@@ -66,6 +66,10 @@ frozen.
 The Liberty models' largest differences from flat timing are in the
 integration notes (``doc/integration.rst``, views). The unconstrained
 endpoints in ``shift`` (5,311 at the top, 2,508 at the bank) come with the
-committed constraints, as the flow's own session on them shows, and have not
-been examined. The reduced outline's views passed the same checks (9,624 port
+committed constraints, as the flow's own session on them shows. A later
+reading of the seventh pass's delivered netlists (the same counts) traced every endpoint's
+startpoints and found each one fed only by registers clocked through a clock
+gate, whose test enable ``shift`` holds at 1 and through which OpenSTA then
+passes no clock edge (top: 4,686 scan inputs, outputs and macro and bank
+pins and 625 data inputs; bank: 2,452 and 56). The reduced outline's views passed the same checks (9,624 port
 figures in its top's ``shift`` SDC).
