@@ -11,18 +11,11 @@ issue queue owner's approval of the floorplan, so both are delivered, and
 integration can take either without a change to the core's netlist.
 
 Neither outline is signed off yet. The bank is, and the figures below are
-those of the base's release build (``runs/signoff.rst``, sixth pass) and of
-the reduced outline's first pass (``runs/strip_route.rst``), as each table
-says. ``signoff/pending`` lists what each level still misses.
-
-Two faults found on the seventh pass (``runs/signoff.rst``) bear on the
-views. The reduced outline's final netlist, on its first pass and its second
-alike, is not equivalent to the netlist it was built from (the list macros'
-read enables among the differences), so its views must not be used. The
-cause, a scan-ordering step that moved a buffer with functional loads, is
-fixed in the flow but not yet in a release build. On the base, the seventh pass's ECO left four nets
-without wires; the fix is in the flow, and the figures below are those of the
-sixth pass, which has no such net.
+those of the release 1.0 build, ``make signoff`` at commit ``78bebd0`` in a
+clean clone (``runs/signoff.rst``, eighth pass), for both outlines.
+``signoff/pending`` lists what each level still misses. On this build the
+final netlists of both outlines are equivalent to their synthesized netlists
+and to the RTL, and both pass LVS.
 
 Outlines
 --------
@@ -111,7 +104,7 @@ The block has one clock pin, ``clk``, on the west edge (M4), at 850 MHz in
 registers, the eight list macros and the four banks' clock pins, and each
 bank has its own tree behind its pin. The insertion delay below is the mean
 clock arrival at the top's registers, from the pin, on the release build's
-routed database (``runs/signoff.rst``, sixth pass). The port budgets count
+routed database (flat timing of the eighth pass). The port budgets count
 from it, so chip integration should balance ``clk`` at the block's pin
 against the core's other blocks with these figures.
 
@@ -123,22 +116,30 @@ against the core's other blocks with these figures.
      - SS
      - TT
      - FF
-   * - insertion delay, top's registers
-     - 467.4 ps
-     - 366.0 ps
-     - 309.1 ps
-   * - insertion delay, banks' registers (flat timing)
-     - 478.8 ps
-     -
-     -
+   * - insertion delay, top's registers, base
+     - 441.2 ps
+     - 344.6 ps
+     - 290.6 ps
+   * - insertion delay, banks' registers, base
+     - 488.2 ps
+     - 377.2 ps
+     - 313.7 ps
+   * - insertion delay, top's registers, reduced outline
+     - 468.2 ps
+     - 362.8 ps
+     - 304.1 ps
    * - the bank's own insertion behind its pin
      - 253.8 ps
      - 189.0 ps
      - 152.1 ps
 
-The spread of the top's registers is 169.9 ps at SS. The clock pin's limit on
-slew inside the block is 60 ps at TT, which the release build misses on 27
-register clock pins (182 ps).
+The spread of the top's registers is 194.1 ps at SS on the base. The
+banks' registers are clocked 47 ps after the top's at SS on the base, where
+the flow had balanced them to within 15 ps on the first global routes; the
+cause is being traced and is listed among the top's misses. The limit on
+clock slew inside the block is 60 ps at TT, which the release build misses
+on 22 register clock pins (198.8 ps) on the base and on 32 (129.5 ps) on
+the reduced outline.
 
 Port budgets
 ------------
@@ -146,7 +147,7 @@ Port budgets
 Every budget is the specification's, counted from the mean clock arrival at
 the port registers, with a minimum delay of 0. The table gives the worst
 slack of any path through an interface's ports on the release build's
-routed database, in ``func`` (``make rob_top-port-margins``). A negative
+routed database of the eighth pass, in ``func`` (``make rob_top-port-margins``). A negative
 figure is a miss of the block, not of the budget.
 
 .. list-table::
@@ -165,66 +166,67 @@ figure is a miss of the block, not of the budget.
      - ``disp_*``, ``ret_*``
      - 420
      - 470
-     - -32.4 / +303.3
-     - +5.7 / +94.8
-     - +265.9 / +484.5
-     - -1.6 / +48.1
+     - -31.9 / +303.9
+     - +34.9 / +94.6
+     - +275.0 / +482.0
+     - +10.2 / +47.5
    * - issue queue
      - ``iq_*``
      - 470
      - 470
-     - +420.2 / +209.4
-     - +63.2 / +99.8
-     - +541.1 / +396.5
-     - +12.0 / +51.9
+     - +421.1 / +243.7
+     - +65.1 / +64.7
+     - +541.8 / +424.3
+     - +14.0 / +31.6
    * - execution clusters
      - ``cmp_*``, ``flush_*``
      - 590
      - 590
-     - +221.1 / +262.8
-     - +18.2 / +215.9
-     - +350.6 / +389.8
-     - -10.7 / +117.8
+     - +190.3 / +248.6
+     - +42.9 / +231.0
+     - +344.0 / +378.9
+     - -1.1 / +128.6
    * - front end
      - ``fe_*``
      - 640
      - 640
-     - +207.1 / +276.0
-     - +114.5 / +126.5
-     - +340.6 / +399.0
-     - +49.4 / +49.6
+     - +228.5 / +262.0
+     - +94.1 / +149.0
+     - +359.2 / +383.3
+     - +31.5 / +68.6
    * - configuration and reset
      - ``cfg_*``, ``rst_n``
      - 530
      - 530
-     - +11.3 / +435.4
-     - +59.6 / +68.4
-     - +203.4 / +526.8
-     - +38.0 / +24.3
+     - -21.0 / +418.6
+     - +34.0 / +89.1
+     - +184.9 / +516.3
+     - +18.5 / +42.1
    * - scan
      - ``scan_in``, ``scan_out``
      - 350
      - 350
-     - +177.2 / +263.9
-     - +1.2 / +116.5
-     - +392.4 / +475.8
-     - -4.3 / +46.9
+     - +300.2 / +238.7
+     - +32.1 / +77.3
+     - +497.7 / +445.8
+     - +22.6 / +36.8
 
-At TT the hold slack of the execution clusters' inputs is -1.2 ps and every
-other figure is positive. The rename inputs miss setup at SS on the path from
-``disp_thread`` to the enables of the dispatch pin register's clock gates,
-whose clock pins come 145 ps before the mean arrival. The hold misses at FF
-are on paths from inputs into their first registers. Both are among the
-block's open misses in ``signoff/pending``. The reduced outline keeps the
-same budgets.
+Every figure at TT is positive. The rename inputs miss setup at SS by 31.9
+ps and the configuration and reset inputs by 21.0 ps, and the completion
+inputs miss hold at FF by 1.1 ps on two ports, whose pin registers are
+clocked later than the register the budgets count from. These misses are
+the block's, among its open misses in ``signoff/pending``. The reduced
+outline keeps the same budgets. Its worst figures are -7.0 ps of setup at SS
+on the configuration and reset inputs, +1.9 ps on the rename inputs, and at
+least +8.0 ps of hold at FF on every interface.
 
 Power and IR drop
 -----------------
 
 Sign-off's power analysis runs the testbench's sustained four-thread workload
-(5,358 ns) and gives the top 147.9 mW at TT, of which 127.4 mW are the
-macros: each bank counts with the 18.41 mW of its own run and each list macro
-with 2 mW, since the macros' views carry no power. The block draws it from
+(5,358 ns) and gives the top 147.9 mW at TT on the base and 147.4 mW on the
+reduced outline. Each bank counts with the 18.41 mW of its own run and each
+list macro with 2 mW, since the macros' views carry no power. The block draws it from
 VDD and VSS on its M7 straps. The static IR-drop limit of 3% a rail is shared
 as 2% in the top's grid and 1% in the bank's.
 
@@ -236,11 +238,11 @@ as 2% in the top's grid and 1% in the bank's.
      - VDD
      - VSS
      - share of the 3%
-   * - top (release build)
+   * - top (eighth pass, both outlines)
      - 1.82%
      - 1.78%
      - 2%
-   * - bank (release build)
+   * - bank (eighth pass)
      - 0.89%
      - 0.77%
      - 1%
@@ -342,7 +344,7 @@ What the views leave out or estimate:
 ``make handoff`` compares every port arc of each corner's model, 5,788 of
 them, with flat timing of the same routed top and banks (``func``, no
 derates, ideal input edges, 10 fF loads). The largest differences, model less
-flat, on the base outline's release build (``runs/signoff.rst``, sixth pass):
+flat, on the base outline's release build (``runs/signoff.rst``, eighth pass):
 
 .. list-table::
    :header-rows: 1
@@ -356,25 +358,25 @@ flat, on the base outline's release build (``runs/signoff.rst``, sixth pass):
    * - SS
      - 0.0 ps
      - 0.0 ps
-     - -28.3 ps (``ret_thread[0]``)
-     - +61.1 ps (``iq_tag_thread[0]``)
+     - -28.5 ps (``ret_valid``)
+     - +60.3 ps (``iq_tag_thread[0]``)
    * - TT
      - 0.0 ps
      - 0.0 ps
-     - -18.4 ps (``iq_tag_position[4]``)
-     - +42.1 ps (``iq_tag_thread[0]``)
+     - -18.5 ps (``ret_valid``)
+     - +41.1 ps (``iq_tag_thread[0]``)
    * - FF
      - 0.0 ps
      - 0.0 ps
-     - -13.1 ps (``iq_tag_position[4]``)
-     - +31.6 ps (``iq_tag_thread[0]``)
+     - -13.1 ps (``ret_valid``)
+     - +30.7 ps (``iq_tag_thread[0]``)
 
-On the reduced outline's first pass (``runs/strip_route.rst``) the same
-comparison gives -27.8 and +58.8 ps at SS, -18.1 and +40.4 ps at TT and -12.8
-and +30.6 ps at FF for the late and early clock-to-output arcs, and no
-difference on the input checks. Chip integration should therefore add about
-28 ps to the block's clock-to-output at SS for setup and take about 61 ps off
-it for hold, or time the block flat from the delivered netlist and SPEF.
+On the reduced outline's build of the same pass the comparison gives -28.6
+and +60.2 ps at SS, -18.5 and +40.7 ps at TT and -13.1 and +30.2 ps at FF for
+the late and early clock-to-output arcs, and no difference on the input
+checks. Chip integration should therefore add about 29 ps to the block's
+clock-to-output at SS for setup and take about 61 ps off it for hold, or
+time the block flat from the delivered netlist and SPEF.
 
 Each delivered SDC was read back in a session of its own with the netlist,
 libraries and SPEF, and every port figure matched the flow's (17,364 in
@@ -386,6 +388,6 @@ and bank pins, and 625 data inputs; 2,452 and 56 at the bank, 2,508 in all).
 In ``shift`` the gates' test enable is held at 1, and OpenSTA then passes no
 clock edge through an ``ICGx*`` cell, so those registers launch nothing in an
 OpenSTA session. This was read in an OpenSTA session on the seventh pass's
-delivered netlists; how other timers treat the gates in ``shift`` was not
+delivered netlists (the eighth pass's sessions report the same counts); how other timers treat the gates in ``shift`` was not
 examined.
 

@@ -1,12 +1,12 @@
 Hand-off views, both outlines
 =============================
 
-``make handoff`` wrote the views of the base's release build (``make
-BUILD_DIR=<release clone>/build THREADS=4 handoff-outline``, with the scripts of
-commit ``4588955``, from the databases of ``runs/signoff.rst``, sixth
-pass) and of the reduced outline's first pass (``BUILD_DIR`` set to the
-strip's folder of links, ``runs/strip_route.rst``). Nothing of them is
-committed. The listing, in bytes:
+``make handoff`` wrote the views of both outlines of release 1.0 from the
+databases of ``runs/signoff.rst``, eighth pass (``make THREADS=4
+handoff-outline`` in the release clone for the base, and the same with
+``BUILD_DIR`` set to the reduced outline's folder of links, at commit
+``78bebd0``, from 23:28 to 23:53 beside the sign-off runs). Nothing of them
+is committed. The listing, in bytes:
 
 .. list-table::
    :header-rows: 1
@@ -16,8 +16,8 @@ committed. The listing, in bytes:
      - base (``build/handoff``)
      - reduced (``build/rob_top_strip/levels/handoff``)
    * - ``rob_top.gds``
-     - 115,766,836
-     - 110,715,748
+     - 116,052,834
+     - 113,650,524
    * - ``rob_bank.gds``
      - 47,521,640
      - 47,521,640
@@ -25,26 +25,26 @@ committed. The listing, in bytes:
      - 242,362
      - 242,417
    * - ``rob_top.v``
-     - 4,253,432
-     - 4,228,105
+     - 4,312,218
+     - 4,263,946
    * - ``rob_bank.v``
      - 3,596,064
      - 3,596,064
    * - ``rob_top_SS.lib``, ``_TT``, ``_FF``
-     - 1,203,637, 1,201,719, 1,200,905
-     - 1,203,741, 1,201,754, 1,200,947
+     - 1,203,918, 1,202,016, 1,201,197
+     - 1,203,944, 1,202,048, 1,201,229
    * - ``rob_top_SS.spef``, ``_TT``, ``_FF`` (one extraction)
-     - 79,770,332 each
-     - 73,357,922 each
+     - 79,707,459 each
+     - 78,481,077 each
    * - ``rob_top_func.sdc``, ``rob_top_shift.sdc``
-     - 4,538, 4,767
-     - 4,634, 4,647
+     - 4,754, 4,719
+     - 4,850, 4,695
    * - ``rob_bank_func.sdc``, ``rob_bank_shift.sdc``
      - 5,060, 5,365
      - 5,060, 5,365
    * - ``rob_top_pins.txt``
-     - 140,984 (1,453 signal pins)
-     - 141,003 (1,453 signal pins)
+     - 140,970 (1,453 signal pins)
+     - 140,991 (1,453 signal pins)
 
 The bank's GDS and netlist are the same files in both, since the bank is
 frozen.
@@ -67,9 +67,13 @@ The Liberty models' largest differences from flat timing are in the
 integration notes (``doc/integration.rst``, views). The unconstrained
 endpoints in ``shift`` (5,311 at the top, 2,508 at the bank) come with the
 committed constraints, as the flow's own session on them shows. A later
-reading of the seventh pass's delivered netlists (the same counts) traced every endpoint's
-startpoints and found each one fed only by registers clocked through a clock
-gate, whose test enable ``shift`` holds at 1 and through which OpenSTA then
-passes no clock edge (top: 4,686 scan inputs, outputs and macro and bank
-pins and 625 data inputs; bank: 2,452 and 56). The reduced outline's views passed the same checks (9,624 port
-figures in its top's ``shift`` SDC).
+reading of the seventh pass's delivered netlists (the same counts) traced
+every endpoint's startpoints and found each one fed only by registers
+clocked through a clock gate, whose test enable ``shift`` holds at 1 and
+through which OpenSTA then passes no clock edge (top: 4,686 scan inputs,
+outputs and macro and bank pins and 625 data inputs; bank: 2,452 and 56).
+The reduced outline's views passed the same checks (9,624 port figures in
+its top's ``shift`` SDC). The views of the sixth pass (base) and
+of the reduced outline's first pass, written before, are replaced by these;
+the reduced outline's earlier views carried a netlist that was not
+equivalent to its synthesized netlist (``runs/signoff.rst``, seventh pass).

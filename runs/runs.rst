@@ -301,3 +301,48 @@ markers.
      - 
      - 
      - every view's check passes
+   * - :doc:`top_route` probe, resistance-aware layer assignment, on the sixth pass's tree
+     - rob_top
+     - global route (4 threads)
+     - -133.8 (after the repair)
+     - -6,097
+     - -32.9 ps
+     - 
+     - 
+     - not taken into the flow
+   * - :doc:`signoff` eighth pass, ``make signoff`` at ``78bebd0``, clean clone
+     - rob_bank
+     - final and GDS, SIGNOFF PASS
+     - +17.4 (sign-off +17.4)
+     - 0
+     - +10.0 ps (sign-off +10.0)
+     - 0
+     - 0
+     - 3,772 um2 cells
+   * - :doc:`signoff` eighth pass, ``make signoff`` at ``78bebd0``, clean clone
+     - rob_top
+     - final and GDS, sign-off open (LVS and parasitics pass)
+     - -122.3 (extracted)
+     - -9,094
+     - -1.1 ps (+21.4 at SS)
+     - 
+     - 2
+     - 4,774 um2 cells, 3,529 hold buffers
+   * - :doc:`strip_route` third pass, ``make signoff`` at ``78bebd0``, clean clone
+     - rob_top_strip
+     - final and GDS, sign-off open (equivalence passes)
+     - -76.6 (extracted)
+     - -2,651
+     - -27.0 ps (-35.4 at SS)
+     - 
+     - 2 after the ECO's routing passes (935 before)
+     - 4,684 um2 cells, die 53,695 um2
+   * - :doc:`handoff` views of both outlines, eighth pass
+     - rob_top, rob_top_strip
+     - hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every view's check passes

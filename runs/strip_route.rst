@@ -1,6 +1,54 @@
 Reduced outline
 ===============
 
+Third pass: make signoff from a clean clone
+-------------------------------------------
+
+The third pass is the reduced outline's part of ``make signoff`` at commit
+``78bebd0`` (``runs/signoff.rst``, eighth pass), built from synthesis in a
+clean clone, with the scan ordering that moves the ``scan_out`` port. The
+final netlist is now equivalent to the synthesized netlist and to the RTL,
+and the bench passes on it.
+
+.. code-block:: text
+
+   cts           SS setup    10.8       0.0 hold    17.3       0.0 latency 455.3  FF ... hold     9.9
+   groute_raw    SS setup  -202.9  -19017.8 hold   -40.2    -140.1 latency 482.4  FF ... hold   -44.4
+   groute        SS setup   -70.5   -2588.3 hold   -38.5     -42.5 latency 467.7  FF ... hold   -30.0
+   droute        SS setup   -70.0   -2564.2 hold   -38.5     -45.3 latency 467.7  FF ... hold   -30.0
+   eco_routed    SS setup   -75.7   -2584.7 hold   -73.2    -162.9 latency 468.2  FF ... hold   -45.6
+   eco_repaired  SS setup   -76.6   -2645.7 hold   -35.4     -40.9 latency 468.2  FF ... hold   -27.0
+   ECO: the timing repair stands, setup -76.6 ps and hold -35.4 ps, against -75.7 and -73.2 ps before
+   ECO: 935 router markers before the routing passes
+   ECO: pass 1, 2 router markers
+   ECO: pass 2, 4 router markers
+   ECO: the database with 2 router markers stands
+
+The tree came out as on the second pass (setup +10.8 ps against +10.9 ps),
+but global routing after its repair read -70.5 ps where the second pass had
++10.9 ps, so the new scan connection changed the routed result here as it
+did at the base. The ECO's repair stood for the first time on this outline.
+The two hold misses left are scan inputs behind a weak clock-gate copy
+(``runs/signoff.rst``, eighth pass). Detailed routing ended with 29 markers
+and the ECO's passes with 2, both by the notch's west edge.
+
+Both outlines read the bank's views from the same build folder (the reduced
+outline's ``levels/rob_bank`` is a link to it), and the bank that the
+hand-off delivers with each outline is the same file. Checksums (md5) of this
+pass, read through both outlines' folders, agree:
+
+.. code-block:: text
+
+   2416bab59437ff7f8d969be36b6ac01f  rob_bank/6_final.gds, handoff/rob_bank.gds (both outlines)
+   8223ca0efe39cbe1dfb5901e3d860785  rob_bank/6_final.v, handoff/rob_bank.v (both outlines)
+   99cfb63bd4bbc1600f572c8fd142e3f0  rob_bank/abstract/rob_bank.lef
+   70c95f5cfa35c49a6afb6ea578b7d3f1  rob_bank/abstract/rob_bank_SS.lib
+   b5a1f04cebbd3485b856f70a2515d7df  rob_bank/abstract/rob_bank_TT.lib
+   cdfafa2770bcf89508dd5fc7eabb0378  rob_bank/abstract/rob_bank_FF.lib
+   3a23a5f9280737b0f8d33038d7bc0163  rob_bank/9_eco.odb (as on the fifth to seventh passes)
+
+.. image:: rob_top_strip_route.png
+
 Second pass: make signoff
 -------------------------
 
@@ -28,8 +76,6 @@ synthesized netlist, which the first pass had not checked. The cause, traced
 after the run, is the clock-tree stage's scan ordering, which moved a buffer
 that also fed functional logic; the details, the fix and every other figure
 are in the sign-off record.
-
-.. image:: rob_top_strip_route.png
 
 First pass
 ----------

@@ -678,8 +678,6 @@ that the banks launch, and its figures leave them out. Which step of the
 session drops them is not yet known. The final stage streamed 203 cells
 into the GDS with no error.
 
-.. image:: rob_top_route.png
-
 Fifth pass: the new bank, views and clock
 -----------------------------------------
 
@@ -838,3 +836,42 @@ at SS against a mean of 520 ps (``runs/top_clock.rst``).
 The top's final database holds 33,208 placed cells (sign-off's count, without
 the banks), 594,690 um of wire and one router marker, and streams 200 cells
 into the GDS with no error.
+
+Resistance-aware layer assignment: a probe
+------------------------------------------
+
+The worst setup path of the sixth and seventh passes spends about 226 ps in
+wire between ``u_bank0``'s gather outputs and the retire commit in hub B,
+most of it on one net of about 100 um from ``wire14092`` into ``_27605_``
+(an ``OR4``). The global router can assign layers by wire resistance and
+give the most critical nets the upper layers, so we ran the top's global
+routing stage once more with ``global_route -resistance_aware
+-critical_nets_percentage 10`` on the sixth pass's clock-tree database, at 4
+threads in a separate build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, after the repair
+     - setup at SS
+     - TNS at SS
+     - hold at SS / FF
+   * - sixth pass, stock layer assignment (8 threads)
+     - -85.7 ps
+     - -3,699.6 ps
+     - -32.9 / -48.4 ps
+   * - probe, resistance-aware (4 threads)
+     - -133.8 ps
+     - -6,096.7 ps
+     - -13.7 / -32.9 ps
+
+Before the repair the probe read -395.6 ps against -428.0 ps, and the demand
+on M6 and M7 rose only a little (about 138,000 and 137,000 against 135,000
+and 129,000 units). After the repair it was 48 ps worse on the same path,
+so the option was not taken into the flow. The comparison is weak in two
+ways: the thread counts differ, and the eighth pass's stock global route,
+whose only changed input since the sixth pass is the clock-tree stage's
+scan ordering (it now moves the ``scan_out`` port, not a buffer), read
+-156.9 ps after its repair (``runs/signoff.rst``). A spread of 70 ps from one
+such change is larger than the difference measured here, so the probe shows
+no gain, and no loss either.
