@@ -135,8 +135,10 @@ against the core's other blocks with these figures.
 
 The spread of the top's registers is 194.1 ps at SS on the base. The
 banks' registers are clocked 47 ps after the top's at SS on the base, where
-the flow had balanced them to within 15 ps on the first global routes; the
-cause is being traced and is listed among the top's misses. The limit on
+the flow had balanced them to within 15 ps on the first global routes. The
+global route's repair moved the top's mean after that balance, and the flow
+now tunes the banks again after the repair, which brought them within 8 ps
+in a probe (``runs/top_clock.rst``). That change is not in this build. The limit on
 clock slew inside the block is 60 ps at TT, which the release build misses
 on 22 register clock pins (198.8 ps) on the base and on 32 (129.5 ps) on
 the reduced outline.

@@ -41,6 +41,11 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 
+# A level's own steps after the repair (flow/LEVEL/groute_repaired.tcl)
+if {[file exists flow/$level/groute_repaired.tcl]} {
+  source flow/$level/groute_repaired.tcl
+}
+
 # Hold is repaired in the ECO stage, on extracted wires. At the top, hold repair on these
 # routes with incremental routing after each buffer had not finished its first pass after 40
 # minutes. Repaired from the routes' parasitics read back, with one incremental route

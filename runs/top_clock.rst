@@ -205,3 +205,56 @@ it (79 of 96 moved, strong drivers only, one move a net). The tree's mean
 went from 487 to 660 ps and hold at SS to -480.7 ps before the repair,
 because the model of 0.2 ps a um leaves out the load that each move adds to
 the net it joins. It was not kept.
+
+Eighth pass: the banks late after the repair
+--------------------------------------------
+
+On the eighth pass (``runs/signoff.rst``) the banks were tuned on the first
+global routes to within -14.8 to -0.1 ps of the top's mean of 484.5 ps at SS,
+but flat timing of the final database put the banks' registers at 488.2 ps
+and the top's at 441.2 ps, 47 ps apart. The stage summary shows where the
+top's mean fell, between the clock steps and the end of global routing::
+
+   groute_clock  SS setup  -475.8  -62369.6 hold   -50.3   -2199.1 latency 484.9
+   groute        SS setup  -156.9  -15800.7 hold   -44.8   -1690.6 latency 436.7
+
+We ran the top's global routing stage again on the eighth pass's clock-tree
+database (8 threads, a separate build folder), with the balance reported
+after the repair and the banks' drivers tuned again there. It reproduced the
+pass up to the repair, figure for figure, and then read::
+
+   Clock repaired: top mean 436.3 ps at SS; banks u_bank0 +32.9, u_bank1 +50.7, u_bank2 +42.5, u_bank3 +39.6;
+                   port registers -42.0 to +56.6 ps, 0 of 1442 outside 58.8
+   Clock retuned: top mean 436.3 ps at SS; banks u_bank0 +0.1, u_bank1 -0.8, u_bank2 -7.4, u_bank3 +5.4;
+                   port registers -42.0 to +56.6 ps, 0 of 1442 outside 58.8
+   groute        SS setup  -122.5  -11753.4 hold   -44.8   -1690.0 latency 436.7
+
+So the repair's incremental routes, not the tree, moved the top's mean, and
+the later figure is the one that extraction confirms (441.2 ps at the final
+stage). Why the first routes' estimate reads 48 ps high has not been traced.
+The retune takes out six of the banks' nine delay buffers and gains 34.4 ps of
+setup at global route (-156.9 to -122.5 ps) with the same hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route, after the repair
+     - eighth pass
+     - retuned after the repair (probe)
+   * - banks against the top's mean at SS
+     - +32.9 to +50.7 ps
+     - -7.4 to +5.4 ps
+   * - setup at SS
+     - -156.9 ps, TNS -15,800.7 ps
+     - -122.5 ps, TNS -11,753.4 ps
+   * - hold at SS / FF
+     - -44.8 / -50.2 ps
+     - -44.8 / -50.2 ps
+
+The retune is now a step of the top's global routing
+(``flow/rob_top/groute_repaired.tcl``). It is not yet in a release build.
+The probe was stopped in detailed routing, so its routed and extracted
+figures are not known. The change to ``flow/groute.tcl`` that calls the step
+makes the bank's stages from global routing run again; the bank has no such
+step, and its ECO database must come out byte-identical to the eighth
+pass's (md5 ``3a23a5f9``), which the next release build will show.

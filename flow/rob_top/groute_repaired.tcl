@@ -1,0 +1,16 @@
+# Banks' clock drivers tuned again after the repair
+# The repair's routes move the top's register mean (484.5 to 436.3 ps at SS on the eighth pass,
+# 441.2 ps once extracted), which left the banks 33 to 51 ps late, so their drivers are aimed
+# again at the repaired routes. Why the first routes' estimate reads high has not been traced.
+report_clock_balance repaired
+report_corners groute_repaired
+tune_bank_clocks {global_route -start_incremental} {
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+# See groute_steps.tcl: the edited nets need an estimate from placement first
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+report_clock_balance retuned
