@@ -252,7 +252,9 @@ setup at global route (-156.9 to -122.5 ps) with the same hold.
      - -44.8 / -50.2 ps
 
 The retune is now a step of the top's global routing
-(``flow/rob_top/groute_repaired.tcl``). It is not yet in a release build.
+(``flow/rob_top/groute_repaired.tcl``), through the same procedure as the
+first tuning, whose command sequence a run with stub commands showed
+unchanged. It is not yet in a release build.
 The probe was stopped in detailed routing, so its routed and extracted
 figures are not known. The change to ``flow/groute.tcl`` that calls the step
 makes the bank's stages from global routing run again; the bank has no such

@@ -4,13 +4,4 @@
 # again at the repaired routes. Why the first routes' estimate reads high has not been traced.
 report_clock_balance repaired
 report_corners groute_repaired
-tune_bank_clocks {global_route -start_incremental} {
-  detailed_placement
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-}
-
-# See groute_steps.tcl: the edited nets need an estimate from placement first
-estimate_parasitics -placement
-estimate_parasitics -global_routing
-report_clock_balance retuned
+tune_banks_on_routes retuned
