@@ -218,10 +218,10 @@ rob_bank-scan-shift rob_top-scan-shift: %-scan-shift:
 reset-x:
 	$(PYTHON) scripts/reset_x.py $(RESET_X_ARGS)
 
-# Flat timing of the finished top with the banks' netlists and SPEF, a session for each mode
+# Flat timing of the finished top with the banks' netlists and SPEF and the delivered SDC, a session for each mode
 # and corner (FLAT_MODES, FLAT_CORNERS), and the size figures of a finished level
 .PHONY: flat-timing rob_bank-sizes rob_top-sizes
-flat-timing:
+flat-timing: $(BUILD_DIR)/handoff/rob_top_func.sdc $(BUILD_DIR)/handoff/rob_top_shift.sdc
 	FLAT_THREADS=$(THREADS) sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 # Worst slack of each interface's ports on the top's final database, a session a corner

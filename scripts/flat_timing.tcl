@@ -66,7 +66,15 @@ set top_netlist [setting_or FLAT_TOP_NETLIST $build_dir/rob_top/6_final.v]
 set top_spef [setting_or FLAT_TOP_SPEF $build_dir/rob_top/6_final.spef]
 set bank_netlist [setting_or FLAT_BANK_NETLIST $build_dir/rob_bank/6_final.v]
 set bank_spef [setting_or FLAT_BANK_SPEF $build_dir/rob_bank/6_final.spef]
-set sdc [setting_or FLAT_SDC_DIR constraints/rob_top]/$mode.sdc
+# The delivered constraints by default, whose port references the top's own session
+# resolved on the routed database. The source constraints take the mean arrival over every
+# register that the session sees, the banks' included, and on the eighth pass that put the
+# input edges 55 ps later at FF than in the top's own timing.
+if {[info exists ::env(FLAT_SDC_DIR)] && $::env(FLAT_SDC_DIR) ne ""} {
+  set sdc $::env(FLAT_SDC_DIR)/$mode.sdc
+} else {
+  set sdc $build_dir/handoff/rob_top_$mode.sdc
+}
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 
 set lib_dir [setting_or FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
@@ -155,6 +163,8 @@ if {$warnings} {
 # Constraints, with every object query required to match. With the tree built, the SDC
 # propagates the clock and takes its port budgets from the mean arrival on extracted wires.
 set ::clock_tree_built 1
+# The constraints' clock-arrival procedures, which the clock figures below use as well
+source [setting_or SIGNOFF_SDC_LIBRARY /opt/signoff/sdc.tcl]
 set unmatched {}
 set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 foreach query $queries {
@@ -180,6 +190,20 @@ if {[llength $unmatched]} {
   fail "[llength $unmatched] SDC queries matched nothing: [join [lrange $unmatched 0 4] {; }]"
 }
 
+# The register that the port budgets count from
+set handle [open $sdc]
+set sdc_text [read $handle]
+close $handle
+if {[regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $sdc_text -> reference_name]} {
+  set reference_pin [get_pins $reference_name]
+  if {![llength $reference_pin]} {
+    fail "$sdc: no pin $reference_name"
+  }
+} else {
+  set reference_pin [lindex [at_mean_arrival clk] end]
+  set reference_name [get_full_name $reference_pin]
+}
+
 # The banks' payload macros take the 10% that their own SDC gives them
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
@@ -200,8 +224,8 @@ if {$mode eq "shift"} {
   puts "shift: scan enables of [llength $scan_enables] flops held at 1"
 
   # The freed port still drives the gates' SE pins, so it takes the scan ports' budget
-  set_input_delay {*}[at_mean_arrival clk] -max 3000 [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+  set_input_delay -clock clk -reference_pin $reference_pin -max 3000 [get_ports scan_en]
+  set_input_delay -clock clk -reference_pin $reference_pin -min 0 [get_ports scan_en]
 }
 
 # Every driver of a net with loads annotated
@@ -305,10 +329,7 @@ puts $handle "Flat timing of rob_top, mode $mode, corner $corner"
 puts $handle "top $top_netlist, $top_spef"
 puts $handle "banks [join $banks {, }] from $bank_netlist, $bank_spef"
 puts $handle "$leaves leaf instances, SDC $sdc"
-foreach key [array names ::clock_arrival::chosen] {
-  puts $handle [format "port budgets from %s, mean clock arrival %.1f ps" \
-    [string range $key [expr {[string first , $key] + 1}] end] [mean_clock_arrival clk]]
-}
+puts $handle "port budgets from $reference_name"
 puts $handle ""
 puts $handle [join $clock_lines \n]
 puts $handle ""

@@ -1,9 +1,10 @@
 #!/bin/bash
 # Flat timing in func at SS as built, then with bad inputs: a clock of 800 ps, a bank SPEF
 # that lacks a net, an SDC query that matches nothing, fetch gate outputs without an output
-# delay, a clock cut at a bank's root buffer, a bank netlist with a cell no library has, and
-# a missing SPEF.
-# Usage: tests/cases/flat_timing_bad/run.sh, from the project's root; CASE_WORK moves its folder.
+# delay, a clock cut at a bank's root buffer, a delivered SDC whose reference register is not
+# there, a bank netlist with a cell no library has, and a missing SPEF.
+# Usage: tests/cases/flat_timing_bad/run.sh, from the project's root, after make handoff-outline;
+# CASE_WORK moves its folder.
 build=${BUILD_DIR:-build}
 work=${CASE_WORK:-$build/own_checks_work/flat_timing_bad}
 case_dir=tests/cases/flat_timing_bad
@@ -82,6 +83,17 @@ cut=$(flat cut FLAT_SDC_DIR="$work/cut")
 status=$?
 echo "$cut"
 expect "$cut" '^FAIL flat_func_SS: no clock reaches u_bank0/'
+expect_exit $status 1
+
+echo "-- delivered SDC whose budgets count from a register that is not there"
+mkdir -p "$work/no_reference"
+sed -E 's/-reference_pin \[get_pins \{[^}]*\}\]/-reference_pin [get_pins {no_such_register\/CLK}]/' \
+  $build/handoff/rob_top_func.sdc > "$work/no_reference/func.sdc"
+grep -q 'no_such_register/CLK' "$work/no_reference/func.sdc" || echo "rob_top_func.sdc names no reference register"
+no_reference=$(flat no_reference FLAT_SDC_DIR="$work/no_reference")
+status=$?
+echo "$no_reference"
+expect "$no_reference" '^FAIL flat_func_SS: .*/no_reference/func.sdc: .*not found'
 expect_exit $status 1
 
 echo "-- bank netlist with an unknown cell"
