@@ -164,6 +164,22 @@ foreach layer $floorplan_notch_layers {
     [to_dbu $notch_x] [to_dbu $notch_y] [to_dbu $die_width] [to_dbu $die_height]
 }
 
+# Strips along the notch's edges on the layers that run parallel to each edge. The router
+# puts vias on the last track beside an obstruction, and their enclosures on the crossing
+# layer came within 13 to 61 nm of it, under the 72 nm that wide metal needs. With these
+# strips the last parallel track stands off, and only crossing wires and the pins meet the
+# notch.
+set strip [expr {$floorplan_notch_parallel_strip}]
+foreach layer $floorplan_notch_layers {
+  set tech_layer [$tech findLayer $layer]
+  if {[$tech_layer getDirection] eq "VERTICAL"} {
+    set box [list [expr {$notch_x - $strip}] $notch_y $notch_x $die_height]
+  } else {
+    set box [list $notch_x [expr {$notch_y - $strip}] $die_width $notch_y]
+  }
+  odb::dbObstruction_create $block $tech_layer {*}[lmap value $box {to_dbu $value}]
+}
+
 # Ties, one per load. The new ties stand on their loads' pins, some inside macros, so they
 # are left unplaced for global placement (the grid check would count them as cut off).
 foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {

@@ -25,6 +25,7 @@ set floorplan_banks {
 set floorplan_junction 10.0
 set floorplan_corner_keepout 1.0
 set floorplan_notch_layers {M1 M2 M3 M4 M5 M6 M7}
+set floorplan_notch_parallel_strip 0.144
 
 # Outline, fixed at RTL freeze. The floorplan stops if the bank abstract, the channels
 # and the pin table need more.
