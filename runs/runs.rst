@@ -346,3 +346,12 @@ markers.
      - 
      - 
      - every view's check passes
+   * - :doc:`top_route` probe, strips beside the notch, on the eighth pass's global route
+     - rob_top
+     - detailed route (4 threads)
+     - -156.9 (global routing estimate)
+     - -16,676
+     - -45.7 ps
+     - 
+     - 0 (eighth pass 2)
+     - taken into the floorplan

@@ -875,3 +875,61 @@ scan ordering (it now moves the ``scan_out`` port, not a buffer), read
 -156.9 ps after its repair (``runs/signoff.rst``). A spread of 70 ps from one
 such change is larger than the difference measured here, so the probe shows
 no gain, and no loss either.
+
+Strips beside the notch: a probe
+--------------------------------
+
+Every release build since the fourth pass has left one or two router markers
+on the notch's west edge (x = 207.792 um), each between a signal wire and
+the notch's obstruction. The eighth pass left these::
+
+   violation type: Metal Spacing
+     srcs: obstruction: ... net:net7093
+     bbox = (207.7790, 177.6960) - (207.7920, 177.7140) on Layer M2
+   violation type: Metal Spacing
+     srcs: obstruction: ... net:net14273
+     bbox = (207.7310, 172.4160) - (207.7920, 172.4400) on Layer M4
+
+Both nets run from hub A to hub B down the notch's edge, on the last
+vertical track beside the obstruction (M3 at x = 207.765 um and M5 at
+x = 207.708 um in the final DEF). The wires themselves keep their spacing,
+but their vias to the horizontal layers do not: the M2 enclosure of the
+``VIA23`` ends 13 nm from the obstruction and the M4 enclosure of the
+``VIA45`` 61 nm from it. The obstruction counts as wide metal, which needs
+72 nm on M4 and M5, and M2 needs at least 18 nm. The router did not move
+these vias in its repair iterations.
+
+The fix keeps the layers that run along each of the notch's edges out of a
+strip of 0.144 um beside it: M1, M3, M5 and M7 along the west edge, M2, M4
+and M6 along the south edge. The last parallel track then stands off, and
+its vias' enclosures lie more than 72 nm from the obstruction. The crossing
+layers still reach the edge, so the dispatch pins (M4 and M6, 0.3 um deep)
+and the retire pins (M5 and M7) keep 0.156 um of their length outside the
+strip for their vias. The strips lie in the 1.296 um and 1.08 um margins
+between the rows and the notch, where no cell stands.
+
+The fifth pass had tried the opposite, keeping M1 to M3 out of the whole
+margins by the notch, and the router then reached those pins on the upper
+layers only and left 61 markers. The probe here added the strips to the
+eighth pass's global-route database, so that the global routes were the
+same, and ran the flow's detailed routing stage on it at 4 threads in a
+separate build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed routing on the eighth pass's global route
+     - violations after iterations 0 / 1 / 3 / last
+     - router markers
+   * - eighth pass, release build (8 threads)
+     - 15,288 / 2,790 / 237 / 2
+     - 2 (M2 and M4 at the notch's west edge)
+   * - probe, with the strips (4 threads)
+     - 16,020 / 2,813 / 188 / 0
+     - 0
+
+Setup and hold at the end of the probe's stage were those of the eighth
+pass's (setup -156.9 ps at SS, hold -29.2 ps at SS and -45.7 ps at FF
+before the ECO). The strips went into the floorplan
+(``flow/rob_top/floorplan.tcl``), and the ninth pass builds both outlines
+with them (``runs/signoff.rst``).
