@@ -355,3 +355,12 @@ markers.
      - 
      - 0 (eighth pass 2)
      - taken into the floorplan
+   * - :doc:`top_clock` probe, gate groups split off the macros, on the reduced outline's eighth pass
+     - rob_top_strip
+     - clock tree (4 threads)
+     - +11.3
+     - 0
+     - +9.3 ps
+     - 
+     - 
+     - 191 gate copies (122), none over 10 um from its tree

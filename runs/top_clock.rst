@@ -260,3 +260,64 @@ figures are not known. The change to ``flow/groute.tcl`` that calls the step
 makes the bank's stages from global routing run again; the bank has no such
 step, and its ECO database must come out byte-identical to the eighth
 pass's (md5 ``3a23a5f9``), which the next release build will show.
+
+Gate copies pushed off the banks: a probe
+-----------------------------------------
+
+On the reduced outline's eighth pass the two hold misses at the scan inputs
+of ``u_retire.wait_rows[33]`` and ``[32]`` come through the gate copy
+``u_retire.u_gate_wait.u_icg_copy_12``, an ``ICGx1`` that stood at (198.7,
+132.6) um while the first buffer of its tree stood at (176.5, 153.9) um,
+43.5 um away. From sign-off's hold report in ``shift`` at FF::
+
+   1   18.4432    0.1103    0.0657    0.2709 ^ u_retire.u_gate_wait.u_icg_copy_12/GCLK (ICGx1_ASAP7_75t_L)
+   2   19.6600    0.0202    0.0450    0.3158 ^ clkbuf_0_u_retire.u_gate_wait.u_icg_copy_12_net/Y (BUFx12_ASAP7_75t_L)
+                  0.0721    0.0238    0.3682 ^ u_retire.wait_rows[33]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The copy's eleven registers lie in two places: seven in hub A at x = 153 to
+163 um, y = 156 to 159 um, and four in the column east of ``u_bank1`` at
+x = 199 um, y = 106 to 124 um. They are within the 60 um span of a group, so
+they formed one. The tree builder moves every clock gate to the middle of
+its output net's bounding box, here (176.5, 132.6) um on ``u_bank1``, and
+the legalizer then pushes it to the nearest free rows east of the bank.
+
+A first attempt placed a copy on the register nearest its group's centre
+whenever the centre fell on a macro. It changed nothing, since the tree
+builder moves the gates afterwards. The fix now in the flow splits a group
+again whenever the middle of its bounding box lies on a bank or a macro
+(``split_by_span`` in ``flow/rob_top/clock.tcl``), so that the tree builder
+moves each copy to free rows among its registers. We ran the reduced
+outline's clock-tree stage with it on the eighth pass's placed database, at
+4 threads in a separate build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock-tree stage, reduced outline
+     - eighth pass
+     - probe, groups split off the macros
+   * - gate copies
+     - 122
+     - 191
+   * - gates more than 10 um from their tree's first buffer
+     - 2 (23.8 and 43.5 um)
+     - 0
+   * - top's register mean at SS
+     - 455.1 ps
+     - 434.1 ps
+   * - banks against the top's mean at SS
+     - -5.1 to +8.3 ps
+     - -5.8 to +29.8 ps
+   * - port registers outside 58.8 ps
+     - 4 of 1,442 (+77.6 ps)
+     - 4 of 1,442 (+69.3 ps)
+   * - setup at SS, hold at SS / FF
+     - +10.8, +17.3 / +9.9 ps
+     - +11.3, +24.0 / +9.3 ps
+
+The shallower gated branches take the top's mean 21 ps earlier, and the
+banks' drivers, which cannot come earlier than a ``BUFx12`` at the pin,
+stay up to 30 ps late at this stage. Global routing tunes them again on the
+routes, twice (``flow/rob_top/groute_steps.tcl``). The split is in the flow
+but not yet in a release build, and the probe stopped after the clock tree,
+so whether it mends the two hold misses is not known.

@@ -272,14 +272,19 @@ proc report_clock_groups {label} {
     $balance_corner [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# Groups of pins no wider than span um either way, by halving the longer side
+# Groups of pins no wider than span um either way, by halving the longer side. The tree
+# builder moves each gate to the middle of its registers' bounding box, so a group whose
+# middle lies on a bank or a macro is halved as well. Otherwise the gate is pushed off the
+# macro to the nearest free rows, on the reduced outline 44 um from its tree.
 proc split_by_span {pins span} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
   set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
   set dx [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
   set dy [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {[llength $pins] < 2 || max($dx, $dy) <= $span} {
+  set middle_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+  set middle_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+  if {[llength $pins] < 2 || (max($dx, $dy) <= $span && [macro_at $middle_x $middle_y] eq "")} {
     return [list $pins]
   }
   set keyed [lmap pin $pins x $xs y $ys {list [expr {$dx >= $dy ? $x : $y}] $pin}]
@@ -287,6 +292,19 @@ proc split_by_span {pins span} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
                  [split_by_span [lrange $sorted $half end] $span]]
+}
+
+proc macro_at {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$inst isPlaced]} {
+      set box [$inst getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return [$inst getName]
+      }
+    }
+  }
+  return ""
 }
 
 proc place_at_centre {inst pins} {
