@@ -294,14 +294,21 @@ proc split_by_span {pins span} {
                  [split_by_span [lrange $sorted $half end] $span]]
 }
 
+# The banks and macros are fixed, so their boxes are read once
 proc macro_at {x y} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] && [$inst isPlaced]} {
-      set box [$inst getBBox]
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        return [$inst getName]
+  if {![info exists ::clock_macro_boxes]} {
+    set ::clock_macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock] && [$inst isPlaced]} {
+        set box [$inst getBBox]
+        lappend ::clock_macro_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
+    }
+  }
+  foreach entry $::clock_macro_boxes {
+    lassign $entry name x_min y_min x_max y_max
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+      return $name
     }
   }
   return ""
