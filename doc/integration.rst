@@ -47,8 +47,11 @@ the same place in both.
 Inside the block we route on M1 to M7, and the banks on M1 to M5. The
 abstract obstructs M1 to M7 over the whole L, so the chip can route over the
 block on M8 and M9 only. Nothing of the block, no cell, wire, via or strap,
-lies in the notch on any layer, and the notch is the rename block's. The supply
-pins, VDD and VSS, are the top's M7 straps.
+lies in the notch on any layer, and the notch is the rename block's. Beside
+the notch the block also keeps a strip of 0.144 um free of the layers that
+run along each edge (M1, M3, M5 and M7 on its west edge, M2, M4 and M6 on its
+south edge), so only the pins and the wires that cross an edge come up to it.
+The supply pins, VDD and VSS, are the top's M7 straps.
 
 Pins
 ----
