@@ -554,6 +554,14 @@ notch is kept free of cells, wires and grid in four ways:
 * pdngen trims its straps at the obstructions, so no strap or via of the grid
   crosses the notch.
 
+Beside the notch, a strip of 0.144 um is obstructed on the layers that run
+along each edge (M1, M3, M5 and M7 on the west edge, M2, M4 and M6 on the
+south edge). The router otherwise put vias on the last track beside the
+notch, and their enclosures on the crossing layer came within 72 nm of the
+obstruction, which wide metal does not allow (``runs/top_route.rst``). The
+pins cross the edge on the other layers and keep 0.156 um of their 0.3 um
+outside the strip.
+
 The margin at the notch is needed. A first try with the core's corner exactly
 on the notch lost the rails of the row below the notch (its VSS rail straddles
 the row's edge and was trimmed away), and the grid check then found that row's

@@ -306,6 +306,30 @@ if {$level eq "rob_top"} {
           lappend problems "no routing obstruction on [$layer getName] over the notch"
         }
       }
+
+      # Strips beside the notch on the layers that run along each edge
+      set strip_width $floorplan_notch_parallel_strip
+      foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < [routing_level [lindex [dict get $target layers] 0]] \
+            || [$layer getRoutingLevel] > [routing_level [lindex [dict get $target layers] 1]]} {
+          continue
+        }
+        if {[$layer getDirection] eq "VERTICAL"} {
+          set wanted [list [expr {$notch_x - $strip_width}] $notch_y $notch_x $die_height]
+        } else {
+          set wanted [list $notch_x [expr {$notch_y - $strip_width}] $die_width $notch_y]
+        }
+        set found 0
+        foreach obstruction [$block getObstructions] {
+          set box [$obstruction getBBox]
+          if {[$box getTechLayer] eq $layer && [covers [box_um $box] $wanted]} {
+            set found 1
+          }
+        }
+        if {!$found} {
+          lappend problems [format "no strip of %.3f um beside the notch on %s" $strip_width [$layer getName]]
+        }
+      }
       foreach net [$block getNets] {
         foreach swire [$net getSWires] {
           foreach box [$swire getWires] {
@@ -332,7 +356,8 @@ if {$level eq "rob_top"} {
         }
       }
     }
-    set detail [format "%.3f %.3f to %.3f %.3f um clear, blocked on every layer" {*}$notch]
+    set detail [format "%.3f %.3f to %.3f %.3f um clear, blocked on every layer, strips of %.3f um beside it" \
+      {*}$notch $floorplan_notch_parallel_strip]
   }
 }
 

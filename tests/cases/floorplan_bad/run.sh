@@ -1,6 +1,6 @@
 #!/bin/bash
-# The floorplan check against a placed top: the project's settings pass the channel and pin
-# checks, the bad settings here fail them, the full outline read as the reduced one fails the
+# The floorplan check against a placed top: the project's settings pass the channel, pin and
+# notch checks, the bad settings here fail them, the full outline read as the reduced one fails the
 # strip check, and a missing database fails the inputs.
 # Usage: tests/cases/floorplan_bad/run.sh [database], from the project's root.
 db=${1:-${BUILD_DIR:-build}/rob_top/5_dplace.odb}
@@ -20,6 +20,7 @@ good=$(check "$db" flow/rob_top/settings.tcl)
 echo "$good"
 expect "$good" '^PASS channels'
 expect "$good" '^PASS pins'
+expect "$good" '^PASS notch: .*strips of 0.144 um beside it'
 
 echo "-- bad settings"
 bad=$(check "$db" $case_dir/settings.tcl)
@@ -27,6 +28,7 @@ status=$?
 echo "$bad"
 expect "$bad" '^FAIL channels: settings ask for 14.0 um'
 expect "$bad" '^FAIL pins: iq_'
+expect "$bad" '^FAIL notch: no strip of 0.300 um beside the notch on M1'
 [ $status -ne 0 ] && passed=$((passed + 1)) || { echo "expected a non-zero exit"; failed=$((failed + 1)); }
 
 echo "-- a retire pin moved into the strip"
