@@ -10,9 +10,11 @@ east tenth of the width to the issue queue. The reduced outline waits on the
 issue queue owner's approval of the floorplan, so both are delivered, and
 integration can take either without a change to the core's netlist.
 
-Neither outline is signed off yet. The bank is, and the figures below are
-those of the release 1.0 build, ``make signoff`` at commit ``78bebd0`` in a
-clean clone (``runs/signoff.rst``, eighth pass), for both outlines.
+Neither outline is signed off yet. The bank is. The base outline's figures
+below are those of the release 1.0 build, ``make signoff`` at commit
+``78bebd0`` in a clean clone (``runs/signoff.rst``, eighth pass). The reduced
+outline's come from the ninth pass, ``make signoff`` at commit ``3a03a49``,
+where they are marked so, and from the eighth pass elsewhere.
 ``signoff/pending`` lists what each level still misses. On this build the
 final netlists of both outlines are equivalent to their synthesized netlists
 and to the RTL, and both pass LVS.
@@ -127,10 +129,10 @@ against the core's other blocks with these figures.
      - 488.2 ps
      - 377.2 ps
      - 313.7 ps
-   * - insertion delay, top's registers, reduced outline
-     - 468.2 ps
+   * - insertion delay, top's registers, reduced outline (ninth pass)
+     - 464.3 ps
      - 362.8 ps
-     - 304.1 ps
+     - 306.2 ps
    * - the bank's own insertion behind its pin
      - 253.8 ps
      - 189.0 ps
@@ -140,11 +142,12 @@ The spread of the top's registers is 194.1 ps at SS on the base. The
 banks' registers are clocked 47 ps after the top's at SS on the base, where
 the flow had balanced them to within 15 ps on the first global routes. The
 global route's repair moved the top's mean after that balance, and the flow
-now tunes the banks again after the repair, which brought them within 8 ps
-in a probe (``runs/top_clock.rst``). That change is not in this build. The limit on
-clock slew inside the block is 60 ps at TT, which the release build misses
-on 22 register clock pins (198.8 ps) on the base and on 32 (129.5 ps) on
-the reduced outline.
+now tunes the banks again after the repair (``runs/top_clock.rst``). The
+ninth pass is the first build with that step; on its reduced outline it
+brought the banks from +17.5 to +26.9 ps late to -6.8 to +18.3 ps. The limit
+on clock slew inside the block is 60 ps at TT, which the release build
+misses on 22 register clock pins (198.8 ps) on the base, and the ninth pass
+on 27 (93.4 ps) on the reduced outline.
 
 Port budgets
 ------------
@@ -221,16 +224,19 @@ ps and the configuration and reset inputs by 21.0 ps, and the completion
 inputs miss hold at FF by 1.1 ps on two ports, whose pin registers are
 clocked later than the register the budgets count from. These misses are
 the block's, among its open misses in ``signoff/pending``. The reduced
-outline keeps the same budgets. Its worst figures are -7.0 ps of setup at SS
-on the configuration and reset inputs, +1.9 ps on the rename inputs, and at
-least +8.0 ps of hold at FF on every interface.
+outline keeps the same budgets. On its ninth pass every interface meets
+setup at SS (the rename inputs with the least, +1.4 ps), and the completion
+inputs miss hold by 13.4 ps at SS and 30.7 ps at FF, the configuration and
+reset inputs by 9.4 ps at FF. These are among the reduced outline's hold
+misses, which stand because its ECO's repair was thrown away
+(``runs/strip_route.rst``).
 
 Power and IR drop
 -----------------
 
 Sign-off's power analysis runs the testbench's sustained four-thread workload
-(5,358 ns) and gives the top 147.9 mW at TT on the base and 147.4 mW on the
-reduced outline. Each bank counts with the 18.41 mW of its own run and each
+(5,358 ns) and gives the top 147.9 mW at TT on the base (eighth pass) and
+147.3 mW on the reduced outline (ninth pass). Each bank counts with the 18.41 mW of its own run and each
 list macro with 2 mW, since the macros' views carry no power. The block draws it from
 VDD and VSS on its M7 straps. The static IR-drop limit of 3% a rail is shared
 as 2% in the top's grid and 1% in the bank's.
@@ -243,9 +249,13 @@ as 2% in the top's grid and 1% in the bank's.
      - VDD
      - VSS
      - share of the 3%
-   * - top (eighth pass, both outlines)
+   * - top, base (eighth pass)
      - 1.82%
      - 1.78%
+     - 2%
+   * - top, reduced outline (ninth pass)
+     - 1.82%
+     - 1.79%
      - 2%
    * - bank (eighth pass)
      - 0.89%
@@ -376,10 +386,10 @@ flat, on the base outline's release build (``runs/signoff.rst``, eighth pass):
      - -13.1 ps (``ret_valid``)
      - +30.7 ps (``iq_tag_thread[0]``)
 
-On the reduced outline's build of the same pass the comparison gives -28.6
-and +60.2 ps at SS, -18.5 and +40.7 ps at TT and -13.1 and +30.2 ps at FF for
+On the reduced outline's build of the ninth pass the comparison gives -28.5
+and +59.4 ps at SS, -18.7 and +41.1 ps at TT and -13.5 and +31.4 ps at FF for
 the late and early clock-to-output arcs, and no difference on the input
-checks. Chip integration should therefore add about 29 ps to the block's
+checks (-28.6 and +60.2 ps at SS on the eighth pass). Chip integration should therefore add about 29 ps to the block's
 clock-to-output at SS for setup and take about 61 ps off it for hold, or
 time the block flat from the delivered netlist and SPEF.
 

@@ -77,3 +77,21 @@ its top's ``shift`` SDC). The views of the sixth pass (base) and
 of the reduced outline's first pass, written before, are replaced by these;
 the reduced outline's earlier views carried a netlist that was not
 equivalent to its synthesized netlist (``runs/signoff.rst``, seventh pass).
+
+Ninth pass, reduced outline
+---------------------------
+
+``make THREADS=4 BUILD_DIR=build/rob_top_strip/levels handoff-outline`` wrote
+the reduced outline's views again from the ninth pass's databases
+(``runs/strip_route.rst``, fourth pass), at commit ``3a03a49``, from 05:32
+to 05:48 while the base outline was still routing. Every view's check
+passed: the LEF with 1,455 pins and the notch kept free, the Liberty model
+at each corner against flat timing (5,788 arcs each), and the four SDC files
+read back with every port figure matching the flow's. The bank's netlist,
+LEF and Liberty views are those of the eighth pass, byte for byte (md5
+``8223ca0e``, ``99cfb63b``, ``70c95f5c``, ``b5a1f04c`` and ``cdfafa27``). Its
+GDS was streamed again by the bank's final stage (md5 ``6ae88c73``, against
+``2416bab5``), and the 1,088 bytes that differ all lie in the date fields of
+the library and structure headers. Both outlines deliver the same file. Sizes in bytes: ``rob_top.gds`` 113,007,810, ``rob_top.lef``
+242,417, ``rob_top.v`` 4,250,764, ``rob_top_SS.lib`` 1,203,925,
+``rob_top_SS.spef`` 77,498,121, ``rob_top_pins.txt`` 140,991.

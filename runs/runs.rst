@@ -364,3 +364,21 @@ markers.
      - 
      - 
      - 191 gate copies (122), none over 10 um from its tree
+   * - :doc:`signoff` ninth pass, ``make signoff`` at ``3a03a49``, clean clone
+     - rob_bank
+     - final and GDS, SIGNOFF PASS
+     - +17.4 (sign-off +17.4)
+     - 0
+     - +10.0 ps (sign-off +10.0)
+     - 0
+     - 0
+     - 3,772 um2 cells, ``9_eco.odb`` unchanged
+   * - :doc:`strip_route` fourth pass, ``make signoff`` at ``3a03a49``, clean clone
+     - rob_top_strip
+     - final and GDS, sign-off open (routing clean)
+     - -2.4 (extracted)
+     - -2
+     - -35.2 ps (-24.7 at SS)
+     - 
+     - 0
+     - 4,664 um2 cells, die 53,695 um2, ECO repair thrown away

@@ -1,6 +1,102 @@
 Reduced outline
 ===============
 
+Fourth pass: the strips beside the notch and the banks tuned after the repair
+-----------------------------------------------------------------------------
+
+The fourth pass is the reduced outline's part of the ninth pass of ``make
+signoff`` (``runs/signoff.rst``), at commit ``3a03a49``, the first release
+build with the strips beside the notch (``runs/top_route.rst``) and with the
+banks' clock drivers tuned again after the global route's repair
+(``runs/top_clock.rst``).
+
+.. code-block:: text
+
+   cts              SS setup    11.3       0.0 hold    17.3       0.0 latency 455.6  FF ... hold     9.9
+   groute_raw       SS setup  -303.8  -30575.2 hold    -7.0     -32.9 latency 489.2  FF ... hold   -40.6
+   groute_repaired  SS setup    10.0       0.0 hold   -19.4    -123.6 latency 460.2  FF ... hold   -30.5
+   groute           SS setup    10.0       0.0 hold   -19.4    -124.3 latency 461.4  FF ... hold   -30.6
+   droute           SS setup     6.3       0.0 hold   -19.9    -124.7 latency 461.4  FF ... hold   -30.5
+   eco_routed       SS setup    -2.4      -2.4 hold   -24.7    -115.4 latency 464.3  FF ... hold   -35.2
+   eco_repaired     SS setup  -432.4   -1433.5 hold    19.7       0.0 latency 464.6  FF ... hold     7.7
+   ECO: the timing repair left setup -432.4 ps and hold 7.7 ps, against -2.4 and -35.2 ps before; the routed database stands
+   Router DRC markers: 0
+
+The retune did what the probe had shown: after the repair the banks were
++17.5 to +26.9 ps late against the top's mean at SS, and the retune brought
+them to -6.8 to +18.3 ps::
+
+   Clock repaired: top mean 460.1 ps at SS; banks u_bank0 +17.5, u_bank1 +17.9, u_bank2 +25.0, u_bank3 +26.9; ...
+   Clock retuned: top mean 461.3 ps at SS; banks u_bank0 -6.8, u_bank1 +8.8, u_bank2 +0.2, u_bank3 +18.3; ...
+
+Global routing met setup after its repair for the first time on this
+outline (+10.0 ps, against -70.5 ps on the third pass), and detailed routing
+left no marker, so the routing row is closed. The ECO's hold repair then
+fixed every hold miss in its own session (+19.7 ps at SS, +7.7 ps at FF with
+410 hold buffers), but setup fell to -432.4 ps, and the ECO's rule kept the
+routed database. A session on the repair's database with its extracted
+parasitics shows why. The worst path enters at ``disp_payload[59]``, whose
+new hold buffer ``hold15178`` stands 10 um from the pin, yet the port's net
+carries 91.6 fF and 654 ps::
+
+   1   91.6111  187.2937  654.3525 1575.7482 ^ disp_payload[59] (in)
+   1    2.6385   82.9360  283.4442 1859.1924 ^ hold15178/Y (BUFx2_ASAP7_75t_R)
+                                              -438.3417   slack (VIOLATED)
+
+The net's wire in that database has 966 path points, spread from x = 103
+to 137 um and y = 72 to 184 um, down the channel between the bank columns.
+So the repair's incremental routing gave a 10 um net a wire that belongs
+nowhere near it. We have not found yet whether the router made that route
+or the net kept wire of another net. It is the ECO's weakness on this pass,
+and the reason the hold misses stand.
+
+.. code-block:: text
+
+   OPEN  slack        29 of 36 items passed
+           fail setup/func/SS: -0.002362 ns, flush_pin_thread[0]$_DFFE_PP_/QN to u_retire.g_thread[3].asleep$_SDFFE_PP0P_/D; 1 of 10086 endpoints
+           fail hold/func/SS: -0.024673 ns, iq_tag_index[23]$_DFF_P_/QN to iq_tag_index[32]$_DFF_P_/SI; 11 of 10086 endpoints
+           fail hold/func/FF: -0.035181 ns, iq_tag_index[23]$_DFF_P_/QN to iq_tag_index[32]$_DFF_P_/SI; 101 of 10086 endpoints
+   OPEN  clocks       5 of 10 items passed
+           fail port_skew/func/SS/clk: 0.090315 ns (at most 0.0588), bank_free_valid[6]$_SDFF_PP0_/CLK at 0.5546, mean 0.4643; 7 of 1447 port registers over
+           fail slew/func/TT: 93.442 ps (at most 60), u_retire.out_rows[19]$_DFF_P_/CLK; 27 of 4001 pins over
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 8 pins over; worst clkbuf_bank_3/A 0.4437 ns (at most 0.32), clkbuf_bank_1/A 0.4052 ns (at most 0.32)
+   FAIL  routing      6 of 7 items passed
+           fail pending/*: nothing fails under the pending row rob_top_strip:routing: remove the row
+   SIGNOFF FAIL rob_top_strip (not signed off): 25 passed; failed: routing; open: frozen, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third pass
+     - fourth pass (this run)
+   * - setup at SS
+     - -76.6 ps, 68 endpoints
+     - -2.4 ps, 1 endpoint
+   * - hold at SS / TT / FF
+     - -35.4 / -29.7 / -27.0 ps
+     - -24.7 / -32.0 / -35.2 ps
+   * - router markers
+     - 2 (notch's west edge)
+     - 0
+   * - port registers over 58.8 ps at SS
+     - 17 of 1,447 (77.0 ps)
+     - 7 of 1,447 (90.3 ps)
+   * - clock slew at TT
+     - 129.5 ps on 32 pins
+     - 93.4 ps on 27 pins
+   * - slew pins over 320 ps at SS
+     - 8 (575 ps)
+     - 8 (444 ps, the banks' clock drivers)
+
+The hold misses are now scan inputs of the issue-queue tag registers
+(``iq_tag_index[32]`` behind ``iq_tag_index[23]``), not the ``wait_rows``
+registers of the third pass. The pin-order item, a ``tool:`` row, was tried
+again and gave the same 362 changes.
+
+.. image:: rob_top_strip_route.png
+
 Third pass: make signoff from a clean clone
 -------------------------------------------
 
@@ -46,8 +142,6 @@ pass, read through both outlines' folders, agree:
    b5a1f04cebbd3485b856f70a2515d7df  rob_bank/abstract/rob_bank_TT.lib
    cdfafa2770bcf89508dd5fc7eabb0378  rob_bank/abstract/rob_bank_FF.lib
    3a23a5f9280737b0f8d33038d7bc0163  rob_bank/9_eco.odb (as on the fifth to seventh passes)
-
-.. image:: rob_top_strip_route.png
 
 Second pass: make signoff
 -------------------------
