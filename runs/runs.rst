@@ -377,7 +377,7 @@ markers.
      - rob_top_strip
      - final and GDS, sign-off open (routing clean)
      - -2.4 (extracted)
-     - -2
+     - -2.4
      - -35.2 ps (-24.7 at SS)
      - 
      - 0
