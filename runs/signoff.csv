@@ -35,15 +35,15 @@ rob_top_strip,bench_alloc_per_cycle,8
 rob_top_strip,bench_retire_per_cycle,8
 rob_top_strip,bench_running_thread_retire_per_cycle,8
 rob_top_strip,bench_single_thread_retire_per_cycle,8
-rob_top_strip,cell_area_um2,4683.69
+rob_top_strip,cell_area_um2,4664.17
 rob_top_strip,core_area_um2,52604.2
 rob_top_strip,die_area_um2,53695.2
 rob_top_strip,excepted_endpoints,0
 rob_top_strip,exceptions,2
-rob_top_strip,hold_slack_ns,-0.035403
+rob_top_strip,hold_slack_ns,-0.035181
 rob_top_strip,period_ns,1.176
-rob_top_strip,power_mw,147.371
-rob_top_strip,setup_slack_ns,-0.076648
+rob_top_strip,power_mw,147.341
+rob_top_strip,setup_slack_ns,-0.002362
 rob_top_strip,synth_cells,24342
-rob_top_strip,timed_endpoints,21576
-rob_top_strip,wire_length_um,574136
+rob_top_strip,timed_endpoints,21582
+rob_top_strip,wire_length_um,568340
