@@ -417,11 +417,27 @@ proc build_fanout_trees {threshold fanout buffer_master} {
 # Hold repair that stops at its buffer limit (RSZ-0060) leaves the misses it could not mend,
 # which the stage reports show; the run goes on so that later stages can be judged
 proc repair_hold {margin buffer_pct} {
+  hold_cells_free
   if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_pct} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
     }
     puts "Hold repair stopped at its buffer limit: $message"
+  }
+  hold_cells_barred
+}
+
+# Delay cells that a level's settings free for hold repair alone (repair_hold_cells)
+proc hold_cells_free {} {
+  if {[info exists ::repair_hold_cells]} {
+    unset_dont_use [get_lib_cells $::repair_hold_cells]
+    puts "Hold repair: [llength [get_lib_cells $::repair_hold_cells]] delay cells freed"
+  }
+}
+
+proc hold_cells_barred {} {
+  if {[info exists ::repair_hold_cells]} {
+    set_dont_use [get_lib_cells $::repair_hold_cells]
   }
 }
 

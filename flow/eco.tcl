@@ -333,6 +333,7 @@ if {[info exists ::env(ECO_TIMING)]} {
   # repair had estimated. At the top the hold repair keeps 60 ps of setup slack wherever it
   # buffers.
   set eco_hold_setup_margin [dict get $options hold_setup_margin]
+  hold_cells_free
   if {[catch {repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $eco_hold_setup_margin \
         -max_buffer_percent $repair_hold_buffer_pct} message]} {
     if {![string match *RSZ-0060* $message]} {
@@ -340,6 +341,7 @@ if {[info exists ::env(ECO_TIMING)]} {
     }
     puts "Hold repair stopped at its buffer limit: $message"
   }
+  hold_cells_barred
 
   # A threshold swap keeps the cell's size and pins, so at the top it keeps its place and its
   # wires. On the sixth pass the repair's 28 swaps sent their nets to the router again with

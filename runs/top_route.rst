@@ -933,3 +933,104 @@ pass's (setup -156.9 ps at SS, hold -29.2 ps at SS and -45.7 ps at FF
 before the ECO). The strips went into the floorplan
 (``flow/rob_top/floorplan.tcl``), and the ninth pass builds both outlines
 with them (``runs/signoff.rst``).
+
+Hold buffers by the dispatch pins: a probe
+------------------------------------------
+
+The ninth pass's detailed routing of the base outline (``runs/signoff.rst``)
+left 3,318 markers, all but 23 of them in x = 200 to 210 um, y = 180 to
+210 um, beside the dispatch pins on the notch's west edge::
+
+   Router DRC markers: 3318
+   Lef58EolKeepOut M4 630, M3 331, M5 249, M2 210; Short M3 286, M2 226, M4 212, M5 108
+
+Its global route already overflowed there (331 in all against 252 on the
+eighth pass, M2 30 and M4 32 against 5 and 9), in horizontal congestion
+regions that list the ``disp_payload`` nets. The placement there was the
+eighth pass's within a few cells. What grew was the clock-tree stage's hold
+repair: each dispatch input needs about 35 ps at FF between its pin buffer
+and its pin register, because its budget counts from the port registers'
+mean clock arrival, and the repair built that from BUFx2 cells of about 11
+ps each. The reduced outline routed clean with the same strips and the same
+pins, so the strips are not the cause.
+
+The fix frees the delay cells HB1xp67 to HB4xp67 for hold repair at the
+top, in the clock-tree stage and in the ECO, and bars them again after it
+(``repair_hold_cells`` in ``flow/rob_top/settings.tcl``). The platform bars
+every ``*xp*`` cell, and the bank's flow is unchanged. HB4xp67 gives 29 ps
+at FF in 0.378 um, against 11 ps in 0.27 um for BUFx2. The probe ran the
+clock-tree and global-routing stages of the top at 7 threads on the ninth
+pass's placed database, in a separate build folder at 4721e66 with the fix,
+so it also has the gate-copy split of 19eb5e5, which the ninth pass lacked.
+Cells by the pins are counted in x = 195 to 207.7 um, y = 175 to 209 um,
+taps left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock-tree stage
+     - hold endpoints
+     - hold buffers added
+     - hold buffers by the pins
+     - cells by the pins
+     - top mean at SS
+   * - eighth pass (78bebd0)
+     - 1,128
+     - 2,761 BUFx2
+     - 1,154
+     - 2,238
+     - 438.5 ps
+   * - ninth pass (3a03a49)
+     - 1,398
+     - 3,643 BUFx2
+     - 1,673
+     - 2,759
+     - 461.8 ps
+   * - probe (4721e66 and the fix)
+     - 1,247
+     - 1,269 HB4xp67
+     - 426
+     - 1,497
+     - 453.7 ps
+
+The repair chose HB4xp67 for every buffer, one for each endpoint. After the
+repair the probe read hold +19.1 ps at SS and +9.6 ps at FF, setup +10.4 ps,
+against +16.6, +9.9 and +10.0 ps on the ninth pass.
+
+At global route the probe's overflow fell to 221 (M2 3, M4 6), and the
+congestion regions by the dispatch pins (x = 195 to 210 um, y = 175 to
+210 um) summed 0 overflow against 1,518 on the ninth pass. After the repair
+and the banks' retune the probe read -25.7 ps setup at SS (-56.4 ps on the
+ninth pass), hold -124.2 ps at SS and -98.6 ps at FF before the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - overflow (M2 / M4)
+     - overflow by the dispatch pins
+     - setup at SS after repair
+   * - eighth pass
+     - 252 (5 / 9)
+     - 0
+     - -156.9 ps
+   * - ninth pass
+     - 331 (30 / 32)
+     - 1,518
+     - -56.4 ps
+   * - probe
+     - 221 (3 / 6)
+     - 0
+     - -25.7 ps
+
+Not run: detailed routing, the ECO and sign-off on the probe, so whether the
+router reaches HB4xp67's pins as cleanly as BUFx2's is not yet seen. The
+bank, whose flow reads the changed scripts, was built again from its
+floorplan in the same folder: its ECO database is byte-identical to the
+ninth pass's (md5 3a23a5f9).
+
+The reduced outline's ECO on the ninth pass lost its hold repair to a port
+net in the same crowd: its repair put a second hold buffer on
+``disp_payload[59]`` at (200.6, 173.1) um, 7 um from the pin, and the
+router, finding no room by the pins, took that net down the bank channel
+(782 wire opcodes against 23 before). The fix applies to that outline too.

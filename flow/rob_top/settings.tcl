@@ -96,6 +96,10 @@ set repair_design_options {-slew_margin 15 -cap_margin 15 -max_wire_length 120}
 set repair_setup_margin 10
 set repair_hold_margin 10
 set repair_hold_buffer_pct 30
+# Each dispatch input needs about 35 ps at FF between its pin buffer and its pin register,
+# which took three or four BUFx2 each and put 1,700 hold buffers in the 12 um by the dispatch
+# pins on the ninth pass. One HB4xp67 gives 29 ps at FF.
+set repair_hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Routing. M1 carries only the cells' pins. Placement and global routing keep back the same
 # share of each layer for the detailed router, M2 the most.
