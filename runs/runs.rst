@@ -382,3 +382,12 @@ markers.
      - 
      - 0
      - 4,664 um2 cells, die 53,695 um2, ECO repair thrown away
+   * - :doc:`top_route` hold delay cells, probe at ``4721e66`` with the fix, on the ninth pass's placement (7 threads)
+     - rob_top
+     - global route
+     - -25.7
+     - -52.5
+     - -98.6 ps at FF (before the ECO)
+     - 221
+     - 
+     - 4,705 um2 cells, 1,269 HB4xp67 hold cells (3,643 BUFx2 on the ninth pass)
