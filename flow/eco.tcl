@@ -259,8 +259,10 @@ if {[info exists ::env(ECO_TIMING)]} {
   # The bank is signed off and frozen with the ECO's first form, so the steps that came after
   # it apply at the top only; each is explained where it is used.
   set options [dict get {
-    rob_bank {placement_estimates 0 early_incremental 0 setup_repair 1 hold_setup_margin 0 keep_swapped_wires 0}
-    rob_top {placement_estimates 1 early_incremental 1 setup_repair 0 hold_setup_margin 60 keep_swapped_wires 1}
+    rob_bank {placement_estimates 0 early_incremental 0 setup_repair 1 hold_setup_margin 0 keep_swapped_wires 0
+      keep_port_nets 0}
+    rob_top {placement_estimates 1 early_incremental 1 setup_repair 0 hold_setup_margin 60 keep_swapped_wires 1
+      keep_port_nets 1}
   } $level]
 
   read_checkpoint 8_droute.odb
@@ -333,6 +335,20 @@ if {[info exists ::env(ECO_TIMING)]} {
   # repair had estimated. At the top the hold repair keeps 60 ps of setup slack wherever it
   # buffers.
   set eco_hold_setup_margin [dict get $options hold_setup_margin]
+  # At the top the port nets keep their routed wires, so the hold repair buffers behind the
+  # pin's first cell. Among the fixed wires the router finds no new access to a pin on the
+  # crowded notch edges: a hold buffer on a dispatch port net 5 to 7 um from its pin sent the
+  # net down a wire of 966 points on the ninth pass, and across the notch's corner (two
+  # shorts) on the tenth.
+  set port_nets {}
+  if {[dict get $options keep_port_nets]} {
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+      set net [[$block findBTerm [get_full_name $port]] getNet]
+      lappend port_nets [get_nets [$net getName]]
+    }
+    set_dont_touch $port_nets
+    puts "ECO: [llength $port_nets] port nets kept out of the hold repair"
+  }
   hold_cells_free
   if {[catch {repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $eco_hold_setup_margin \
         -max_buffer_percent $repair_hold_buffer_pct} message]} {
@@ -342,6 +358,9 @@ if {[info exists ::env(ECO_TIMING)]} {
     puts "Hold repair stopped at its buffer limit: $message"
   }
   hold_cells_barred
+  if {[llength $port_nets]} {
+    unset_dont_touch $port_nets
+  }
 
   # A threshold swap keeps the cell's size and pins, so at the top it keeps its place and its
   # wires. On the sixth pass the repair's 28 swaps sent their nets to the router again with
