@@ -277,8 +277,10 @@ own_checks := reset-x rob_bank-check rob_top-check rob_top_strip-check rob_bank-
 strip_checks := rob_top-final-scan-shift flat-timing rob_top-sizes
 
 .PHONY: signoff own-checks rob_bank-final-scan-shift rob_top-final-scan-shift
+# The bank's views are built before the two outlines: side by side, each outline's build would
+# write them while the other hashed them for its floorplan stamp.
 signoff:
-	$(MAKE) THREADS=8 rob_bank-final rob_top-synth
+	$(MAKE) THREADS=8 rob_bank-final rob_bank-abstract rob_top-synth
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/rob_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD_DIR)/signoff_rob_bank.log 2>&1 & \
 	bank_run=$$!; \
