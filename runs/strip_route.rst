@@ -1,6 +1,92 @@
 Reduced outline
 ===============
 
+Fifth pass: delay cells for the top's hold repair, and the port nets kept in the ECO
+------------------------------------------------------------------------------------
+
+The fifth pass is the reduced outline's part of the tenth pass of ``make
+signoff`` (``runs/signoff.rst``), at commit ``4beeca7``, the first release
+build in which the top's hold repair uses the delay cells HB1xp67 to
+HB4xp67 (``runs/top_route.rst``). Detailed routing left no marker, and the
+ECO's hold repair met hold at every corner, but one of its buffers cost the
+routing row.
+
+.. code-block:: text
+
+   cts              SS setup    10.2       0.0 hold    14.6       0.0 latency 450.7  FF ... hold     9.5
+   groute           SS setup    10.0       0.0 hold    -4.0      -6.1 latency 465.9  FF ... hold   -18.7
+   eco_routed       SS setup   -10.8     -71.6 hold   -15.4    -119.3 latency 475.4  FF ... hold   -32.7
+   eco_repaired     SS setup   -11.8     -89.1 hold    23.4       0.0 latency 475.9  FF ... hold     8.3
+   ECO: pass 1, 2 router markers
+
+Both markers are shorts between ``disp_lane_valid[1]`` and the notch's
+obstruction, on M2 at (209.4, 164.7) um and on M3 at (210.9, 163.9) um.
+Before the ECO that input met hold at FF by 1.1 ps, through the delay cell
+``hold10673`` and the pin buffer ``input8829``, which is inside the repair's
+10 ps margin, so the repair put a second delay cell, ``hold12978``, on the
+port net itself, 5.6 um west of the pin. The router then could not reach the
+pin among the fixed wires by the dispatch pins: the port net's new wire runs
+south along the notch's west edge, across the notch's corner, down to y =
+158 um, west to x = 194 um and back up to the cell. It is the same failure as
+the 966-point wire of ``disp_payload[59]`` on the fourth pass, and it also
+gave the 6 slew pins of this pass (539 ps at ``_24529_/A2``).
+
+.. code-block:: text
+
+   FAIL  routing      5 of 7 items passed
+           fail rules/Short/M2: 1 ...: disp_lane_valid[1] and obstruction: ... at 209.370 164.745 um
+           fail rules/Short/M3: 1 ...: disp_lane_valid[1] and obstruction: ... at 210.933 163.919 um
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.01183 ns, flush_pin_position[2]$_DFFE_PP_/QN to flush_apply_macro_freed[22]$_DFF_P_/D; 19 of 10143 endpoints miss
+   OPEN  clocks       7 of 10 items passed
+           fail port_skew/func/SS/clk: 0.085979 ns (at most 0.0588), bank_free_valid[6]$_SDFF_PP0_/CLK at 0.5619, mean 0.4759; 7 of 1447 port registers over
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 6 pins over; worst _24529_/A2 0.539 ns (at most 0.32)
+   SIGNOFF FAIL rob_top_strip (not signed off): 25 passed; failed: routing; open: frozen, slack, clocks, electrical
+
+Hold is met at SS, TT and FF (+22.5, +16.3 and +7.6 ps) for the first time
+on this outline, and clock slew is 53.0 ps at TT, under its 60 ps limit
+(93.4 ps on the fourth pass).
+
+The fix keeps the top's port nets out of the ECO's hold repair
+(``set_dont_touch`` on every port net but the clock's while the repair runs,
+``ec43aab``), so that it buffers behind the pin's first cell, where the
+router is not tied to a pin on a crowded edge. We ran the changed ECO on
+this pass's routed database (``8_droute.odb``, 7 threads), then the final
+stage, and ``signoff run --only routing,slack,clocks,electrical,lvs,drc,parasitics``
+on the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fifth pass
+     - the same routed database, port nets kept
+   * - router markers after the ECO
+     - 2 (shorts into the notch)
+     - 0; sign-off's routing, DRC and LVS pass
+   * - setup at SS
+     - -11.8 ps, 19 endpoints
+     - -11.3 ps, 19 endpoints
+   * - hold at SS / TT / FF
+     - +22.5 / +16.3 / +7.6 ps
+     - +21.1 / +16.3 / +3.2 ps
+   * - port-register skew at SS
+     - 86.0 ps, 7 over
+     - 85.8 ps, 7 over
+   * - slew pins over 320 ps at SS
+     - 6 (539 ps)
+     - 2 (365 ps at ``clkbuf_bank_3/A``, 324 ps at ``clkbuf_bank_1/A``)
+
+The bank's ECO, which reads the same script with the option off, was run
+again and wrote a byte-identical database (md5 of ``9_eco.odb``
+``3a23a5f9280737b0f8d33038d7bc0163``). The setup miss runs from the flush
+pin registers to the flush's freed-count registers; on the base outline the
+flush pin registers are clocked up to 110 ps after the port registers' mean
+after global routing, which the port-register skew row also shows. Not run
+on the probe: the bench, coverage, mutants and the own scripts, which the
+ECO does not change.
+
 Fourth pass: the strips beside the notch and the banks tuned after the repair
 -----------------------------------------------------------------------------
 

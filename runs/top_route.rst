@@ -1034,3 +1034,41 @@ net in the same crowd: its repair put a second hold buffer on
 ``disp_payload[59]`` at (200.6, 173.1) um, 7 um from the pin, and the
 router, finding no room by the pins, took that net down the bank channel
 (782 wire opcodes against 23 before). The fix applies to that outline too.
+
+The release build of the tenth pass (``make signoff`` at ``4beeca7``,
+``runs/signoff.rst``) confirmed the probe through detailed routing. Its
+clock-tree and global-routing figures were the probe's to the tenth of a
+picosecond, and detailed routing converged as on the eighth pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed routing, violations after iteration
+     - 1
+     - 2
+     - 3
+     - 4
+     - end
+   * - eighth pass
+     - 15,288
+     -
+     - 237
+     -
+     - 2
+   * - ninth pass
+     - 22,393
+     -
+     - 4,740
+     -
+     - 3,318
+   * - tenth pass
+     - 15,118
+     - 2,113
+     - 1,686
+     - 141
+     - 1
+
+The one marker left is an M7 spacing between a VDD strap and
+``ret_payload[243]`` at (231.09, 162.71) um, just south of the notch, where
+the retire pins leave on M5 and M7; none lies by the dispatch pins. The ECO
+kept it, since its router pass mended nothing.
