@@ -391,3 +391,66 @@ markers.
      - 221
      - 
      - 4,705 um2 cells, 1,269 HB4xp67 hold cells (3,643 BUFx2 on the ninth pass)
+   * - :doc:`signoff` tenth pass, ``make signoff`` at ``4beeca7``, clean clone on a new machine
+     - rob_bank
+     - final and GDS, SIGNOFF PASS
+     - +17.4 (sign-off +17.4)
+     - 0
+     - +10.0 ps (sign-off +10.0)
+     - 0
+     - 0
+     - 3,772 um2 cells, ``9_eco.odb`` unchanged
+   * - :doc:`signoff` tenth pass, ``make signoff`` at ``4beeca7``, clean clone
+     - rob_top
+     - final and GDS, sign-off open
+     - -41.4 (extracted)
+     - -59.9
+     - +7.7 ps (sign-off)
+     - 221
+     - 1
+     - 4,729 um2 cells, 32,171 placed
+   * - :doc:`strip_route` fifth pass, ``make signoff`` at ``4beeca7``, clean clone
+     - rob_top_strip
+     - final and GDS, sign-off failed (routing)
+     - -11.8 (extracted)
+     - -89.1
+     - +7.6 ps (sign-off)
+     - 0
+     - 2
+     - 4,616 um2 cells, die 53,695 um2
+   * - :doc:`strip_route` port nets kept in the ECO, on the fifth pass's routed database (7 threads)
+     - rob_top_strip
+     - ECO, final and sign-off's physical checks
+     - -11.3 (extracted)
+     - -81.5
+     - +3.2 ps (sign-off)
+     - 0
+     - 0
+     - taken into the ECO (``ec43aab``)
+   * - :doc:`signoff` eleventh pass, ``make signoff`` at ``ec43aab``, clean clone on the tenth pass's build folders
+     - rob_bank
+     - ECO again, SIGNOFF PASS
+     - +17.4 (sign-off +17.4)
+     - 0
+     - +10.0 ps (sign-off +10.0)
+     - 0
+     - 0
+     - 3,772 um2 cells, ``9_eco.odb`` unchanged
+   * - :doc:`signoff` eleventh pass, ``make signoff`` at ``ec43aab``
+     - rob_top
+     - ECO to GDS, sign-off open
+     - -41.7 (extracted)
+     - -60.1
+     - +2.3 ps (sign-off)
+     - 221
+     - 1
+     - 4,729 um2 cells, 32,170 placed
+   * - :doc:`strip_route` sixth pass, ``make signoff`` at ``ec43aab``
+     - rob_top_strip
+     - ECO to GDS, sign-off open (routing clean)
+     - -11.3 (extracted)
+     - -81.5
+     - +3.2 ps (sign-off)
+     - 0
+     - 0
+     - 4,616 um2 cells, die 53,695 um2

@@ -1,6 +1,21 @@
 Reduced outline
 ===============
 
+Sixth pass: the port nets kept in the ECO
+-----------------------------------------
+
+The sixth pass is the reduced outline's part of the eleventh pass of ``make
+signoff`` at commit ``ec43aab`` (``runs/signoff.rst``), whose ECO keeps the
+top's port nets out of the hold repair. It ran the ECO again on the fifth
+pass's routed database and gave the probe's figures to the last digit:
+setup -11.3 ps at SS on 19 endpoints, hold +21.1, +16.3 and +3.2 ps at SS,
+TT and FF, no router marker, port-register skew 85.8 ps (7 of 1,447 over),
+clock slew 53.0 ps at TT and 2 slew pins. ``SIGNOFF OPEN
+rob_top_strip``: 26 passed, and only the pending rows for frozen (the
+``tool:`` row, again 362 changes), slack, clocks and electrical are open.
+
+.. image:: rob_top_strip_route.png
+
 Fifth pass: delay cells for the top's hold repair, and the port nets kept in the ECO
 ------------------------------------------------------------------------------------
 
@@ -180,8 +195,6 @@ The hold misses are now scan inputs of the issue-queue tag registers
 (``iq_tag_index[32]`` behind ``iq_tag_index[23]``), not the ``wait_rows``
 registers of the third pass. The pin-order item, a ``tool:`` row, was tried
 again and gave the same 362 changes.
-
-.. image:: rob_top_strip_route.png
 
 Third pass: make signoff from a clean clone
 -------------------------------------------
