@@ -1,6 +1,43 @@
 Hand-off views, both outlines
 =============================
 
+Eleventh pass
+-------------
+
+``make handoff`` ran after the eleventh pass (``runs/signoff.rst``) in its
+clone at commit ``ec43aab``, from 19:19 to 19:53, and wrote the views of
+both outlines from that pass's databases. These views come from a build that
+is not a release, and release 1.0's views are those in the section below.
+Every check of the views passed: the SDC checks (17,364 port figures in
+``func`` at both outlines, 9,636 and 9,624 in ``shift``) and the Liberty
+models against flat timing, 5,788 port arcs at each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - model against flat timing, largest difference
+     - SS
+     - TT
+     - FF
+   * - base, clock to output, late / early
+     - -29.1 / +57.6 ps
+     - -18.9 / +40.1 ps
+     - -13.4 / +29.6 ps
+   * - reduced, clock to output, late / early
+     - -27.7 / +58.6 ps
+     - -18.2 / +40.6 ps
+     - -12.9 / +30.2 ps
+
+Setup and hold to the clock agree within 0.1 ps at both outlines. In bytes
+the views are close to release 1.0's, for example ``rob_top.gds`` 114,264,568
+(base) and 108,416,818 (reduced), ``rob_top.v`` 4,199,813 and 4,169,175, and
+the bank's GDS and netlist are the same files as before (47,521,640 and
+3,596,064).
+
+Release 1.0
+-----------
+
 ``make handoff`` wrote the views of both outlines of release 1.0 from the
 databases of ``runs/signoff.rst``, eighth pass (``make THREADS=4
 handoff-outline`` in the release clone for the base, and the same with

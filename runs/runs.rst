@@ -454,3 +454,12 @@ markers.
      - 0
      - 0
      - 4,616 um2 cells, die 53,695 um2
+   * - :doc:`handoff` views of both outlines, eleventh pass
+     - rob_top, rob_top_strip
+     - hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every view's check passes
