@@ -586,77 +586,6 @@ proc aim_port_registers {fraction reach} {
     $moved $aimed [expr {100 * $fraction}] $mean]
 }
 
-# The tree builder balances the gated branches against the free ones coarsely. On the tenth
-# pass the register groups spread from 347 to 525 ps at SS once the tree was balanced, and the
-# top's setup miss ran from a register at 512 ps into one at 399 ps behind a dispatch gate.
-# Gates whose registers come more than window ps off the top's mean are hung again toward it,
-# once the port registers are aimed (aim_port_registers), which moves the mean. They go to
-# inner nets of the tree only: in a probe on the tenth pass's placement, leaf drivers hung
-# below other leaf nets came 60 to 90 ps later than estimated.
-proc aim_register_groups {window reach} {
-  set ports [port_registers]
-  lassign [register_sides [clock_gate_insts]] gated free
-  set mean [mean_arrival [concat $gated $free]]
-  set candidates {}
-  foreach candidate [tap_candidates] {
-    set inner 1
-    foreach iterm [tree_loads [lindex $candidate 0]] {
-      if {![is_buffer [$iterm getInst]] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        set inner 0
-        break
-      }
-    }
-    if {$inner} {
-      lappend candidates $candidate
-    }
-  }
-  set moved 0
-  set aimed 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match clkbuf_bank_* [$inst getName]]} {
-      continue
-    }
-    if {![string match ICG* $master] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
-      continue
-    }
-    set input [$inst findITerm CLK]
-    set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
-
-    # Leaves of registers only; the tree builder's dummy loads (an unconnected output) are passed over
-    set registers {}
-    set at_ports 0
-    foreach iterm $sinks {
-      set sink [$iterm getInst]
-      set sink_master [$sink getMaster]
-      set output [$sink getFirstOutput]
-      if {![$sink_master isSequential] && $output ne "NULL" && [$output getNet] eq "NULL"} {
-        continue
-      }
-      if {![$sink_master isSequential] || [$sink_master isBlock] || [string match ICG* [$sink_master getName]]} {
-        set registers {}
-        break
-      }
-      lappend registers $iterm
-      if {[dict exists $ports [$sink getId]]} {
-        incr at_ports
-      }
-    }
-    if {![llength $registers] || $at_ports * 2 >= [llength $registers]} {
-      continue
-    }
-    set group_mean [mean_arrival $registers]
-    if {abs($group_mean - $mean) <= $window} {
-      continue
-    }
-    set own [expr {$group_mean - [clock_pin_arrival $input]}]
-    incr aimed
-    incr moved [retap $input $own $mean $candidates $reach]
-  }
-  puts [format "Clock groups: %d of %d gates more than %.0f ps off the mean of %.1f ps moved" \
-    $moved $aimed $window $mean]
-}
-
 # The list macros need 50 ps of hold on their write pins, from registers a gate or two away,
 # so their buffers move up toward the given fraction of the mean arrival
 proc lead_macro_buffers {fraction} {
@@ -676,7 +605,7 @@ proc lead_macro_buffers {fraction} {
 }
 
 proc balance_top_clock {detached} {
-  global clock_pin_lead clock_macro_lead clock_tap_reach clock_group_window
+  global clock_pin_lead clock_macro_lead clock_tap_reach
   buffer_clock_port
   set drivers [drive_bank_clocks $detached]
   detailed_placement
@@ -689,11 +618,8 @@ proc balance_top_clock {detached} {
   }
   report_clock_groups tree
 
-  # Port registers, the other register groups and the list macros first, since they move the
-  # top's mean, then the banks
+  # Port registers and list macros first, since they move the top's mean, then the banks
   aim_port_registers $clock_pin_lead $clock_tap_reach
-  update_clock_timing
-  aim_register_groups $clock_group_window $clock_tap_reach
   lead_macro_buffers $clock_macro_lead
   update_clock_timing
 
@@ -736,14 +662,12 @@ proc top_register_mean {} {
 # against 489 ps routed on the fourth pass, where placement had estimated 447 ps. The leaf
 # drivers and the port registers are aimed again on those routes, then the banks
 # (tune_bank_clocks), and groute.tcl routes the nets that changed.
-proc rebalance_top_clock {label} {
-  global clock_pin_lead clock_tap_reach clock_group_window
-  report_clock_balance $label
+proc rebalance_top_clock {} {
+  global clock_pin_lead clock_tap_reach
+  report_clock_balance routed
   set resized [size_leaf_drivers]
   puts "Clock balance: $resized leaf drivers sized up or split on the global routes"
   aim_port_registers $clock_pin_lead $clock_tap_reach
-  sta::worst_slack_cmd max
-  aim_register_groups $clock_group_window $clock_tap_reach
 }
 
 # Each bank's registers are brought to the top's mean: a chain of delay buffers after the

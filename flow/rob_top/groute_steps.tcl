@@ -2,7 +2,7 @@
 source flow/clock_gates.tcl
 source flow/rob_top/clock.tcl
 global_route -start_incremental
-rebalance_top_clock routed
+rebalance_top_clock
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_clock.rpt
 estimate_parasitics -global_routing

@@ -90,8 +90,6 @@ set cts_gate_span 60
 set clock_pin_lead 0.93
 set clock_macro_lead 0.85
 set clock_tap_reach 60.0
-# Gates and leaf drivers of other registers more than this many ps off the mean are aimed at it
-set clock_group_window 25.0
 
 # Repair after the tree and at global route, margins in ps. On the fourth pass 48 pins passed
 # the 320 ps slew limit at SS after routing, the worst at 862 ps behind a buffer that stood
