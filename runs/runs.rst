@@ -463,3 +463,30 @@ markers.
      - 
      - 
      - every view's check passes
+   * - :doc:`top_clock` probe, gates aimed at the mean, tenth pass's placement
+     - rob_top
+     - clock tree
+     - +8.5
+     - 0
+     - +3.1
+     - 
+     - 
+     - register groups 378.5 to 515.8 ps, 7 port registers outside the window
+   * - :doc:`signoff` twelfth pass, ``make signoff`` at ``b7756d5``
+     - rob_top
+     - global routing, stopped
+     - -129.1
+     - -6,133.4
+     - -79.2
+     - 
+     - 
+     - 4,715 um2 cells
+   * - :doc:`signoff` twelfth pass, ``make signoff`` at ``b7756d5``
+     - rob_top_strip
+     - ECO to GDS, sign-off open (routing clean)
+     - -38.7 (extracted)
+     - -249.8
+     - -0.85 ps (sign-off)
+     - 
+     - 0
+     - 4,538 um2 cells at global routing

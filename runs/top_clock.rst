@@ -321,3 +321,66 @@ stay up to 30 ps late at this stage. Global routing tunes them again on the
 routes, twice (``flow/rob_top/groute_steps.tcl``). The split is in the flow
 but not yet in a release build, and the probe stopped after the clock tree,
 so whether it mends the two hold misses is not known.
+
+Gates of internal registers aimed at the mean: a probe and the twelfth pass
+---------------------------------------------------------------------------
+
+The top's setup miss on the tenth and eleventh passes runs from ``tail[26]``,
+clocked at 512 ps at SS, into ``alloc_payload[182]``, clocked at 399 ps
+(``runs/signoff.rst``). The capturing register hangs from a copy of the
+dispatch group gate, ``u_dispatch.u_group_gate.u_icg``, whose 42 registers
+are all allocation registers into the banks, none of them port registers.
+After the tree stage two of its copies were clocked at 394.8 to 408.6 ps,
+and the gate itself came early once routed. The tree builder hangs such a
+branch shallow, and the gate balance can only move a gate up its own path,
+so nothing brought them later. On the tenth
+pass the tree stage's register groups spread from 347.1 to 525.2 ps.
+
+The flow now hangs every clock gate whose registers are mostly not port
+registers, and come more than 25 ps off the top's mean, from the inner tree
+net (one that drives only buffers and gates) that brings them nearest the
+mean, within 60 um (``aim_register_groups`` in
+``flow/rob_top/clock.tcl``). It runs after the port registers are aimed, at
+the tree, on the first global routes and again after the global route's
+repair. A first version also moved leaf drivers, and could hang them below
+other leaf nets; there the groups came out at up to 547.7 ps, 60 to 90 ps
+later than the move had estimated, so only gates move, and only to inner
+nets.
+
+We ran the top's clock-tree stage with it on the tenth pass's placed
+database, at 8 threads in a separate build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock-tree stage, base outline
+     - tenth pass
+     - probe, gates aimed
+   * - register groups at SS
+     - 347.1 to 525.2 ps
+     - 378.5 to 515.8 ps (the list macros lowest, led on purpose)
+   * - dispatch group gate's copies 21 and 31
+     - 394.8 to 408.6 ps
+     - 487.4 to 488.4 ps (copy 31), copy 21 within 30 ps of the mean
+   * - top's register mean at SS
+     - 453.1 ps
+     - 454.3 ps
+   * - port registers outside 58.8 ps
+     - 29 of 1,442
+     - 7 of 1,442
+   * - setup at SS, hold at SS / FF
+     - +10.4, +19.1 / +9.6 ps
+     - +8.5, +16.5 / +3.1 ps
+
+The twelfth pass (``runs/signoff.rst``) built both outlines with it, and
+both came out worse. On the reduced outline the first global routes gave
+the tree a mean of 534.6 ps at SS against 470.2 ps on the tenth pass, and
+sign-off read setup -38.7 ps (-11.3 ps on the eleventh pass) and port skew
+102.8 ps (85.8 ps). On the base the gates came later as aimed, but so did
+the registers behind them that the port registers feed through short
+paths, and global routing read setup -129.1 ps and hold -79.2 ps at FF with
+4,506 ps in all (-25.7 ps, and -98.6 ps with 3,509 ps, on the tenth pass).
+The run was stopped there. The step was taken out again (``424d563``).
+Aiming a gate moves every path into and out of its registers, so a fix for
+the one setup path needs the paths' slack as well as the arrivals, which
+the step did not weigh.
