@@ -490,3 +490,12 @@ markers.
      - 
      - 0
      - 4,538 um2 cells at global routing
+   * - :doc:`strip_route` eighth pass, thirteenth pass at ``424d563``
+     - rob_top_strip
+     - ECO to GDS, sign-off open (routing clean)
+     - -18.5 (extracted)
+     - -123.6
+     - +1.7 ps (sign-off)
+     - 
+     - 0
+     - 4,616 um2 cells, 148,129 placed with the banks

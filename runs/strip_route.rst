@@ -1,6 +1,53 @@
 Reduced outline
 ===============
 
+Eighth pass: the straps held back by the notch
+----------------------------------------------
+
+The eighth pass is the reduced outline's part of the thirteenth pass
+(``runs/signoff.rst``), at commit ``424d563``, whose only change against the
+eleventh pass is the grid's straps held back from the notch's pin edges. The
+placement and the clock tree came out the same as on the fifth pass to the
+last digit, but the global routes differ with the straps, and the
+repair after them ended at -18.1 ps where it had reached its +10 ps margin:
+
+.. code-block:: text
+
+   cts              SS setup    10.2       0.0 hold    14.6       0.0 latency 450.7  FF ... hold     9.5
+   groute           SS setup   -18.1    -215.0 hold   -22.0     -57.1 latency 460.4  FF ... hold   -33.2
+   eco_routed       SS setup   -21.2    -323.3 hold   -37.2    -389.4 latency 471.6  FF ... hold   -48.8
+   eco_repaired     SS setup   -18.5    -123.6 hold    19.8       0.0 latency 471.6  FF ... hold     2.4
+   ECO: 1126 nets routed again after the timing repair
+   Router DRC markers: 0
+
+``SIGNOFF OPEN rob_top_strip``: 26 passed, open frozen (the ``tool:`` row,
+again 362 changes), slack, clocks and electrical. Routing, DRC and LVS
+pass, and hold is met at every corner (+20.2, +16.6 and +1.7 ps at SS, TT
+and FF). Against the sixth pass, setup is 7.2 ps worse (-18.5 ps on 16
+endpoints, the same flush paths from ``flush_pin_position[3]`` into
+``flush_apply_macro_freed[29]``), port-register skew is better (71.7 ps at
+SS with 9 registers over, 59.8 ps at TT with 1, and met at FF with 53.3
+ps), clock slew is 52.7 ps at TT, and 8 pins are over the slew limit with
+a lower worst (356.3 ps at ``clkbuf_bank_3/A``, then the enables of the
+retire read gates' copies).
+
+.. image:: rob_top_strip_route.png
+
+The routed reduced outline of this pass (``reports/final.png`` of its final
+stage, scaled down with ImageMagick).
+
+Seventh pass: gates aimed at the mean
+-------------------------------------
+
+The seventh pass is the reduced outline's part of the twelfth pass
+(``runs/signoff.rst``), at commit ``b7756d5``, which aimed the clock gates
+of internal registers at the top's mean (``runs/top_clock.rst``). The tree
+stage came out close to the fifth pass's (latency 456.1 against 450.7 ps),
+but the first global routes gave the tree 534.6 ps against 470.2 ps, and
+sign-off read setup -38.7 ps on 30 endpoints (from ``bank_flush_base[1]``
+into ``u_bank3``), hold -0.85 ps at FF on one completion input, port skew
+102.8 ps (8 over) and 2 slew pins at 450.7 ps. The change was taken out.
+
 Sixth pass: the port nets kept in the ECO
 -----------------------------------------
 
@@ -13,8 +60,6 @@ TT and FF, no router marker, port-register skew 85.8 ps (7 of 1,447 over),
 clock slew 53.0 ps at TT and 2 slew pins. ``SIGNOFF OPEN
 rob_top_strip``: 26 passed, and only the pending rows for frozen (the
 ``tool:`` row, again 362 changes), slack, clocks and electrical are open.
-
-.. image:: rob_top_strip_route.png
 
 Fifth pass: delay cells for the top's hold repair, and the port nets kept in the ECO
 ------------------------------------------------------------------------------------
