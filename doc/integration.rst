@@ -355,6 +355,15 @@ What the views leave out or estimate:
   clock arrival with the three corners loaded together. A session with one
   corner picks its own register, so the budgets there differ by the latency
   between the two registers.
+* In ``shift`` the delivered SDC's reference register is picked in an
+  OpenSTA session, which passes no clock through a clock gate whose test
+  enable is held at 1. Only the ungated registers are then ranked, and the
+  register picked can lie well off the mean of all registers. On the
+  reduced outline's thirteenth pass (``runs/signoff.rst``) it was clocked
+  33 ps before that mean at FF, and flat timing against the delivered SDC
+  missed hold at FF in ``shift`` by 12 ps on 68 completion inputs, where
+  sign-off's own timing met it. A timer that clocks the gated registers in
+  ``shift`` should take its reference from the mean of all registers.
 
 ``make handoff`` compares every port arc of each corner's model, 5,788 of
 them, with flat timing of the same routed top and banks (``func``, no
