@@ -552,12 +552,7 @@ notch is kept free of cells, wires and grid in four ways:
   edges, 1.296 um in x and 1.08 um in y, so no row and no rail along a row's
   edge reaches into it.
 * pdngen trims its straps at the obstructions, so no strap or via of the grid
-  crosses the notch. While it runs, bands of 0.6 um along the notch's two
-  pin edges, on the layers that run into each edge, hold the straps back
-  further, and they are removed afterwards. Ended at the notch, an M7 strap
-  stood 0.072 um from the end of the M7 retire pin beside it, which broke the
-  wide-metal spacing (the one router marker of the tenth and eleventh
-  passes). The M7 straps now end 0.672 um south of the notch.
+  crosses the notch.
 
 Beside the notch, a strip of 0.144 um is obstructed on the layers that run
 along each edge (M1, M3, M5 and M7 on the west edge, M2, M4 and M6 on the

@@ -499,3 +499,12 @@ markers.
      - 
      - 0
      - 4,616 um2 cells, 148,129 placed with the banks
+   * - :doc:`signoff` thirteenth pass at ``424d563``, twice
+     - rob_top
+     - global routing, crashed in the setup repair
+     - -480.2 (first routes)
+     - -95,494.0
+     - -92.3
+     - 
+     - 
+     - placement and tree as on the tenth pass

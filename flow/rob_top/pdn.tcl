@@ -47,36 +47,7 @@ add_pdn_stripe -grid list -layer M5 -width [dict get $pdn_list_m5 width] \
 add_pdn_connect -grid list -layers {M4 M5}
 add_pdn_connect -grid list -layers {M5 M6}
 
-# Straps stop short of the notch's pin edges. Ended at the notch, an M7 strap stood 0.072 um
-# from the end of an M7 retire pin beside it, and the pin's shape broke the wide-metal spacing
-# (the one router marker of the tenth and eleventh passes). Bands on the layers that run into
-# each edge hold the straps back while pdngen runs, and are then taken out for the signal routes.
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set notch [lindex [$block getBlockages] 0]
-set notch_box [$notch getBBox]
-set notch_x [$notch_box xMin]
-set notch_y [$notch_box yMin]
-set die [$block getDieArea]
-set pullback [expr {round($pdn_notch_pullback * [$block getDbUnitsPerMicron])}]
-set bands {}
-foreach layer [$tech getLayers] {
-  if {[$layer getType] ne "ROUTING" || [$layer getName] ni $floorplan_notch_layers} {
-    continue
-  }
-  if {[$layer getDirection] eq "VERTICAL"} {
-    set box [list $notch_x [expr {$notch_y - $pullback}] [$die xMax] $notch_y]
-  } else {
-    set box [list [expr {$notch_x - $pullback}] $notch_y $notch_x [$die yMax]]
-  }
-  lappend bands [odb::dbObstruction_create $block $layer {*}$box]
-}
-
 pdngen
-
-foreach band $bands {
-  odb::dbObstruction_destroy $band
-}
 
 check_supply_pins
 

@@ -61,8 +61,6 @@ set pdn_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set pdn_m7 {width 0.544 spacing 0.16 pitch 10.8 offset 2.0}
 set pdn_list_m5 {width 0.216 spacing 0.072 pitch 1.536 offset 0.5}
 set pdn_cut_pitch_m6_m7 0.08
-# Straps end this much farther from the notch's pin edges, beyond the pins' 0.3 um depth
-set pdn_notch_pullback 0.6
 
 # Placement; nets above 32 sinks get buffer trees of fanout 16 after the scan stitch
 set place_density 0.35
