@@ -175,6 +175,262 @@ proc unrouted_nets {} {
   return $nets
 }
 
+# Segments of a net's routed wire as {x1 y1 x2 y2} in database units, vias left out
+proc wire_segments {wire} {
+  set segments {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+      set previous [$wire getCoord [$decoder getJunctionValue]]
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous] && $previous ne $point} {
+        lappend segments [list {*}$previous {*}$point]
+      }
+      set previous $point
+    }
+  }
+  return $segments
+}
+
+# Graph of the segments, each split where another one ends on it: node "x,y" to neighbours
+# with their distances
+proc wire_graph {segments} {
+  set points {}
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2
+    dict set points "$x1,$y1" [list $x1 $y1]
+    dict set points "$x2,$y2" [list $x2 $y2]
+  }
+  set graph {}
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2
+    set on {}
+    dict for {key point} $points {
+      lassign $point x y
+      if {$x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)} {
+        lappend on [list [expr {abs($x - $x1) + abs($y - $y1)}] $key]
+      }
+    }
+    set on [lsort -integer -index 0 -unique $on]
+    for {set i 1} {$i < [llength $on]} {incr i} {
+      lassign [lindex $on [expr {$i - 1}]] d1 k1
+      lassign [lindex $on $i] d2 k2
+      dict lappend graph $k1 [list $k2 [expr {$d2 - $d1}]]
+      dict lappend graph $k2 [list $k1 [expr {$d2 - $d1}]]
+    }
+  }
+  return [list $points $graph]
+}
+
+proc nearest_node {points x y} {
+  set best ""
+  set best_distance 0
+  dict for {key point} $points {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $key
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# The point at a fraction of the routed length from one pin to another, and that length,
+# both in database units; empty when the wire does not join them
+proc routed_point {net from_iterm to_iterm fraction} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  lassign [wire_graph [wire_segments $wire]] points graph
+  if {![dict size $points]} {
+    return {}
+  }
+  lassign [$from_iterm getAvgXY] -> fx fy
+  lassign [$to_iterm getAvgXY] -> tx ty
+  set source [nearest_node $points $fx $fy]
+  set target [nearest_node $points $tx $ty]
+  set distance [dict create $source 0]
+  set previous {}
+  set open [list $source]
+  set done {}
+  while {[llength $open]} {
+    set open [lsort -command [list apply {{distance a b} {
+      expr {[dict get $distance $a] - [dict get $distance $b]}}} $distance] $open]
+    set node [lindex $open 0]
+    set open [lrange $open 1 end]
+    if {[dict exists $done $node]} {
+      continue
+    }
+    dict set done $node 1
+    if {$node eq $target} {
+      break
+    }
+    if {![dict exists $graph $node]} {
+      continue
+    }
+    foreach edge [dict get $graph $node] {
+      lassign $edge next length
+      set through [expr {[dict get $distance $node] + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        dict set distance $next $through
+        dict set previous $next $node
+        lappend open $next
+      }
+    }
+  }
+  if {![dict exists $done $target]} {
+    return {}
+  }
+  set path [list $target]
+  while {[lindex $path 0] ne $source} {
+    set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
+  }
+  set total [dict get $distance $target]
+  set goal [expr {$total * $fraction}]
+  foreach key $path {
+    if {[dict get $distance $key] >= $goal} {
+      break
+    }
+    set last $key
+  }
+  if {![info exists last]} {
+    return [list {*}[dict get $points $key] $total]
+  }
+  lassign [dict get $points $last] x1 y1
+  lassign [dict get $points $key] x2 y2
+  set step [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  set part [expr {$step ? double($goal - [dict get $distance $last]) / $step : 0.0}]
+  return [list [expr {round($x1 + ($x2 - $x1) * $part)}] [expr {round($y1 + ($y2 - $y1) * $part)}] $total]
+}
+
+# Repeaters halfway along the routed wire of each net whose slew on its extracted wires passes
+# the limit (ps) at a load. The repeater takes the loads over the limit, and legalization
+# then moves it to the nearest free site. Clock nets and port nets are left to the tree and
+# the pins.
+proc insert_route_repeaters {limit master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set plans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [get_property $pin slew_max]
+        if {$slew > $limit} {
+          lappend loads [list $iterm $pin $slew]
+        }
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      continue
+    }
+    set far {}
+    foreach load $loads {
+      set point [routed_point $net $driver [lindex $load 0] 0.5]
+      if {[llength $point] && (![llength $far] || [lindex $point 2] > [lindex $far 2])} {
+        set far $point
+      }
+    }
+    if {![llength $far]} {
+      puts "ECO: [$net getName] left, its wire does not join its driver to the loads over the slew limit"
+      continue
+    }
+    lappend plans [list [$net getName] [lmap load $loads {lindex $load 1}] $far \
+      [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 2}]]]
+  }
+  set index 0
+  foreach plan $plans {
+    lassign $plan name pins point slew
+    lassign $point x y length
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    # A name of our own: without one the command stops in the name uniquifier
+    insert_buffer -buffer_cell $master -net $name -load_pins $pins -location $location \
+      -buffer_name route_repeater_$index -net_name route_repeater_net_$index
+    puts [format "ECO: repeater at (%.1f, %.1f) um on %s, %.0f um of route, %.0f ps of slew at %d loads" \
+      {*}$location $name [expr {double($length) / $dbu}] $slew [llength $pins]]
+    incr index
+  }
+  return $index
+}
+
+# Grid straps that end within the given distance (um) of the notch's edges, where the pins
+# stand, are cut back to it. Ended at the notch, an M7 strap stood 0.072 um from the end of
+# an M7 retire pin beside it, and the pin's wire broke the wide-metal spacing. The same cut
+# in the grid stage changed the top's global routes, and their setup repair then crashed
+# inside OpenSTA twice at the same point, so the cut is made here on the routed database.
+# A via under the part cut away stops the stage, since it would be left without its strap.
+proc cut_notch_straps {distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set notch [[lindex [$block getBlockages] 0] getBBox]
+  set notch_x [$notch xMin]
+  set notch_y [$notch yMin]
+  set limit_x [expr {$notch_x - round($distance * $dbu)}]
+  set limit_y [expr {$notch_y - round($distance * $dbu)}]
+  set cut 0
+  foreach net_name {VDD VSS} {
+    set swires [[$block findNet $net_name] getSWires]
+    set vias {}
+    foreach swire $swires {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach swire $swires {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} {
+          continue
+        }
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        if {$y2 > $limit_y && $y2 <= $notch_y && $x1 >= $notch_x && $y2 - $y1 > $x2 - $x1} {
+          set kept [list $x1 $y1 $x2 $limit_y]
+          set gone [list $x1 $limit_y $x2 $y2]
+          set ends [list $y2 $limit_y]
+        } elseif {$x2 > $limit_x && $x2 <= $notch_x && $y1 >= $notch_y && $x2 - $x1 > $y2 - $y1} {
+          set kept [list $x1 $y1 $limit_x $y2]
+          set gone [list $limit_x $y1 $x2 $y2]
+          set ends [list $x2 $limit_x]
+        } else {
+          continue
+        }
+        lassign $gone gx1 gy1 gx2 gy2
+        foreach via $vias {
+          lassign $via vx1 vy1 vx2 vy2
+          if {$vx2 > $gx1 && $vx1 < $gx2 && $vy2 > $gy1 && $vy1 < $gy2} {
+            error "eco: a via of $net_name at ($vx1, $vy1) stands under the strap end to be cut"
+          }
+        }
+        set layer [$box getTechLayer]
+        odb::dbSBox_create $swire $layer {*}$kept STRIPE
+        odb::dbSBox_destroy $box
+        puts [format "ECO: %s strap on %s at %.3f um cut back from %.3f to %.3f um" $net_name [$layer getName] \
+          [expr {double($x1 + $x2) / 2 / $dbu}] {*}[lmap end $ends {expr {double($end) / $dbu}}]]
+        incr cut
+      }
+    }
+  }
+  return $cut
+}
+
 # Endpoints with a finite setup or hold slack: the registers, macro pins and ports that some
 # clocked path reaches. A timing graph that has lost a cell's arcs counts fewer.
 proc timed_endpoints {} {
@@ -260,9 +516,9 @@ if {[info exists ::env(ECO_TIMING)]} {
   # it apply at the top only; each is explained where it is used.
   set options [dict get {
     rob_bank {placement_estimates 0 early_incremental 0 setup_repair 1 hold_setup_margin 0 keep_swapped_wires 0
-      keep_port_nets 0}
+      keep_port_nets 0 route_repeaters 0}
     rob_top {placement_estimates 1 early_incremental 1 setup_repair 0 hold_setup_margin 60 keep_swapped_wires 1
-      keep_port_nets 1}
+      keep_port_nets 1 route_repeaters 1}
   } $level]
 
   read_checkpoint 8_droute.odb
@@ -306,6 +562,15 @@ if {[info exists ::env(ECO_TIMING)]} {
   set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
   if {$early_incremental} {
     global_route -start_incremental
+  }
+
+  # Repeaters on the routed wires first. On the eleventh pass 18 pins were over the slew
+  # limit at the top, up to 714 ps, on nets that the router had sent around a bank: net12524
+  # runs 295 um through hub A and down the west edge from a driver 94 um from its load. The
+  # repairs below estimate such a net from its pins and see no fault.
+  if {[dict get $options route_repeaters]} {
+    set repeaters [insert_route_repeaters 304.0 BUFx16f_ASAP7_75t_R]
+    puts "ECO: $repeaters repeaters on routed wires over the slew limit"
   }
 
   # Repeaters on the nets over the slew and capacitance limits, then one size up on the
@@ -554,8 +819,18 @@ proc report_best {markers} {
   close $handle
 }
 
+# The top's retire pins reach 0.3 um into the core from the notch's south edge, and the
+# straps end 0.372 um short of them
+set strap_distance [dict get {rob_bank 0 rob_top 0.672} $level]
+set straps_cut [expr {$strap_distance > 0 ? [cut_notch_straps $strap_distance] : 0}]
+puts "ECO: $straps_cut straps cut back by the notch"
+
 # The chosen database stands as the ECO's result until a pass of the router mends markers
-file copy -force $level_dir/$database $level_dir/9_eco.odb
+if {$straps_cut} {
+  write_db $level_dir/9_eco.odb
+} else {
+  file copy -force $level_dir/$database $level_dir/9_eco.odb
+}
 set markers [router_markers $drc_report]
 set best_report $reports_dir/eco_best_drc.rpt
 file copy -force $drc_report $best_report
