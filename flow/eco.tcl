@@ -370,48 +370,56 @@ proc insert_route_repeaters {limit master} {
   return $index
 }
 
+# The part of a strap {x1 y1 x2 y2} to keep and the part to cut, when it ends closer to the
+# notch than the limits; empty otherwise
+proc notch_strap_cut {rect notch_x notch_y limit_x limit_y} {
+  lassign $rect x1 y1 x2 y2
+  if {$y2 > $limit_y && $y2 <= $notch_y && $x1 >= $notch_x && $y2 - $y1 > $x2 - $x1} {
+    return [list [list $x1 $y1 $x2 $limit_y] [list $x1 $limit_y $x2 $y2]]
+  }
+  if {$x2 > $limit_x && $x2 <= $notch_x && $y1 >= $notch_y && $x2 - $x1 > $y2 - $y1} {
+    return [list [list $x1 $y1 $limit_x $y2] [list $limit_x $y1 $x2 $y2]]
+  }
+  return {}
+}
+
 # Grid straps that end within the given distance (um) of the notch's edges, where the pins
-# stand, are cut back to it. Ended at the notch, an M7 strap stood 0.072 um from the end of
-# an M7 retire pin beside it, and the pin's wire broke the wide-metal spacing. The same cut
-# in the grid stage changed the top's global routes, and their setup repair then crashed
-# inside OpenSTA twice at the same point, so the cut is made here on the routed database.
-# A via under the part cut away stops the stage, since it would be left without its strap.
+# stand, are cut back to it, with the supply pin shapes on them. Ended at the notch, an M7
+# strap stood 0.072 um from the end of an M7 retire pin beside it, and the pin's wire broke
+# the wide-metal spacing. The same cut in the grid stage changed the top's global routes,
+# and their setup repair then crashed inside OpenSTA twice at the same point, so the cut is
+# made here on the routed database. A via under the part cut away stops the stage, since it
+# would be left without its strap.
 proc cut_notch_straps {distance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set notch [[lindex [$block getBlockages] 0] getBBox]
   set notch_x [$notch xMin]
   set notch_y [$notch yMin]
-  set limit_x [expr {$notch_x - round($distance * $dbu)}]
-  set limit_y [expr {$notch_y - round($distance * $dbu)}]
+  set limits [list $notch_x $notch_y [expr {$notch_x - round($distance * $dbu)}] \
+    [expr {$notch_y - round($distance * $dbu)}]]
   set cut 0
   foreach net_name {VDD VSS} {
-    set swires [[$block findNet $net_name] getSWires]
+    set net [$block findNet $net_name]
     set vias {}
-    foreach swire $swires {
+    foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia]} {
           lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
     }
-    foreach swire $swires {
+    foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} {
           continue
         }
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-        if {$y2 > $limit_y && $y2 <= $notch_y && $x1 >= $notch_x && $y2 - $y1 > $x2 - $x1} {
-          set kept [list $x1 $y1 $x2 $limit_y]
-          set gone [list $x1 $limit_y $x2 $y2]
-          set ends [list $y2 $limit_y]
-        } elseif {$x2 > $limit_x && $x2 <= $notch_x && $y1 >= $notch_y && $x2 - $x1 > $y2 - $y1} {
-          set kept [list $x1 $y1 $limit_x $y2]
-          set gone [list $limit_x $y1 $x2 $y2]
-          set ends [list $x2 $limit_x]
-        } else {
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set parts [notch_strap_cut $rect {*}$limits]
+        if {![llength $parts]} {
           continue
         }
+        lassign $parts kept gone
         lassign $gone gx1 gy1 gx2 gy2
         foreach via $vias {
           lassign $via vx1 vy1 vx2 vy2
@@ -422,9 +430,24 @@ proc cut_notch_straps {distance} {
         set layer [$box getTechLayer]
         odb::dbSBox_create $swire $layer {*}$kept STRIPE
         odb::dbSBox_destroy $box
-        puts [format "ECO: %s strap on %s at %.3f um cut back from %.3f to %.3f um" $net_name [$layer getName] \
-          [expr {double($x1 + $x2) / 2 / $dbu}] {*}[lmap end $ends {expr {double($end) / $dbu}}]]
+        puts [format "ECO: %s strap on %s from (%.3f, %.3f) to (%.3f, %.3f) um cut back to (%.3f, %.3f)" \
+          $net_name [$layer getName] {*}[lmap value [concat $rect [lrange $kept 2 3]] {expr {double($value) / $dbu}}]]
         incr cut
+      }
+    }
+    # The supply pins are drawn on the M7 straps
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set parts [notch_strap_cut [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {*}$limits]
+          if {[llength $parts]} {
+            set layer [$box getTechLayer]
+            odb::dbBox_destroy $box
+            odb::dbBox_create $bpin $layer {*}[lindex $parts 0]
+            puts [format "ECO: %s pin shape on %s at x = %.3f um cut back with its strap" $net_name \
+              [$layer getName] [expr {double([lindex $parts 0 0]) / $dbu}]]
+          }
+        }
       }
     }
   }
