@@ -959,6 +959,13 @@ full halo that rail was joined only in the channels at its ends. The M6 to M7 vi
 a 0.08 um pitch, because pdngen's default array puts the V6 cuts 34 nm apart
 and the rules want 45 nm.
 
+The M7 straps under the notch's south edge end 0.372 um short of the retire
+pins, which reach 0.3 um into the core. Ended closer, a strap's corner broke
+the wide-metal spacing to the via of a pin beside it. The cut is made by the
+ECO on the routed database, together with the supply pin shapes drawn on those
+straps, because the same cut in the grid stage changed the base's global
+routes and their setup repair crashed inside OpenSTA.
+
 IR drop
 ~~~~~~~
 

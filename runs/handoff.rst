@@ -1,6 +1,41 @@
 Hand-off views, both outlines
 =============================
 
+Fifteenth pass
+--------------
+
+``make THREADS=8 handoff`` ran after the fifteenth pass (``runs/signoff.rst``)
+in its clone at commit ``c61350c``, from 05:48 to 05:58, and wrote the views
+of both outlines from that pass's databases; the delivered SDC views had
+been written and checked by the flat-timing step of ``make signoff`` before.
+These views come from a build that is not a release. Every check of the
+views passed: the SDC checks (17,364 port figures in ``func`` at both
+outlines, 9,636 and 9,624 in ``shift``), the abstract (1,455 pins, the notch
+kept free) and the Liberty models against flat timing, 5,788 port arcs at
+each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - model against flat timing, largest difference
+     - SS
+     - TT
+     - FF
+   * - base, clock to output, late / early
+     - -29.1 / +57.7 ps
+     - -18.9 / +40.1 ps
+     - -13.4 / +29.6 ps
+   * - reduced, clock to output, late / early
+     - -27.7 / +58.5 ps
+     - -18.2 / +40.6 ps
+     - -12.9 / +30.2 ps
+
+Setup and hold to the clock agree within 0.1 ps at both outlines. In bytes,
+``rob_top.gds`` is 114,243,432 (base) and 108,425,828 (reduced) and
+``rob_top.v`` 4,203,435 and 4,169,805; the bank's GDS and netlist are the
+same files as before (47,521,640 and 3,596,064).
+
 Eleventh pass
 -------------
 

@@ -508,3 +508,57 @@ markers.
      - 
      - 
      - placement and tree as on the tenth pass
+   * - :doc:`eco_slew` fourteenth pass, ``make signoff`` at ``f646f53``
+     - rob_top
+     - ECO to GDS, sign-off open (2 slew pins)
+     - -47.9 (extracted)
+     - -173.5
+     - +1.9 ps (sign-off)
+     - 
+     - 1
+     - 4,735 um2 cells, 32,195 placed, 21 route repeaters
+   * - :doc:`eco_slew` fourteenth pass, ``make signoff`` at ``f646f53``
+     - rob_top_strip
+     - ECO to GDS, sign-off open (routing clean, 2 slew pins)
+     - -11.3 (extracted)
+     - -83.6
+     - +4.8 ps (sign-off)
+     - 
+     - 0
+     - 4,617 um2 cells, 31,872 placed, 8 route repeaters
+   * - :doc:`signoff` fourteenth and fifteenth passes, ``make signoff`` at ``f646f53`` and ``c61350c``
+     - rob_bank
+     - ECO again, SIGNOFF PASS
+     - +17.4 (sign-off +17.4)
+     - 0
+     - +10.0 ps (sign-off +10.0)
+     - 
+     - 0
+     - 3,772 um2 cells, ``9_eco.odb`` unchanged
+   * - :doc:`eco_slew` fifteenth pass, ``make signoff`` at ``c61350c``
+     - rob_top
+     - ECO to GDS, sign-off open (routing clean, 2 slew pins)
+     - -47.9 (extracted)
+     - -173.5
+     - +1.9 ps (sign-off)
+     - 
+     - 0
+     - 4,735 um2 cells, 32,195 placed, 14 straps cut
+   * - :doc:`eco_slew` fifteenth pass, ``make signoff`` at ``c61350c``
+     - rob_top_strip
+     - ECO to GDS, sign-off open (routing clean, 2 slew pins)
+     - -11.3 (extracted)
+     - -83.6
+     - +4.8 ps (sign-off)
+     - 
+     - 0
+     - 4,617 um2 cells, 31,872 placed, 10 straps cut
+   * - :doc:`handoff` views of both outlines, fifteenth pass
+     - rob_top, rob_top_strip
+     - hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every view's check passes

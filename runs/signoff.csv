@@ -19,31 +19,31 @@ rob_top,bench_alloc_per_cycle,8
 rob_top,bench_retire_per_cycle,8
 rob_top,bench_running_thread_retire_per_cycle,8
 rob_top,bench_single_thread_retire_per_cycle,8
-rob_top,cell_area_um2,4728.64
+rob_top,cell_area_um2,4734.87
 rob_top,core_area_um2,58508.7
 rob_top,die_area_um2,59661.4
 rob_top,excepted_endpoints,0
 rob_top,exceptions,2
-rob_top,hold_slack_ns,0.002266
+rob_top,hold_slack_ns,0.001875
 rob_top,period_ns,1.176
-rob_top,power_mw,148.246
-rob_top,setup_slack_ns,-0.041684
+rob_top,power_mw,148.247
+rob_top,setup_slack_ns,-0.047904
 rob_top,synth_cells,24342
 rob_top,timed_endpoints,21700
-rob_top,wire_length_um,584975
+rob_top,wire_length_um,584353
 rob_top_strip,bench_alloc_per_cycle,8
 rob_top_strip,bench_retire_per_cycle,8
 rob_top_strip,bench_running_thread_retire_per_cycle,8
 rob_top_strip,bench_single_thread_retire_per_cycle,8
-rob_top_strip,cell_area_um2,4615.91
+rob_top_strip,cell_area_um2,4617.05
 rob_top_strip,core_area_um2,52604.2
 rob_top_strip,die_area_um2,53695.2
 rob_top_strip,excepted_endpoints,0
 rob_top_strip,exceptions,2
-rob_top_strip,hold_slack_ns,0.00316
+rob_top_strip,hold_slack_ns,0.00477
 rob_top_strip,period_ns,1.176
-rob_top_strip,power_mw,147.495
-rob_top_strip,setup_slack_ns,-0.011315
+rob_top_strip,power_mw,147.501
+rob_top_strip,setup_slack_ns,-0.011328
 rob_top_strip,synth_cells,24342
 rob_top_strip,timed_endpoints,21696
-rob_top_strip,wire_length_um,544388
+rob_top_strip,wire_length_um,544656

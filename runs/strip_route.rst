@@ -1,6 +1,35 @@
 Reduced outline
 ===============
 
+Ninth and tenth passes: repeaters on the routed wires, the straps cut in the ECO
+--------------------------------------------------------------------------------
+
+These are the reduced outline's parts of the fourteenth and fifteenth passes
+(``runs/signoff.rst``, commits ``f646f53`` and ``c61350c``), which change only
+the ECO (``runs/eco_slew.rst``). The grid and routes before the ECO are the
+eleventh pass's. The ECO put 8 repeaters on routed wires and cut 10 straps
+by the notch::
+
+   ECO: repeater at (135.5, 65.0) um on cmp_pin_index\[66\], 171 um of route, 333 ps of slew at 1 loads
+   ECO: 8 repeaters on routed wires over the slew limit
+   ECO: the timing repair stands, setup -11.3 ps and hold 7.0 ps, against -10.8 and -32.7 ps before
+
+``SIGNOFF OPEN rob_top_strip``: 26 passed, open frozen (the ``tool:`` row,
+again 362 changes), slack, clocks and electrical, on both passes. Setup
+-11.3 ps at SS on 18 flush paths (``flush_pin_position[2]`` into
+``flush_apply_macro_freed[22]``), hold +21.0, +16.3 and +4.8 ps at SS, TT
+and FF, port-register skew 85.9 ps at SS, 73.4 ps at TT and 66.4 ps at FF
+(7 registers over at each), clock slew 53.0 ps at TT, and 2 slew pins, both
+on the banks' clock drivers (364.6 ps at ``clkbuf_bank_3/A`` and 323.9 ps at
+``clkbuf_bank_1/A``), which the repeaters leave alone. Routing, DRC and LVS
+pass. The pin comparison finds the 119 ``iq_`` pins moved 28.512 um west in
+order and no other pin moved.
+
+.. image:: rob_top_strip_route.png
+
+The routed reduced outline of the tenth pass (``reports/final.png`` of its
+final stage, scaled down with ImageMagick).
+
 Eighth pass: the straps held back by the notch
 ----------------------------------------------
 
@@ -30,11 +59,6 @@ SS with 9 registers over, 59.8 ps at TT with 1, and met at FF with 53.3
 ps), clock slew is 52.7 ps at TT, and 8 pins are over the slew limit with
 a lower worst (356.3 ps at ``clkbuf_bank_3/A``, then the enables of the
 retire read gates' copies).
-
-.. image:: rob_top_strip_route.png
-
-The routed reduced outline of this pass (``reports/final.png`` of its final
-stage, scaled down with ImageMagick).
 
 Seventh pass: gates aimed at the mean
 -------------------------------------
