@@ -15,10 +15,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The payload macros have only a typical view, so they take 10% each way to
-# cover the slow and fast corners.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+# The payload macros have a typical view only. The kit's own flops span 1.40 (SS)
+# to 0.76 (FF) times their typical clock-to-output, so the macros take that
+# spread with the 5% OCV on top at every corner: 1.47 late and 0.72 early on
+# their arcs, and 1.47 on their setup and hold checks (a hold check is derated
+# on the early side).
+set_timing_derate -late 1.47 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 0.72 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.47 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.47 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # Mode
 # scan_en is low outside test. Holding it at 0 times every flop's functional

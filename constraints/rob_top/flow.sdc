@@ -15,10 +15,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The list macros have only a typical view, so they take 10% each way to cover
-# the slow and fast corners. The banks have views of their own at each corner.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+# The list macros have a typical view only. The kit's own flops span 1.40 (SS)
+# to 0.76 (FF) times their typical clock-to-output, so the macros take that
+# spread with the 5% OCV on top at every corner: 1.47 late and 0.72 early on
+# their arcs, and 1.47 on their setup and hold checks (a hold check is derated
+# on the early side). The banks have views of their own at each corner.
+set_timing_derate -late 1.47 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -early 0.72 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late 1.47 -cell_check [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -early 1.47 -cell_check [get_lib_cells */fakeregfile_32x46]
 
 # Budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

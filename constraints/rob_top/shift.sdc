@@ -15,15 +15,27 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The list macros have only a typical view, so they take 10% each way to cover
-# the slow and fast corners. The banks have views of their own at each corner.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+# The list macros have a typical view only. The kit's own flops span 1.40 (SS)
+# to 0.76 (FF) times their typical clock-to-output, so the macros take that
+# spread with the 5% OCV on top at every corner: 1.47 late and 0.72 early on
+# their arcs, and 1.47 on their setup and hold checks (a hold check is derated
+# on the early side). The banks have views of their own at each corner.
+set_timing_derate -late 1.47 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -early 0.72 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late 1.47 -cell_check [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -early 1.47 -cell_check [get_lib_cells */fakeregfile_32x46]
 
 # Mode
 # scan_en is high for the whole shift, so every flop takes its scan input and
-# every clock gate passes the clock. Capture cycles are timed by func.
-set_case_analysis 1 [get_ports scan_en]
+# every clock gate passes the clock. Capture cycles are timed by func. We hold
+# the scan flops' own enables at 1 rather than the port, because OpenSTA passes
+# no clock through an ICG whose test enable is held at 1, and the registers
+# behind the gates would launch and capture nothing. The netlist before scan
+# insertion has no scan flop, and there the port alone is left free.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+if {[llength $scan_enables]} {
+  set_case_analysis 1 $scan_enables
+}
 
 # Budgets from the mean clock arrival at the registers
 # The functional ports keep their budgets in ps, since the logic outside does
@@ -70,7 +82,8 @@ set_output_delay {*}$outside -max 530 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # Scan
-set_input_delay {*}$outside -max 3000 [get_ports scan_in]
-set_input_delay {*}$outside -min 0 [get_ports scan_in]
+# scan_en still drives the clock gates' test enables and the macros' enables
+set_input_delay {*}$outside -max 3000 [get_ports {scan_in scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in scan_en}]
 set_output_delay {*}$outside -max 3000 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
