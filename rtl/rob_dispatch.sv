@@ -453,7 +453,8 @@ module rob_dispatch
     alloc_event_macros <= granted;
   end
 
-  assign group_pending_valid = pin_valid;
+  // A group that the flush in the pin register discards is not on its way
+  assign group_pending_valid = go;
   assign group_pending_thread = pin_thread;
   assign group_pending_count = group_count;
 

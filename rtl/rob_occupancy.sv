@@ -203,7 +203,9 @@ module rob_occupancy
   // Cap check: count + ops on their way + 8 <= cap, a group taken at this
   // edge counted as eight. count_q is a cycle old, so the group of the
   // allocation event is added; a retire it misses only makes the check
-  // stricter.
+  // stricter. The extended cap's test of the normal cap must count exactly
+  // the ops taken, so it leaves out the group at this edge, whose size is
+  // not known yet, and counts it from the pin register on.
   logic [THREADS-1:0]      holder_q;
   logic [THREADS-1:0][7:0] cap_now;
   logic [THREADS-1:0]      fits_cap;
@@ -215,7 +217,6 @@ module rob_occupancy
       logic [8:0] room_idle;
       logic [8:0] room_taken;
       logic [8:0] normal_idle;
-      logic [8:0] normal_taken;
       cap_now[t] = holder_q[t] ? extended_cap : normal_cap;
       ahead = 6'd8;
       if (alloc_event_valid && alloc_event_thread == 2'(t)) begin
@@ -227,13 +228,11 @@ module rob_occupancy
       room_idle = {1'b0, cap_now[t]} - {3'd0, ahead};
       room_taken = room_idle - 9'd8;
       normal_idle = {1'b0, normal_cap} - {3'd0, ahead};
-      normal_taken = normal_idle - 9'd8;
+      over_normal[t] = normal_idle[8] || count_q[t] > normal_idle[7:0];
       if (group_taken[t]) begin
         fits_cap[t] = !room_taken[8] && count_q[t] <= room_taken[7:0];
-        over_normal[t] = normal_taken[8] || count_q[t] > normal_taken[7:0];
       end else begin
         fits_cap[t] = !room_idle[8] && count_q[t] <= room_idle[7:0];
-        over_normal[t] = normal_idle[8] || count_q[t] > normal_idle[7:0];
       end
     end
   end
