@@ -81,6 +81,35 @@ foreach clock_transition $clock_transitions {
   }
 }
 
+# Clock-to-output arcs. write_timing_model gives them without derates, and the top derates
+# the view by its own 5%, which covers the cells and nets but not the payload macros' own
+# derate on the read path. Each output's arcs are moved by the difference, so that the top's
+# late derate brings them to the bank's own late arrival. The early side stays 5% under the
+# late one, which for read_payload is later than the macros' early derate gives; flat timing
+# holds hold across both levels.
+set top_late_derate 1.05
+set_input_transition 0 $clock_port
+set_input_transition 0 $data_inputs
+set_output_delay 0 -clock clk [all_outputs]
+set late_arrivals {}
+foreach port [all_outputs] {
+  foreach edge {rise fall} {
+    set slack [get_property $port slack_max_$edge]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      dict set late_arrivals "[get_full_name $port] $edge" [expr {$period - $slack}]
+    }
+  }
+}
+unset_timing_derate
+set arc_offsets {}
+dict for {key late} $late_arrivals {
+  lassign $key name edge
+  set slack [get_property [get_ports $name] slack_max_$edge]
+  dict set arc_offsets $key [expr {$late / $top_late_derate - ($period - $slack)}]
+}
+set largest [tcl::mathfunc::max 0 {*}[dict values $arc_offsets]]
+puts [format "Abstract: %d output arcs moved, by up to %.1f ps" [dict size $arc_offsets] $largest]
+
 # Scalar checks become tables, and every input pin takes the cells' transition limit,
 # which the top's repair and sign-off then hold
 set handle [open $lib_file]
@@ -104,6 +133,23 @@ foreach line $lines {
     set check ""
   }
   regexp {timing_type : (setup|hold)_rising;} $line -> check
+  if {[regexp {timing_type : rising_edge;} $line]} {
+    set check arc
+  }
+  if {$check eq "arc" && [regexp {^(\s*)cell_(rise|fall)\(} $line -> indent edge]} {
+    set arc_edge $edge
+  }
+  if {$check eq "arc" && [info exists arc_edge] && [dict exists $arc_offsets "$pin $arc_edge"]
+      && [regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent values]} {
+    set offset [dict get $arc_offsets "$pin $arc_edge"]
+    set moved [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $offset}]}]
+    lappend written "${indent}values(\"[join $moved {,}]\");"
+    unset arc_edge
+    continue
+  }
+  if {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+    unset -nocomplain arc_edge
+  }
   if {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
     lappend written $line "${indent}max_transition : $transition_limit;"
     continue
