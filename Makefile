@@ -237,6 +237,15 @@ rob_top-port-margins:
 rob_bank-sizes rob_top-sizes: %-sizes:
 	LEVEL=$* openroad -no_init -exit -threads 1 scripts/check_sizes.tcl
 
+# Worst slack of the paths that a level's macros launch or capture, at SS and FF
+.PHONY: rob_bank-macro-paths rob_top-macro-paths
+rob_bank-macro-paths rob_top-macro-paths: %-macro-paths:
+	@for corner in SS FF; do \
+	  LEVEL=$* MACRO_CORNER=$$corner $(OPENROAD) scripts/macro_paths.tcl > $(BUILD_DIR)/$*/logs/macro_paths_$$corner.log 2>&1; \
+	  status=$$?; grep '^FIGURE\|^PASS\|^FAIL\|worst slack' $(BUILD_DIR)/$*/logs/macro_paths_$$corner.log; \
+	  if [ $$status -ne 0 ]; then tail -5 $(BUILD_DIR)/$*/logs/macro_paths_$$corner.log; exit 1; fi; \
+	done
+
 # The README's test command, run by CI: the specification's model, the bench and its mutants at
 # both levels, and the flow through global placement of the bank with the checks that need it.
 # The three parts run side by side: 5 + 5 cores of sign-off and 4 threads of flow.
@@ -273,8 +282,9 @@ SIGNOFF_ARGS ?=
 # One sign-off run at a time: each one with --record rewrites its rows of runs/signoff.csv
 SIGNOFF_RUN = flock $(BUILD_DIR)/signoff.lock signoff run
 own_checks := reset-x rob_bank-check rob_top-check rob_top_strip-check rob_bank-final-scan-shift \
-  rob_top-final-scan-shift flat-timing rob_bank-sizes rob_top-sizes compare-final-pins
-strip_checks := rob_top-final-scan-shift flat-timing rob_top-sizes
+  rob_top-final-scan-shift flat-timing rob_bank-sizes rob_top-sizes compare-final-pins \
+  rob_bank-macro-paths rob_top-macro-paths
+strip_checks := rob_top-final-scan-shift flat-timing rob_top-sizes rob_top-macro-paths
 
 .PHONY: signoff own-checks rob_bank-final-scan-shift rob_top-final-scan-shift
 # The bank's views are built before the two outlines: side by side, each outline's build would
@@ -319,7 +329,8 @@ bank_final := $(BUILD_DIR)/rob_bank/6_final
 
 handoff_views := $(handoff_dir)/rob_top.gds $(handoff_dir)/rob_bank.gds $(handoff_dir)/rob_top.lef \
   $(handoff_dir)/rob_top.v $(handoff_dir)/rob_bank.v \
-  $(foreach corner,$(handoff_corners),$(handoff_dir)/rob_top_$(corner).lib $(handoff_dir)/rob_top_$(corner).spef) \
+  $(foreach corner,$(handoff_corners),$(foreach side,early late,$(handoff_dir)/rob_top_$(corner)_$(side).lib) \
+    $(handoff_dir)/rob_top_$(corner).spef) \
   $(foreach level,rob_top rob_bank,$(foreach mode,$(handoff_modes),$(handoff_dir)/$(level)_$(mode).sdc))
 
 # Pin files (name, direction, layer, x, y, edge and order) of the final database as it stands
@@ -384,15 +395,22 @@ $(handoff_dir)/$(1)_$(2).sdc: $(handoff_dir)/stamps/$(1)_$(2)_sdc $(handoff_dir)
 endef
 $(foreach level,rob_top rob_bank,$(foreach mode,$(handoff_modes),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
 
-# The top's Liberty model at each corner, timed flat, and its port arcs against flat timing
+# The top's early and late Liberty models at each corner, fitted to flat timing, and their port
+# arcs against flat timing
 $(handoff_dir)/stamps/rob_top_model: FORCE
 	@$(STAMP) $@ $(top_final).v $(top_final).spef $(bank_final).v $(bank_final).spef constraints/rob_top/func.sdc \
-	  $(handoff_helper) flow/handoff_model.tcl scripts/port_timing.tcl scripts/check_handoff_model.tcl
-$(handoff_dir)/rob_top_%.lib: $(handoff_dir)/stamps/rob_top_model $(handoff_dir)/rob_top.v
+	  $(handoff_helper) flow/handoff_model.tcl flow/handoff_model_fit.tcl scripts/port_timing.tcl \
+	  scripts/check_handoff_model.tcl
+$(handoff_dir)/rob_top_%_late.lib $(handoff_dir)/rob_top_%_early.lib: $(handoff_dir)/stamps/rob_top_model $(handoff_dir)/rob_top.v
 	@mkdir -p $(handoff_dir)/logs
 	@echo "rob_top: flow/handoff_model.tcl CORNER=$*"
 	@CORNER=$* $(STA) flow/handoff_model.tcl > $(handoff_dir)/logs/model_$*.log 2>&1 \
 	  || { grep -v 'Warning 1212\|Warning 1111\|Warning 1140' $(handoff_dir)/logs/model_$*.log | tail -25; exit 1; }
+	@echo "rob_top: flow/handoff_model_fit.tcl CORNER=$*"
+	@CORNER=$* $(STA) flow/handoff_model_fit.tcl > $(handoff_dir)/logs/model_fit_$*.log 2>&1 \
+	  || { grep -v '^Warning' $(handoff_dir)/logs/model_fit_$*.log | tail -25; exit 1; }
+	@grep '^Handoff model' $(handoff_dir)/logs/model_fit_$*.log
 	@CORNER=$* $(STA) scripts/check_handoff_model.tcl > $(handoff_dir)/logs/model_check_$*.log 2>&1; \
 	  status=$$?; grep -v '^Warning' $(handoff_dir)/logs/model_check_$*.log; \
-	  if [ $$status -ne 0 ]; then mv $@ $@.bad; exit 1; fi
+	  if [ $$status -ne 0 ]; then for lib in $(handoff_dir)/rob_top_$*_late.lib $(handoff_dir)/rob_top_$*_early.lib; \
+	  do mv $$lib $$lib.bad; done; exit 1; fi

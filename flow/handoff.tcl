@@ -283,8 +283,7 @@ if {$view eq "lef"} {
   set count [write_lines $checks_dir/${level}_${mode}_ports.txt [port_figures]]
   puts "Handoff SDC: $count port figures of the flow's constraints written"
 
-  # In shift the registers behind the clock gates go unclocked, so the delivered SDC is held
-  # to the same findings rather than to a clean check
+  # check_setup's findings, which the delivered SDC's check holds to its own and to none
   set handle [open $checks_dir/${level}_${mode}_check_setup.txt w]
   puts $handle [join [lsort [setup_findings]] \n]
   close $handle

@@ -1,4 +1,5 @@
-# Liberty model of rob_top at one corner, timed flat: CORNER=... sta -no_init -exit flow/handoff_model.tcl
+# Liberty model of rob_top at one corner as write_timing_model gives it, and the flat port
+# slacks that the early and late models are fitted to: CORNER=... sta -no_init -exit flow/handoff_model.tcl
 
 set corner $::env(CORNER)
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
@@ -72,7 +73,9 @@ if {[catch {read_sdc $model_sdc} message]} {
   fail "$model_sdc: $message"
 }
 
-set lib_file $handoff_dir/rob_top_$corner.lib
+# write_timing_model gives one clock-to-output table for both sides, so this is only the
+# starting point of the early and late models (flow/handoff_model_fit.tcl)
+set lib_file $handoff_dir/checks/rob_top_${corner}_raw.lib
 write_timing_model -library_name rob_top_$corner -cell_name rob_top $lib_file
 puts "Handoff model: $lib_file"
 

@@ -66,6 +66,12 @@ if {$own_findings ne [lsort [lsearch -all -inline -not -exact $flow_findings {}]
   }
   fail "check_setup finds [llength $own_findings] lines, the flow's constraints [llength $flow_findings] (see $findings)"
 }
+if {[llength $own_findings]} {
+  foreach line [lrange $own_findings 0 9] {
+    puts "  $line"
+  }
+  fail "check_setup finds [llength $own_findings] lines: unconstrained endpoints, unclocked registers or loops"
+}
 if {[catch {report_checks -path_delay min_max -format full_clock_expanded -digits 1 > $report} message]} {
   fail "report_checks: $message"
 }
@@ -113,6 +119,5 @@ if {[llength $differences]} {
   }
   fail "[llength $differences] of [llength $rows] port figures differ from the flow's constraints (all in $report)"
 }
-set summary [expr {[llength $own_findings] ? "check_setup as the flow's: [lsearch -inline $own_findings Warning*]" : "check_setup clean"}]
-puts "PASS $name: [llength $rows] port figures match the flow's constraints, $summary (paths in $report)"
+puts "PASS $name: [llength $rows] port figures match the flow's constraints, check_setup clean (paths in $report)"
 exit 0

@@ -204,29 +204,12 @@ if {[regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $sdc_text -> reference_n
   set reference_name [get_full_name $reference_pin]
 }
 
-# The banks' payload macros take the 10% that their own SDC gives them
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
-
-# OpenSTA passes no clock edge through an ASAP7 clock gate whose SE is held at 1, so in shift
-# the registers behind the gates would go untimed. We hold the scan flops' own enables high
-# instead of the port's, and the gates then pass the clock as they do in silicon.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables {}
-  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
-    lappend scan_enables [get_pins [get_full_name $cell]/SE]
-  }
-  if {![llength $scan_enables]} {
-    fail "no scan flop found for shift"
-  }
-  set_case_analysis 1 $scan_enables
-  puts "shift: scan enables of [llength $scan_enables] flops held at 1"
-
-  # The freed port still drives the gates' SE pins, so it takes the scan ports' budget
-  set_input_delay -clock clk -reference_pin $reference_pin -max 3000 [get_ports scan_en]
-  set_input_delay -clock clk -reference_pin $reference_pin -min 0 [get_ports scan_en]
-}
+# The banks' payload macros take the derates that their own SDC gives them, for the kit's
+# corner spread (the top's SDC derates only the list macros)
+set_timing_derate -late 1.47 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 0.72 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.47 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.47 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # Every driver of a net with loads annotated
 sta::redirect_string_begin
@@ -324,6 +307,33 @@ dict for {part values} $arrivals {
   puts [format "FIGURE flat_clock_skew_%s_%s_%s_ps %.1f" $part $mode $corner [expr {$high - $low}]]
 }
 
+# Worst slack of the paths that each kind of macro launches or captures, in ns. Both kinds
+# have a typical view only, so these figures rest on its derates.
+set macro_lines {}
+foreach {kind master} {payload fakeregfile_64x64 list fakeregfile_32x46} {
+  set macros [get_cells -quiet -hierarchical -filter "ref_name == $master"]
+  if {![llength $macros]} {
+    fail "no $master instance found"
+  }
+  foreach {side min_max} {setup max hold min} {
+    set worst ""
+    foreach direction {-from -to} {
+      foreach path [find_timing_paths $direction $macros -path_delay $min_max -group_path_count 1] {
+        set slack [$path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set where "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+        }
+      }
+    }
+    if {$worst eq ""} {
+      fail "no $side path launched or captured by a $master"
+    }
+    puts "FIGURE flat_macro_${kind}_${side}_slack_${mode}_${corner}_ns [ns $worst]"
+    lappend macro_lines [format "%-7s macros (%s) %-5s worst slack %8s ns, %s" $kind $master $side [ns $worst] $where]
+  }
+}
+
 set handle [open $report w]
 puts $handle "Flat timing of rob_top, mode $mode, corner $corner"
 puts $handle "top $top_netlist, $top_spef"
@@ -332,6 +342,8 @@ puts $handle "$leaves leaf instances, SDC $sdc"
 puts $handle "port budgets from $reference_name"
 puts $handle ""
 puts $handle [join $clock_lines \n]
+puts $handle ""
+puts $handle [join $macro_lines \n]
 puts $handle ""
 dict for {side values} $figures {
   lassign $values worst total count
