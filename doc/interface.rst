@@ -222,9 +222,10 @@ low while ``count[T]``, plus the ops of groups already taken and not yet
 counted, plus eight would exceed the thread's current cap (see Caps) or 255,
 and while any payload macro has no more free rows than groups in flight. So a
 thread whose count stops 1 to 7 below its cap, with groups smaller than
-eight, is held by its cap. When caps are far above every thread's count and
-the pool has room, ``disp_ready`` stays high for every thread, so that a full
-group can transfer at every edge.
+eight, is held by its cap. When, for eight cycles, every thread's count has
+been at least 48 below its cap and every payload macro has had at least 16
+free rows, ``disp_ready`` stays high, so that a full group can transfer at
+every edge.
 
 The group's tag leaves on the ``iq_tag_*`` outputs for exactly one cycle,
 from the first edge after the transfer: ``iq_tag_valid`` rises at edge
@@ -256,12 +257,13 @@ and stores its exception code.
    * - two ports name one entry at one edge
      - the lower-numbered port's completion acts; the others count as stray
    * - completion and flush of its op at the same edge
-     - the flush wins; the completion is dropped and not counted
+     - the flush wins; every completion of the op at that edge, a repeated
+       one or a second port's too, is dropped and not counted
    * - completion at the edge of a flush that keeps its op
      - acts as usual
 
 The execution clusters complete each op once, after its tag has been seen on
-``iq_tag_*``, and never at an edge after the one at which a flush that freed
+``iq_tag_*`` (from edge ``t + 2`` on, for a group taken at edge ``t``), and never at an edge after the one at which a flush that freed
 it transferred. A freed entry can be handed to a new op four cycles after the
 flush, and the completion would then mark the new op done. A completion that
 breaks this rule is counted as stray, and changes nothing, only while its
@@ -286,11 +288,15 @@ nothing and is applied.
 For a flush, an op counts as retired once its group is in the retire output
 register: ops of ``T`` that ``ret_*`` shows in the cycle after the flush's
 edge stay there, transfer as usual and are not freed, even while
-``ret_ready`` is low. So an applied flush with ``p`` older than the last of
+``ret_ready`` is low. A group that transfers at the flush's own edge is
+retired too, and ``q`` is at least its last op. So an applied flush with ``p`` older than the last of
 those ops acts as a flush at that last op, ``q``. The flush sets
 ``tail[T] = q + 1`` (``q = p`` in the usual case), lowers ``count[T]`` by the
 number of ops freed and ``incomplete[T]`` by those of them that were not
-done, and wakes the thread's retire scan. Done ops of ``T`` that were
+done, and wakes the thread's retire scan. After a flush at edge ``f`` the
+thread's own ``disp_ready`` follows its new count from edge ``f + 3``, and in
+a full pool the rows freed in the banks at ``f + 2`` bring ``disp_ready``
+high by edge ``f + 6``. Done ops of ``T`` that were
 committed inside the block but are not yet shown on ``ret_*`` are freed like
 any other younger op. For example, with positions 10 to 17 held on ``ret_*``
 under ``ret_ready`` low, head 10 and tail 30, an interrupt's flush ``(T, 9)``
@@ -361,8 +367,9 @@ applied flush releases the stop:
 No op is retired twice, none is skipped, and no flushed op is retired.
 Whatever the timing of completions, list writes and ``ret_ready``, a thread
 whose head op is done and not held by a stop is offered within 64 cycles,
-counted from the later of the edge at which its head op's completion
-transferred and the edge from which ``ret_ready`` stays high.
+counted from the latest of the edge at which its head op's completion
+transferred, the edge at which that op became the head or its thread's stop
+was released, and the edge from which ``ret_ready`` stays high.
 
 With four threads dispatching full groups and ops completed promptly, the
 block retires eight ops a cycle. A single thread alone also retires eight a
@@ -387,15 +394,20 @@ low (``count[T]`` plus ops in flight plus eight exceeds the normal cap),
 holds the extended cap. Among threads that qualify at the same edge the
 lowest-numbered wins. The thread keeps the extended cap while
 ``fe_llc_wait[T]`` is high and ``incomplete[T]`` stays below the threshold,
-and loses it at the first edge where either fails. It then dispatches
-nothing until its count falls back under the normal cap rule.
+and then dispatches nothing until its count falls back under the normal cap
+rule. The holder follows its conditions late, as the counts reach the cap
+logic. It sees ``fe_llc_wait[T]`` after one edge and a dispatch after up to
+two. It sees a retire or flush in ``count[T]`` after up to five edges, and a
+completion or flush in ``incomplete[T]`` after up to six.
 
 ``fe_fetch_gate[T]`` rises when ``count[T] >= cap - GATE_ON_MARGIN`` or
 ``iq_occupancy[T] >= IQ_SHARE_ON``. It falls only when both
 ``count[T] < cap - GATE_OFF_MARGIN`` and ``iq_occupancy[T] < IQ_SHARE_OFF``.
 Otherwise it holds, and where both hold (an off margin below the on margin)
 it rises. ``cap`` is the current cap, and a level ``cap - margin`` below 0
-is taken as 0.
+is taken as 0. After the last edge ``r`` at which ``rst_n`` is sampled low,
+``fe_fetch_gate`` stays low up to edge ``r + 2`` and follows its rule from
+edge ``r + 3``.
 
 The output follows its inputs within three cycles, and the two inputs are
 not sampled together: the gate loaded at edge ``e`` judges ``count[T]`` as
@@ -433,12 +445,13 @@ A read's reply carries the value at the time of the read. While
    * - ``10``
      - unknown register; nothing changed, data is 0
    * - ``11``
-     - op ``00`` or ``11``; nothing changed, data is 0
+     - op ``00`` or ``11``, whatever the register; nothing changed, data is 0
 
 Registers. A write of a value above a register's largest value stores the
 largest value: 255 for the 8-bit registers and 127 for the issue-queue
-shares. A write to a counter clears it, and an event at the same edge as the
-write is not counted. Bits of ``data`` above a register's fields read 0, so
+shares. A write to a counter clears it. After a clearing write whose request
+transferred at edge ``a``, the counter holds the stray completions from edge
+``a - 3`` on and the ignored flushes from edge ``a`` on. Bits of ``data`` above a register's fields read 0, so
 bits 21 to 18 of every reply are 0.
 
 .. list-table::
@@ -522,7 +535,7 @@ last a single cycle. At the first edge where ``rst_n`` is sampled low:
 
 - ``disp_ready``, ``cmp_ready``, ``flush_ready``, ``cfg_req_ready``,
   ``ret_valid``, ``iq_tag_valid``, ``cfg_rsp_valid`` and ``fe_fetch_gate``
-  go low;
+  go low, and stay low at every edge where ``rst_n`` is sampled low;
 - no transfer happens on any port, whatever valid and ready show.
 
 Within three edges every thread is empty (head and tail 0), every entry is
