@@ -1143,21 +1143,26 @@ Modes and exceptions
      - functional sign-off
    * - ``shift.sdc``
      - 10,000 (100 MHz)
-     - held at 1
+     - free; the scan flops' enables held at 1
      - scan shift sign-off
    * - ``flow.sdc``
      - 1,176
      - free
      - placement, tree and repair
 
-The only exception is case analysis on ``scan_en``. There is no false path,
+The only exception is case analysis for the mode. There is no false path,
 multicycle path, disabled arc or clock group in any file, and ``flow.sdc``
 has no exception at all. In ``func.sdc`` the core holds ``scan_en`` low, which
 times every flop's functional input and every clock gate's own enable and
-leaves the shift paths to the shift mode. In ``shift.sdc`` it stays high for
-the whole shift, so every flop takes its scan input and every clock gate
-passes the clock. Capture cycles run through the functional paths at no more
-than 850 MHz, which ``func`` already times.
+leaves the shift paths to the shift mode. In silicon ``scan_en`` stays high
+for the whole shift, so every flop takes its scan input and every clock gate
+passes the clock. ``shift.sdc`` holds the scan flops' own enables at 1 rather
+than the port, because OpenSTA passes no clock through an ``ICGx*`` cell whose
+test enable is held at 1, and the registers behind the gates would then
+launch and capture nothing. The port keeps the scan ports' budget and still
+reaches the gates' test enables and the macros' enables. Capture cycles run
+through the functional paths at no more than 850 MHz, which ``func`` already
+times.
 
 ``flow.sdc`` is ``func.sdc`` with ``scan_en`` left free. The repair steps then
 see the shift paths (a flop's output to the next flop's scan input) and fix
@@ -1168,11 +1173,26 @@ Every file sets a setup uncertainty of 35 ps and a hold uncertainty of 8 ps.
 Every input, the clock included, is driven by a ``BUFx4_ASAP7_75t_R``, and
 every output drives 10 fF. Cells and nets are derated by 5% early and late
 for OCV. The payload and list macros (``fakeregfile_64x64`` at the bank,
-``fakeregfile_32x46`` at the top) have only a typical view, so their lib
-cells take 10% in its place to cover the slow and fast corners. The bank's own
-views at the top come for SS, TT and FF and take the common 5%.
-``write_timing_model`` leaves derates out of the views, so that 5% is applied
-once.
+``fakeregfile_32x46`` at the top) have only a typical view, so they take the
+kit's own corner spread in its place. The kit's ``DFFHQNx1_ASAP7_75t_L``
+clock-to-output (rise, first table row) is 51.7 ps at SS, 37.0 ps at TT and
+28.1 ps at FF, 1.40 and 0.76 times typical, and the block's own clock
+insertion scales by less (1.27 and 0.85 at the top, 1.34 and 0.80 at the
+bank). With the 5% on top, the macros' arcs take 1.47 late and 0.72 early at
+every corner, and their setup and hold checks 1.47 (a hold check is derated
+on the early side), so a 218 ps read counts as 320 ps late and 157 ps early.
+One figure at every corner is pessimistic at TT and FF for setup and at SS
+for hold, and it needs no corner in the SDC, whose flow sessions time SS and
+FF together. Every figure through a macro still rests on its typical view and
+is an estimate.
+
+The bank's own views at the top come for SS, TT and FF and take the common
+5%. ``write_timing_model`` leaves derates out of the views, so that 5% is
+applied once. It would also leave out the payload macros' derate on the read
+path, so the abstract moves each clock-to-output arc by the difference
+between the bank's derated late arrival and the undarated one, divided by the
+top's 1.05. The early side of ``read_payload`` then stays later than the
+macros' early derate gives, and flat timing holds hold across both levels.
 
 Top budgets
 ~~~~~~~~~~~
@@ -1454,8 +1474,8 @@ assertions that wait for the first reset (gate-level runs from random
 starts), list write data that registers only the row bits (equivalence of
 constant bits), and the retire stop qualified by its valid bit (the four-state
 reset run). From the freeze on, an RTL change needs a reason from a report, a
-review or a failing test, and its commit gives that reason. One such change
-has been made since: at commit ``ef351e1`` the bank's simulation checks arm
+review or a failing test, and its commit gives that reason. Three such
+changes have been made since. In the first, at commit ``ef351e1``, the bank's simulation checks arm
 only after reset has been seen at two edges in a row, because the top's
 gate-level run from a random start (seed 2) armed them on a stray reset edge
 before the real reset had passed the two reset flops. The checks leave no
@@ -1476,3 +1496,14 @@ then mapped to 21,436 cells. The change was reviewed as in the Kanjiroba-ROB
 plan review, and its row is in the review table. The base outline that the frozen bank
 gives at 54% utilization is the bounding box of 285.120
 x 209.250 um above, and 56,091 um2 of die once the notch is taken out.
+
+The third change, at commit ``f70df8a``, mends the extended cap's grant,
+found by working a case through the interface (Caps and fetch gate). The
+test of the normal cap counted a group transferring at the edge as eight
+ops whatever its size, and as in flight when it had no lane valid or was
+discarded by a flush of its thread at the same edge. A thread at count 50
+with one op incomplete was then granted the extended cap, though 50 + 8
+does not exceed the normal cap of 64. The test now leaves out the group at
+the edge and counts it from the pin register on, with its real size, and
+only when it goes ahead. ``disp_ready`` keeps counting that group as eight.
+The testbench's ``cap_grant`` case covers it.
