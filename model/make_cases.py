@@ -106,6 +106,7 @@ class Script:
 
     def edge(self, dispatch=None, complete=(), flush=None, rising=False):
         """Commands that must transfer at one edge."""
+        ready_before = dispatch is not None and self.model.ready(dispatch[0])
         flushed = []
         flush_applied = None
         source = 0
@@ -139,6 +140,8 @@ class Script:
         if dispatch is not None:
             thread, lanes = dispatch
             discarded = flush is not None and flush[0] == thread
+            if discarded and not ready_before:
+                raise ModelError("thread %d cannot take the group that its flush discards" % thread)
             dispatched, first = self.model.dispatch(thread, lanes, discarded=discarded)
         if first is not None and self.model.threads[dispatch[0]].uncertain:
             first = POSITION_FROM_BENCH
@@ -884,6 +887,24 @@ def stop_and_flush(script, thread, form, lead):
     script.read(REG_THREAD0 + thread)
 
 
+def hold_at(script, thread, count):
+    """Sets a thread whose head op waits to the given count, then raises its fe_llc_wait.
+
+    fe_llc_wait stays low while the count moves, so that no grant is due on
+    the way and a cap held from an earlier step is lost.
+    """
+    state = script.model.threads[thread]
+    script.set_llc(0)
+    if state.count > count:
+        script.flush(thread, state.head + count - 1, applied=True)
+    while state.count < count:
+        script.complete(thread, script.dispatch(thread, min(LANES, count - state.count)))
+    script.quiet()
+    script.set_llc(1 << thread)
+    script.quiet(20)
+    script.read(REG_THREAD0 + thread)
+
+
 # Runs
 
 def case_workload():
@@ -1519,6 +1540,93 @@ def case_caps():
     return script
 
 
+def case_cap_grant():
+    script = Script("cap_grant", 12)
+
+    # Positions 0 to 48 at consecutive edges, position 0 left waiting. The bench completes a
+    # group once its tag has been seen, so the groups three back keep the dispatches back to back.
+    groups = []
+    for number, lanes in enumerate([LANES] * 6 + [1]):
+        behind = groups[number - 3] if number >= 3 else []
+        completions = [(0, serial, 0, None) for serial in behind if serial != groups[0][0]]
+        groups.append(script.edge(dispatch=(0, lanes), complete=completions)[0])
+    for batch in groups[-3:]:
+        script.edge(complete=[(0, serial, 0, None) for serial in batch])
+    script.set_llc(0x1)
+    script.quiet(20)
+    script.read(REG_THREAD0)
+
+    # Group of one at count 49
+    script.complete(0, script.dispatch(0, 1))
+    script.quiet(20)
+    script.read(REG_THREAD0)
+
+    # Groups of one to seven up to count 56
+    for count, lanes in ((49, 7), (50, 1), (50, 6), (51, 5), (51, 2), (52, 4), (52, 2), (53, 3),
+                         (53, 2), (54, 2), (55, 1), (49, 3)):
+        hold_at(script, 0, count)
+        script.complete(0, script.dispatch(0, lanes))
+        script.quiet(20)
+        script.read(REG_THREAD0)
+
+    # Transfers with no lane valid
+    for count in (56, 49):
+        hold_at(script, 0, count)
+        script.dispatch(0, 0)
+        script.quiet(20)
+        script.read(REG_THREAD0)
+
+    # Group discarded by an applied or ignored flush
+    for applied in (True, False):
+        hold_at(script, 0, 56)
+        state = script.model.threads[0]
+        position = state.tail - 1 if applied else state.head + 200
+        _, result = script.edge(dispatch=(0, LANES), flush=(0, position))
+        if result != applied:
+            raise ModelError("flush (0, %d) applied %s, expected %s" % (position, result, applied))
+        script.quiet(20)
+        script.read(REG_THREAD0)
+        script.read(REG_IGNORED_FLUSHES)
+
+    # Grant due at count 57, lost at 65
+    hold_at(script, 0, 56)
+    script.complete(0, script.dispatch(0, 1))
+    script.quiet(20)
+    script.read(REG_THREAD0)
+    script.complete(0, script.dispatch(0, LANES))
+    script.quiet(20)
+    script.read(REG_THREAD0)
+    script.set_llc(0)
+    script.quiet(20)
+    script.read(REG_THREAD0)
+    script.complete(0, groups[0][:1])
+    script.quiet()
+    script.read(REG_THREAD0)
+
+    # Four discarded groups under a cap of 26
+    script.write(REG_NORMAL_CAP, 26)
+    serials = script.dispatch(0, LANES)
+    script.complete(0, serials[1:])
+    script.complete(0, script.dispatch(0, 1))
+    script.quiet()
+    script.set_llc(0x1)
+    script.quiet(20)
+    script.read(REG_THREAD0)
+    state = script.model.threads[0]
+    for number in range(4):
+        position = state.tail - 1 if number % 2 == 0 else state.head + 128
+        script.edge(dispatch=(0, LANES), flush=(0, position))
+    script.quiet(20)
+    script.read(REG_THREAD0)
+    script.read(REG_IGNORED_FLUSHES)
+
+    script.set_llc(0)
+    script.complete(0, serials[:1])
+    script.write(REG_NORMAL_CAP, 64)
+    script.finish()
+    return script
+
+
 def case_config():
     script = Script("config", 10)
     registers = list(range(0x0E))
@@ -1748,6 +1856,7 @@ CASES_BY_NAME = {
     "flush": case_flush,
     "exception": case_exception,
     "caps": case_caps,
+    "cap_grant": case_cap_grant,
     "stalls": case_stalls,
     "pool": case_pool,
     "config": case_config,

@@ -312,11 +312,14 @@ class RobModel:
         state = self.threads[thread]
         serials = list(range(state.serial, state.serial + lanes))
         state.serial += lanes
-        if discarded or lanes == 0:
+        if discarded:
             return serials, None
+        # An empty group still waits for disp_ready, so the bench would hang on one the thread cannot take
         if not self.ready(thread):
             raise ModelError("thread %d cannot take a group: count %d, cap %d"
                              % (thread, state.count, self.current_cap(thread)))
+        if lanes == 0:
+            return serials, None
         # A group takes at most one row of each macro, so one free row in every macro is enough
         if max(self.macro_load()) >= ROWS_PER_MACRO:
             raise ModelError("a payload macro is full, so no thread can take a group")

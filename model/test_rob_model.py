@@ -376,6 +376,42 @@ class CapTest(unittest.TestCase):
         self.assertIsNone(model.holder)
         self.assertFalse(model.ready(2))
 
+    def waiting_at(self, model, count):
+        """Thread 0 at the given count with its head op waiting and fe_llc_wait high."""
+        first = dispatch(model, 0, 1)
+        while model.threads[0].count < count:
+            complete(model, 0, dispatch(model, 0, min(8, count - model.threads[0].count)))
+        model.set_inputs(llc_wait=0x1)
+        self.assertIsNone(model.holder)
+        return first
+
+    def test_no_grant_while_a_full_group_still_fits(self):
+        for count, lanes in ((49, 1), (49, 7), (53, 3), (55, 1)):
+            model = RobModel()
+            self.waiting_at(model, count)
+            dispatch(model, 0, lanes)
+            self.assertIsNone(model.holder)
+            self.assertTrue(model.ready(0))
+        dispatch(model, 0, 1)
+        self.assertEqual(model.holder, 0)
+
+    def test_empty_or_discarded_group_changes_nothing(self):
+        model = RobModel()
+        self.waiting_at(model, 56)
+        serials, first = model.dispatch(0, 0)
+        self.assertEqual((serials, first), ([], None))
+        _, first = model.dispatch(0, 8, discarded=True)
+        self.assertIsNone(first)
+        self.assertEqual(model.threads[0].count, 56)
+        self.assertIsNone(model.holder)
+
+    def test_empty_group_the_thread_cannot_take_is_refused(self):
+        model = RobModel()
+        for _ in range(8):
+            dispatch(model, 1, 8)
+        with self.assertRaises(ModelError):
+            model.dispatch(1, 0)
+
     def test_lowest_thread_wins_the_extended_cap(self):
         model = RobModel()
         for thread in (1, 3):
