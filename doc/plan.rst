@@ -1506,4 +1506,4 @@ with one op incomplete was then granted the extended cap, though 50 + 8
 does not exceed the normal cap of 64. The test now leaves out the group at
 the edge and counts it from the pin register on, with its real size, and
 only when it goes ahead. ``disp_ready`` keeps counting that group as eight.
-The testbench's ``cap_grant`` case covers it.
+The testbench's ``caps`` run covers it, and fails on the RTL before the change.

@@ -1536,12 +1536,16 @@ def case_caps():
     script.set_iq(2, 0)
     script.quiet()
     script.read(REG_THREAD0 + 2)
+
+    # Grants after small, empty and discarded groups, from the reset values
+    script.reset(3)
+    cap_grant(script)
     script.finish()
     return script
 
 
-def case_cap_grant():
-    script = Script("cap_grant", 12)
+def cap_grant(script):
+    """The extended cap is granted only where the normal cap holds disp_ready low."""
 
     # Positions 0 to 48 at consecutive edges, position 0 left waiting. The bench completes a
     # group once its tag has been seen, so the groups three back keep the dispatches back to back.
@@ -1623,8 +1627,6 @@ def case_cap_grant():
     script.set_llc(0)
     script.complete(0, serials[:1])
     script.write(REG_NORMAL_CAP, 64)
-    script.finish()
-    return script
 
 
 def case_config():
@@ -1856,7 +1858,6 @@ CASES_BY_NAME = {
     "flush": case_flush,
     "exception": case_exception,
     "caps": case_caps,
-    "cap_grant": case_cap_grant,
     "stalls": case_stalls,
     "pool": case_pool,
     "config": case_config,
