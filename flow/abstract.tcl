@@ -15,6 +15,8 @@ foreach command $left_out {
   rename ::$command ::flow_raw_$command
   proc ::$command {args} {}
 }
+# The SDC's macro derates for this corner
+set ::env(SIGNOFF_CORNER) $corner
 read_flow_sdc
 foreach command $left_out {
   rename ::$command {}

@@ -69,6 +69,7 @@ set handle [open $model_sdc w]
 puts $handle [join $kept \n]
 close $handle
 set ::clock_tree_built 1
+set ::env(SIGNOFF_CORNER) $corner
 if {[catch {read_sdc $model_sdc} message]} {
   fail "$model_sdc: $message"
 }

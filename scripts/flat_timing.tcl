@@ -17,6 +17,7 @@ if {![info exists ::env(FLAT_MODE)]} {
     foreach corner [setting_or FLAT_CORNERS {SS TT FF}] {
       set ::env(FLAT_MODE) $mode
       set ::env(FLAT_CORNER) $corner
+      set ::env(SIGNOFF_CORNER) $corner
       set log $out_dir/${mode}_$corner.log
       set start [clock seconds]
       set status [catch {exec sta -no_init -no_splash -threads $threads -exit $script >& $log}]
@@ -46,13 +47,15 @@ if {![info exists ::env(FLAT_MODE)]} {
       puts "flat_${mode}_$corner: $seconds s, log $log"
     }
   }
-  unset ::env(FLAT_MODE) ::env(FLAT_CORNER)
+  unset ::env(FLAT_MODE) ::env(FLAT_CORNER) ::env(SIGNOFF_CORNER)
   puts "flat_timing: [expr {$failed ? "FAIL" : "PASS"}]"
   exit $failed
 }
 
 set mode $::env(FLAT_MODE)
 set corner [setting_or FLAT_CORNER SS]
+# The corner for the constraints' macro derates
+set ::env(SIGNOFF_CORNER) $corner
 set name flat_${mode}_$corner
 set report $out_dir/${mode}_$corner.txt
 
@@ -204,12 +207,17 @@ if {[regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $sdc_text -> reference_n
   set reference_name [get_full_name $reference_pin]
 }
 
-# The banks' payload macros take the derates that their own SDC gives them, for the kit's
-# corner spread (the top's SDC derates only the list macros)
-set_timing_derate -late 1.47 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -early 0.72 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late 1.47 -cell_check [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -early 1.47 -cell_check [get_lib_cells */fakeregfile_64x64]
+# The banks' payload macros take the corner's derates from their own SDC, the same figures
+# that the top's SDC gives its list macros
+lassign [dict get {
+  SS {1.47 0.90 1.76 1.96}
+  TT {1.10 0.90 1.10 1.10}
+  FF {1.10 0.72 1.10 1.12}
+} $corner] late early setup hold
+set_timing_derate -late $late -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early $early -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late $setup -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early $hold -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # Every driver of a net with loads annotated
 sta::redirect_string_begin

@@ -25,6 +25,7 @@ read_platform_corners
 read_db $db
 read_spef -corner $corner $spef
 set ::clock_tree_built 1
+set ::env(SIGNOFF_CORNER) $corner
 read_flow_sdc constraints/$level/func.sdc
 # The SDC's loads are timed right only once the parasitics are read again
 read_spef -corner $corner $spef

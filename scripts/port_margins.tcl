@@ -12,6 +12,7 @@ foreach corner $corners {
   read_spef -corner $corner $::env(PORT_SPEF)
 }
 set ::clock_tree_built 1
+set ::env(SIGNOFF_CORNER) $::env(PORT_CORNER)
 read_flow_sdc constraints/rob_top/$mode.sdc
 foreach corner $corners {
   read_spef -corner $corner $::env(PORT_SPEF)

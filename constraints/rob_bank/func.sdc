@@ -15,15 +15,31 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The payload macros have a typical view only. The kit's own flops span 1.40 (SS)
-# to 0.76 (FF) times their typical clock-to-output, so the macros take that
-# spread with the 5% OCV on top at every corner: 1.47 late and 0.72 early on
-# their arcs, and 1.47 on their setup and hold checks (a hold check is derated
+# The payload macros have a typical view only, so they take the kit's own corner
+# spread with the 5% OCV on top. DFFHQNx1_ASAP7_75t_L (first table row) gives
+# 1.40 (SS) and 0.76 (FF) times typical on CLK to QN, 1.68 at SS on its setup
+# check, and 1.87 (SS) and 1.07 (FF) on its hold check. Each side is held at
+# least 10% off typical. A one-corner session names its corner in
+# SIGNOFF_CORNER; the flow's repair sessions time SS and FF together, repair
+# setup at SS and hold at FF, and take SS's late figures with FF's early ones.
+# Columns: late and early arcs, setup and hold checks (a hold check is derated
 # on the early side).
-set_timing_derate -late 1.47 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -early 0.72 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late 1.47 -cell_check [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -early 1.47 -cell_check [get_lib_cells */fakeregfile_64x64]
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set macro_corner $::env(SIGNOFF_CORNER)
+} else {
+  set macro_corner SS+FF
+}
+set macro_derates [dict get {
+  SS    {1.47 0.90 1.76 1.96}
+  TT    {1.10 0.90 1.10 1.10}
+  FF    {1.10 0.72 1.10 1.12}
+  SS+FF {1.47 0.72 1.76 1.12}
+} $macro_corner]
+lassign $macro_derates late early setup hold
+set_timing_derate -late $late -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early $early -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late $setup -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early $hold -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # Mode
 # scan_en is low outside test. Holding it at 0 times every flop's functional

@@ -64,8 +64,10 @@ set place_layer_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.20}
 set route_layer_adjustments $place_layer_adjustments
 set route_overflow_iterations 20
 
-# The detailed router stops after this iteration whatever is left, which its DRC report lists
-set route_end_iteration 10
+# The detailed router stops after this iteration whatever is left, which its DRC report lists.
+# Ten left 152 markers by the pins' west end once hold buffers crowded there, and the ECO's
+# reroute after its repair then left two nets without wires, so the bank takes twenty.
+set route_end_iteration 20
 
 # Filler and decap cells, in each threshold flavour of the placed cells
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
