@@ -297,6 +297,11 @@ each level, and the test patterns must follow it. The top orders its own
 chains by clock arrival after the tree is built, so the order changes with
 each build of the top. The macros' contents are not on a chain.
 
+The delivered ``shift`` SDC holds the scan flops' own ``SE`` pins at 1, not
+the ``scan_en`` port, which takes the scan ports' 3.0 ns budget. OpenSTA
+passes no clock through an ``ICGx*`` cell whose test enable is held at 1, so
+with the port held the registers behind the clock gates would not be timed.
+
 Views
 -----
 
@@ -320,9 +325,10 @@ changes.
      - the top's abstract, with every pin on its layer and shape and
        obstructions on M1 to M7 over the L, none in the notch
    * - Liberty
-     - a timing model of the top at SS, TT and FF, each written in a session
-       of its own from the flat netlist and SPEF of the top and the banks,
-       and compared arc by arc with flat timing of the same database
+     - early and late timing models of the top at SS, TT and FF, each
+       written in a session of its own from the flat netlist and SPEF of the
+       top and the banks, fitted to flat timing of the same database and
+       compared with it arc by arc
    * - Verilog
      - the top's and the bank's netlists
    * - SPEF
@@ -339,15 +345,16 @@ What the views leave out or estimate:
 * The kit's extraction rules have one set of RC figures, so the SPEF is the
   same at every corner. Only the cell libraries differ between corners.
 * The payload and list macros have a typical view only. The constraints
-  derate them by 10% each way to cover SS and FF, so every figure through a
-  macro is an estimate.
-* The Liberty model keeps one clock-to-output table for both the early and
-  the late side. Its early delays are too long, which is optimistic for hold
-  at the receiver, and its late delays too short, which is optimistic for
-  setup (table below). Its input checks are scalar, at ideal edges and
-  without derates, and it has no arcs of ``scan_en``, so it serves ``func``
-  only.
-* The model must be timed with a propagated clock. With an ideal clock the
+  derate them by the kit's own corner spread (the plan, Modes and
+  exceptions), so every figure through a macro is an estimate. The SDC
+  takes its corner from ``SIGNOFF_CORNER`` (``SS``, ``TT`` or ``FF``), in
+  the environment before it is read. Without it the SDC takes SS's late and
+  FF's early figures at once, as the flow's two-corner sessions do.
+* The Liberty models come in pairs at each corner, ``rob_top_<corner>_late.lib``
+  and ``rob_top_<corner>_early.lib``, to be read as the corner's max and min
+  libraries. Their input checks are scalar, at ideal edges and without
+  derates, and they have no arcs of ``scan_en``, so they serve ``func`` only.
+* The models must be timed with a propagated clock. With an ideal clock the
   timer takes the model's clock tree delay out of its arcs.
 * The LEF's ``SIZE`` is the bounding box, since the kit's technology has no
   overlap layer. Only the obstructions show the L.
@@ -355,63 +362,22 @@ What the views leave out or estimate:
   clock arrival with the three corners loaded together. A session with one
   corner picks its own register, so the budgets there differ by the latency
   between the two registers.
-* In ``shift`` the delivered SDC's reference register is picked in an
-  OpenSTA session, which passes no clock through a clock gate whose test
-  enable is held at 1. Only the ungated registers are then ranked, and the
-  register picked can lie well off the mean of all registers. On the
-  reduced outline's thirteenth pass (``runs/signoff.rst``) it was clocked
-  33 ps before that mean at FF, and flat timing against the delivered SDC
-  missed hold at FF in ``shift`` by 12 ps on 68 completion inputs, where
-  sign-off's own timing met it. A timer that clocks the gated registers in
-  ``shift`` should take its reference from the mean of all registers.
 
-``make handoff`` compares every port arc of each corner's model, 5,788 of
-them, with flat timing of the same routed top and banks (``func``, no
-derates, ideal input edges, 10 fF loads). The largest differences, model less
-flat, on the base outline's release build (``runs/signoff.rst``, eighth pass):
+``write_timing_model`` keeps one clock-to-output table for both sides, whose
+early delays were up to 58 ps too long and late delays up to 29 ps too short
+at SS on the fifteenth pass. So ``make handoff`` times that raw model in a
+bench as flat timing of the same routed top and banks was timed (``func``,
+no derates, ideal input edges, 10 fF loads), and moves each arc by its
+difference: the late model takes the late clock-to-output delays and the
+early model the early ones. It then reads the pair back as max and min
+libraries and compares every port arc with flat timing, and fails when any
+kind of arc differs by more than 2 ps. The largest differences, model less
+flat, on the base outline (``runs/handoff.rst``, sixteenth pass):
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 20 20
-
-   * - corner
-     - setup to ``clk``
-     - hold to ``clk``
-     - ``clk`` to output, late
-     - ``clk`` to output, early
-   * - SS
-     - 0.0 ps
-     - 0.0 ps
-     - -28.5 ps (``ret_valid``)
-     - +60.3 ps (``iq_tag_thread[0]``)
-   * - TT
-     - 0.0 ps
-     - 0.0 ps
-     - -18.5 ps (``ret_valid``)
-     - +41.1 ps (``iq_tag_thread[0]``)
-   * - FF
-     - 0.0 ps
-     - 0.0 ps
-     - -13.1 ps (``ret_valid``)
-     - +30.7 ps (``iq_tag_thread[0]``)
-
-On the reduced outline's build of the ninth pass the comparison gives -28.5
-and +59.4 ps at SS, -18.7 and +41.1 ps at TT and -13.5 and +31.4 ps at FF for
-the late and early clock-to-output arcs, and no difference on the input
-checks (-28.6 and +60.2 ps at SS on the eighth pass). Chip integration should therefore add about 29 ps to the block's
-clock-to-output at SS for setup and take about 61 ps off it for hold, or
-time the block flat from the delivered netlist and SPEF.
+@@MODEL_TABLE@@
 
 Each delivered SDC was read back in a session of its own with the netlist,
-libraries and SPEF, and every port figure matched the flow's (17,364 in
-``func`` and 9,612 in ``shift`` at the top of the base outline). In ``shift``
-that session reports 5,311 unconstrained endpoints, as the flow's own session
-on the same constraints does. Every one of them is fed only by registers
-whose clock comes through a clock gate (4,686 scan inputs, outputs and macro
-and bank pins, and 625 data inputs; 2,452 and 56 at the bank, 2,508 in all).
-In ``shift`` the gates' test enable is held at 1, and OpenSTA then passes no
-clock edge through an ``ICGx*`` cell, so those registers launch nothing in an
-OpenSTA session. This was read in an OpenSTA session on the seventh pass's
-delivered netlists (the eighth pass's sessions report the same counts); how other timers treat the gates in ``shift`` was not
-examined.
+libraries and SPEF, every port figure matched the flow's, and the session's
+``check_setup`` finds no unconstrained endpoint in either mode
+(``runs/handoff.rst``, sixteenth pass).
 
