@@ -535,10 +535,12 @@ if {[info exists ::env(ECO_CHECK)]} {
 # Timing repair. Cells that the repair adds, resizes or moves lose the wires of their nets,
 # which global and detailed routing then lay again; every other wire stays.
 if {[info exists ::env(ECO_TIMING)]} {
-  # The bank is signed off and frozen with the ECO's first form, so the steps that came after
-  # it apply at the top only; each is explained where it is used.
+  # The bank was signed off with the ECO's first form, so most steps that came after it apply
+  # at the top only; each is explained where it is used. The early incremental route applies
+  # at both levels since the sixteenth pass, where the bank's first slew buffers left two nets
+  # open after the repair's routing.
   set options [dict get {
-    rob_bank {placement_estimates 0 early_incremental 0 setup_repair 1 hold_setup_margin 0 keep_swapped_wires 0
+    rob_bank {placement_estimates 0 early_incremental 1 setup_repair 1 hold_setup_margin 0 keep_swapped_wires 0
       keep_port_nets 0 route_repeaters 0}
     rob_top {placement_estimates 1 early_incremental 1 setup_repair 0 hold_setup_margin 60 keep_swapped_wires 1
       keep_port_nets 1 route_repeaters 1}
