@@ -1178,13 +1178,48 @@ kit's own corner spread in its place. The kit's ``DFFHQNx1_ASAP7_75t_L``
 clock-to-output (rise, first table row) is 51.7 ps at SS, 37.0 ps at TT and
 28.1 ps at FF, 1.40 and 0.76 times typical, and the block's own clock
 insertion scales by less (1.27 and 0.85 at the top, 1.34 and 0.80 at the
-bank). With the 5% on top, the macros' arcs take 1.47 late and 0.72 early at
-every corner, and their setup and hold checks 1.47 (a hold check is derated
-on the early side), so a 218 ps read counts as 320 ps late and 157 ps early.
-One figure at every corner is pessimistic at TT and FF for setup and at SS
-for hold, and it needs no corner in the SDC, whose flow sessions time SS and
-FF together. Every figure through a macro still rests on its typical view and
-is an estimate.
+bank). Its D-pin checks spread wider: setup 1.68 times typical at SS, and
+hold 1.87 at SS and 1.07 at FF. With the 5% on top, and at least 10% off
+typical on each side, the macros take these figures:
+
+.. list-table:: Macro derates
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - corner
+     - arcs, late
+     - arcs, early
+     - setup check
+     - hold check
+   * - SS
+     - 1.47
+     - 0.90
+     - 1.76
+     - 1.96
+   * - TT
+     - 1.10
+     - 0.90
+     - 1.10
+     - 1.10
+   * - FF
+     - 1.10
+     - 0.72
+     - 1.10
+     - 1.12
+   * - SS and FF together
+     - 1.47
+     - 0.72
+     - 1.76
+     - 1.12
+
+A 218 ps read then counts as 320 ps late at SS and 157 ps early at FF. A
+session of one corner names it in ``SIGNOFF_CORNER``, as sign-off does. The
+flow's repair sessions time SS and FF together, repair setup at SS and hold
+at FF, and take the last row. A first form with 1.47 on both checks at every
+corner asked for a 73.5 ps hold check at FF, and its hold buffers crowded
+the bank's pins by the west payload macro so that the router stalled there.
+Every figure through a macro still rests on its typical view and is an
+estimate.
 
 The bank's own views at the top come for SS, TT and FF and take the common
 5%. ``write_timing_model`` leaves derates out of the views, so that 5% is
@@ -1362,7 +1397,9 @@ Outputs from flops
 
 Payload read
    ``read_payload`` comes straight from the payload macro, 240 ps after its
-   clock with the 10% derate. At the top it crosses 250 um (170 ps), is
+   clock with the 10% derate that the budgets were set with. The corner
+   derates now in the constraints make it 320 ps at SS, which takes 80 ps of
+   the row's bank margin. At the top it crosses 250 um (170 ps), is
    rotated into lane order (three levels, 120 ps) and buffered to the output
    register's 512 loads (40 ps), and meets that register's setup (30 ps).
 
