@@ -491,7 +491,7 @@ proc repair_figures {file} {
 # the reports' resolution, and the endpoint counts exactly.
 if {[info exists ::env(ECO_CHECK)]} {
   set tolerance 0.5e-12
-  lassign [repair_figures $::env(ECO_CHECK)] setup hold endpoints
+  lassign [repair_figures $::env(ECO_CHECK)] reported_setup reported_hold reported_endpoints
   set db [expr {[info exists ::env(ECO_CHECK_DB)] ? $::env(ECO_CHECK_DB) : ""}]
   if {![file exists $db]} {
     error "ECO check: no database '$db' to read"
@@ -513,14 +513,14 @@ if {[info exists ::env(ECO_CHECK)]} {
   set problems {}
   foreach side {setup hold} {
     set fresh [set fresh_$side]
-    set reported [set $side]
+    set reported [set reported_$side]
     if {!(abs($fresh - $reported) <= $tolerance)} {
       lappend problems [format "worst %s slack %.1f ps in a fresh session, %.1f ps in the repair session" \
         $side [expr {$fresh * 1e12}] [expr {$reported * 1e12}]]
     }
   }
-  if {$fresh_endpoints != $endpoints} {
-    lappend problems "$fresh_endpoints timed endpoints in a fresh session, $endpoints in the repair session"
+  if {$fresh_endpoints != $reported_endpoints} {
+    lappend problems "$fresh_endpoints timed endpoints in a fresh session, $reported_endpoints in the repair session"
   }
   foreach problem $problems {
     puts "ECO check: $problem"
@@ -536,11 +536,12 @@ if {[info exists ::env(ECO_CHECK)]} {
 # which global and detailed routing then lay again; every other wire stays.
 if {[info exists ::env(ECO_TIMING)]} {
   # The bank was signed off with the ECO's first form, so most steps that came after it apply
-  # at the top only; each is explained where it is used. The early incremental route applies
-  # at both levels since the sixteenth pass, where the bank's first slew buffers left two nets
-  # open after the repair's routing.
+  # at the top only; each is explained where it is used. On the sixteenth pass the bank's
+  # first slew buffers left two nets open after the repair's routing, and its repair read
+  # +10.1 ps of setup on bare pins where the rerouted database gave -45.1 ps, so the bank
+  # takes the early incremental route, the placement estimates and the swaps' kept wires too.
   set options [dict get {
-    rob_bank {placement_estimates 0 early_incremental 1 setup_repair 1 hold_setup_margin 0 keep_swapped_wires 0
+    rob_bank {placement_estimates 1 early_incremental 1 setup_repair 1 hold_setup_margin 0 keep_swapped_wires 1
       keep_port_nets 0 route_repeaters 0}
     rob_top {placement_estimates 1 early_incremental 1 setup_repair 0 hold_setup_margin 60 keep_swapped_wires 1
       keep_port_nets 1 route_repeaters 1}

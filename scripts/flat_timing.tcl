@@ -213,11 +213,11 @@ lassign [dict get {
   SS {1.47 0.90 1.76 1.96}
   TT {1.10 0.90 1.10 1.10}
   FF {1.10 0.72 1.10 1.12}
-} $corner] late early setup hold
-set_timing_derate -late $late -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -early $early -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late $setup -cell_check [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -early $hold -cell_check [get_lib_cells */fakeregfile_64x64]
+} $corner] macro_late macro_early macro_setup macro_hold
+set_timing_derate -late $macro_late -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early $macro_early -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late $macro_setup -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early $macro_hold -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # Every driver of a net with loads annotated
 sta::redirect_string_begin

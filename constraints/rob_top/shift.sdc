@@ -36,11 +36,11 @@ set macro_derates [dict get {
   FF    {1.10 0.72 1.10 1.12}
   SS+FF {1.47 0.72 1.76 1.12}
 } $macro_corner]
-lassign $macro_derates late early setup hold
-set_timing_derate -late $late -cell_delay [get_lib_cells */fakeregfile_32x46]
-set_timing_derate -early $early -cell_delay [get_lib_cells */fakeregfile_32x46]
-set_timing_derate -late $setup -cell_check [get_lib_cells */fakeregfile_32x46]
-set_timing_derate -early $hold -cell_check [get_lib_cells */fakeregfile_32x46]
+lassign $macro_derates macro_late macro_early macro_setup macro_hold
+set_timing_derate -late $macro_late -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -early $macro_early -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late $macro_setup -cell_check [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -early $macro_hold -cell_check [get_lib_cells */fakeregfile_32x46]
 
 # Mode
 # scan_en is high for the whole shift, so every flop takes its scan input and
