@@ -1,6 +1,40 @@
 Reduced outline
 ===============
 
+Eleventh pass: the macros' corner derates
+-----------------------------------------
+
+This is the reduced outline's part of the sixteenth pass (``runs/signoff.rst``,
+commit ``e79817d``), which built it from the top's new netlist, with the
+corrected extended-cap grant, the macros' corner derates and the bank built
+under them (``runs/macro_derate.rst``). The detailed router finished with 0
+markers, and setup read +3.4 ps at SS on estimated wires and -58.2 ps once
+extracted. The ECO put 4 repeaters on routed wires, cut 10 straps by the
+notch and repaired hold::
+
+   ECO: 4 repeaters on routed wires over the slew limit
+   ECO: the timing repair stands, setup -55.2 ps and hold 7.3 ps, against -58.2 and -45.0 ps before
+   ECO: 2 router markers before the routing passes
+   ECO: pass 1, 2 router markers
+
+``SIGNOFF FAIL rob_top_strip``: 24 passed, failed routing and levels, open
+frozen (the ``tool:`` row, again 362 changes), slack, clocks and electrical.
+The routing check finds the ECO's 2 markers (``Lef58EolKeepOut`` on M4
+between read pins of the list macro ``u_index_list.g_macro[1]``), and levels
+fails because the bank's own report said ``FAIL``. Setup is -55.2 ps at SS
+on 15 endpoints, from ``group_pending_thread[1]`` to ``alloc_position[21]``.
+Hold is +24.9, +15.4 and +7.7 ps at SS, TT and FF in both modes, now with
+every gated register timed in ``shift``. Port-register skew is 84.7 ps at
+SS (1 register over, met at FF), clock slew 49.3 ps at TT, and 2 pins are
+over the slew limit, both on the banks' clock drivers (437.2 ps at
+``clkbuf_bank_3/A``). DRC, LVS, equivalence, IR drop (1.82%) and the bench
+on the final netlist pass.
+
+.. image:: rob_top_strip_route.png
+
+The routed reduced outline of the eleventh pass (``reports/final.png`` of its
+final stage, scaled down with ImageMagick).
+
 Ninth and tenth passes: repeaters on the routed wires, the straps cut in the ECO
 --------------------------------------------------------------------------------
 
@@ -24,11 +58,6 @@ on the banks' clock drivers (364.6 ps at ``clkbuf_bank_3/A`` and 323.9 ps at
 ``clkbuf_bank_1/A``), which the repeaters leave alone. Routing, DRC and LVS
 pass. The pin comparison finds the 119 ``iq_`` pins moved 28.512 um west in
 order and no other pin moved.
-
-.. image:: rob_top_strip_route.png
-
-The routed reduced outline of the tenth pass (``reports/final.png`` of its
-final stage, scaled down with ImageMagick).
 
 Eighth pass: the straps held back by the notch
 ----------------------------------------------
