@@ -10,11 +10,13 @@ east tenth of the width to the issue queue. The reduced outline waits on the
 issue queue owner's approval of the floorplan, so both are delivered, and
 integration can take either without a change to the core's netlist.
 
-Neither outline is signed off yet. The bank is. The base outline's figures
-below are those of the release 1.0 build, ``make signoff`` at commit
-``78bebd0`` in a clean clone (``runs/signoff.rst``, eighth pass). The reduced
-outline's come from the ninth pass, ``make signoff`` at commit ``3a03a49``,
-where they are marked so, and from the eighth pass elsewhere.
+Neither outline is signed off, and on the sixteenth pass the bank is not
+either (``runs/signoff.rst``). The views, their checks and the constraints
+described under Scan and Views are those of the sixteenth pass, ``make
+signoff`` at commit ``e79817d``. The other figures below are those of the
+release 1.0 build, ``make signoff`` at commit ``78bebd0`` in a clean clone
+(``runs/signoff.rst``, eighth pass), and for the reduced outline of the ninth
+pass (commit ``3a03a49``) where they are marked so.
 ``signoff/pending`` lists what each level still misses. On this build the
 final netlists of both outlines are equivalent to their synthesized netlists
 and to the RTL, and both pass LVS.
@@ -374,7 +376,32 @@ libraries and compares every port arc with flat timing, and fails when any
 kind of arc differs by more than 2 ps. The largest differences, model less
 flat, on the base outline (``runs/handoff.rst``, sixteenth pass):
 
-@@MODEL_TABLE@@
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - model against flat timing, largest difference
+     - SS
+     - TT
+     - FF
+   * - base, every kind of arc
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - base, raw single-table model, clock to output late / early
+     - -28.2 / +63.3 ps
+     - 
+     - 
+   * - reduced, every kind of arc
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+
+The fit moved the late clock-to-output arcs by up to 28.2 ps and the early
+ones by up to 63.3 ps at SS on the base. ``tests/cases/handoff_model_bad``
+shows the check failing on the raw model as both libraries, on one late
+table 3 ps short and on a missing library, and passing on the delivered pair
+(``runs/handoff.rst``).
 
 Each delivered SDC was read back in a session of its own with the netlist,
 libraries and SPEF, every port figure matched the flow's, and the session's

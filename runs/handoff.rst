@@ -1,6 +1,57 @@
 Hand-off views, both outlines
 =============================
 
+Sixteenth pass: early and late models
+-------------------------------------
+
+``make THREADS=4 -j3 handoff-outline`` ran for each outline after the
+sixteenth pass (``runs/signoff.rst``), in its clone at commit ``e79817d``, from
+22:50 to 23:05. ``write_timing_model``'s raw model keeps
+one clock-to-output table for both sides, so each corner's model is now
+fitted to flat timing of the same database as a late and an early library,
+and the check reads them as the corner's max and min libraries and fails
+beyond 2 ps on any kind of arc::
+
+   Handoff model: build/handoff/rob_top_SS_late.lib, 4362 arcs moved, by up to 28.2 ps
+   Handoff model: build/handoff/rob_top_SS_early.lib, 4362 arcs moved, by up to 63.3 ps
+   PASS handoff_model_SS: 5788 port arcs compared, each within 2.0 ps of flat timing
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - largest difference, model less flat
+     - SS
+     - TT
+     - FF
+   * - base, late and early models, every kind of arc
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - base, raw model, clock to output late / early
+     - -28.2 / +63.3 ps
+     - 
+     - 
+   * - reduced, late and early models, every kind of arc
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
+
+``tests/cases/handoff_model_bad/run.sh`` ran on the base's views at SS:
+the delivered pair passes, and the check fails on the raw model read as
+both libraries, on a late library whose ``ret_valid`` rise table is 3 ps
+short, and on a missing early library (8 passed, 0 failed)::
+
+   FAIL handoff_model_SS: beyond the 2.0 ps bound: clk to output, late -28.2 ps at iq_tag_thread[0] rise; clk to output, early 63.3 ps at iq_tag_lane_valid[5] rise
+   FAIL handoff_model_SS: beyond the 2.0 ps bound: clk to output, late 3.0 ps at ret_valid rise
+   FAIL handoff_model_SS: cannot read build/own_checks_work/handoff_model_bad/none.lib
+
+The delivered SDC checks pass with a clean ``check_setup`` in both modes, at
+the top of each outline (17,364 port figures in ``func``, 17,376 in
+``shift``) and at the bank (6,684 and 6,696). On the fifteenth pass the
+top's ``shift`` SDC gave 9,612 figures and left 5,311 endpoints
+unconstrained. The abstracts carry 1,455 pins each with the notch kept free.
+
 Fifteenth pass
 --------------
 

@@ -562,3 +562,48 @@ markers.
      - 
      - 
      - every view's check passes
+   * - :doc:`macro_derate` bank built under the macros' corner derates, commits ``620ce2e`` and ``c91a1ec``
+     - rob_bank
+     - detailed route (``620ce2e``); ECO to GDS (``c91a1ec``, two ECO forms)
+     - -38.8 (``620ce2e``, extracted); -24.5 (extracted)
+     - -187.4; -48.3
+     - +0.3; +1.5 ps
+     - 0
+     - 152 (``620ce2e``); 0
+     - 3,787 and 3,748 um2 cells
+   * - :doc:`signoff` sixteenth pass, ``make signoff`` at ``e79817d``
+     - rob_bank
+     - ECO to GDS, SIGNOFF FAIL, then OPEN with its pending rows
+     - -24.5 (sign-off -24.5)
+     - -48.3
+     - +1.5 ps (sign-off)
+     - 0
+     - 0
+     - 3,748 um2 cells, 26,653 placed
+   * - :doc:`signoff` sixteenth pass, ``make signoff`` at ``e79817d``
+     - rob_top
+     - ECO to GDS, SIGNOFF OPEN
+     - -82.7 (extracted)
+     - -6,002.4
+     - +7.9 ps (sign-off)
+     - 
+     - 0
+     - 4,749 um2 cells, 32,456 placed, 17 route repeaters
+   * - :doc:`strip_route` sixteenth pass, ``make signoff`` at ``e79817d``
+     - rob_top_strip
+     - ECO to GDS, SIGNOFF FAIL (2 router markers, levels)
+     - -55.2 (extracted)
+     - -159.7
+     - +7.7 ps (sign-off)
+     - 
+     - 2
+     - 4,570 um2 cells, 31,418 placed, 4 route repeaters
+   * - :doc:`handoff` views of both outlines, sixteenth pass
+     - rob_top, rob_top_strip
+     - hand-off views, early and late models
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every view's check passes; models within 0.0 ps of flat timing
