@@ -50,9 +50,14 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 50
 
-# Repair after the tree and at global route, margins in ps
-set repair_setup_margin 10
-set repair_hold_margin 10
+# Repair after the tree and at global route, margins in ps. The routed and extracted bank
+# read 34 ps worse on setup than its global-route estimate (+9.7 against -24.5 ps at SS) and
+# 8.5 ps worse on hold, and flat timing of the whole block reads hold inside a bank 7 ps worse
+# again, so the margins cover both gaps. The slew and capacitance margins cover the routed
+# wires of the completion inputs, whose weak flops passed the limit by 3% after extraction.
+set repair_design_options {-slew_margin 15 -cap_margin 15}
+set repair_setup_margin 45
+set repair_hold_margin 20
 set repair_hold_buffer_pct 20
 
 # Routing. M1 carries only the cells' pins, and the clock stays on M4 and M5 as estimated.
