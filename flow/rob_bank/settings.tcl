@@ -58,6 +58,10 @@ set cts_cluster_diameter 50
 set repair_design_options {-slew_margin 15 -cap_margin 15}
 set repair_setup_margin 45
 set repair_hold_margin 20
+# With buffers alone, the 20 ps margin took 3,764 hold buffers against 1,909 at 10 ps, and
+# detailed routing still had 479 markers after ten passes. The delay cells give more delay
+# for their area, as at the top.
+set repair_hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set repair_hold_buffer_pct 20
 
 # Routing. M1 carries only the cells' pins, and the clock stays on M4 and M5 as estimated.
