@@ -454,139 +454,6 @@ proc cut_notch_straps {distance} {
   return $cut
 }
 
-# Useful skew on the extracted wires (top). A register group whose setup is missed while every
-# path that it launches has room is clocked later by delay buffers at the output of its clock
-# gate, or of its leaf driver where it has none, so that only its own clock nets change. The
-# shift stays within the launched paths' room less margin (ps). The routed database still
-# misses hold by about 80 ps at FF before the ECO's repair, so the captured paths' hold is left
-# to that repair, which runs next. Port registers keep their place in the port window.
-proc pin_slack {iterm side} {
-  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  if {$pin eq "NULL" || $pin eq ""} {
-    return ""
-  }
-  set slack [get_property $pin slack_$side]
-  expr {[string is double -strict $slack] && abs($slack) < 1e20 ? $slack : ""}
-}
-
-# Clock gates, and leaf drivers on ungated nets, each as {instance output sinks}
-proc skew_units {} {
-  set ungated {}
-  foreach net [ungated_nets [clock_root]] {
-    dict set ungated [$net getId] 1
-  }
-  set units {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match clkbuf_bank_* [$inst getName]]} {
-      continue
-    }
-    if {[string match ICG* $master] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
-      lappend units [list $inst [$inst findITerm GCLK] [clock_sinks [[$inst findITerm GCLK] getNet]]]
-    } elseif {[is_buffer $inst] && [[$inst findITerm A] getNet] ne "NULL"
-              && [[$inst findITerm Y] getNet] ne "NULL"
-              && [dict exists $ungated [[[$inst findITerm A] getNet] getId]]} {
-      set loads [tree_loads [[$inst findITerm Y] getNet]]
-      set leaf 1
-      foreach iterm $loads {
-        set child [$iterm getInst]
-        if {[is_buffer $child] || [string match ICG* [[$child getMaster] getName]]} {
-          set leaf 0
-        }
-      }
-      if {$leaf} {
-        lappend units [list $inst [$inst findITerm Y] $loads]
-      }
-    }
-  }
-  return $units
-}
-
-proc skew_capture_groups {margin master} {
-  set ports [port_registers]
-  set moves {}
-  foreach unit [skew_units] {
-    lassign $unit inst output sinks
-    set capture ""
-    set launch ""
-    set held ""
-    set registers {}
-    foreach iterm $sinks {
-      set register [$iterm getInst]
-      set cell [$register getMaster]
-      # The tree builder's dummy loads only balance the net
-      if {[string match clkload* [$register getName]]} {
-        continue
-      }
-      if {[dict exists $ports [$register getId]] || [$cell isBlock]
-          || ![$cell isSequential] || [string match ICG* [$cell getName]]} {
-        set held [$register getName]
-      }
-      lappend registers $iterm
-      foreach {pin side} {D max QN max} {
-        set term [$register findITerm $pin]
-        if {$term eq "NULL"} {
-          continue
-        }
-        set slack [pin_slack $term $side]
-        if {$slack eq ""} {
-          continue
-        }
-        if {$pin eq "D"} {
-          set capture [expr {$capture eq "" ? $slack : min($capture, $slack)}]
-        } else {
-          set launch [expr {$launch eq "" ? $slack : min($launch, $slack)}]
-        }
-      }
-    }
-    if {$capture eq "" || $capture >= 0 || $launch eq ""} {
-      continue
-    }
-    if {$held ne ""} {
-      puts [format "Clock skew: %s left, setup %.1f ps, drives %s" [$inst getName] $capture $held]
-      continue
-    }
-    set room [expr {$launch - $margin}]
-    if {$room < 10.0} {
-      puts [format "Clock skew: %s left, setup %.1f ps, launched paths %.1f ps" [$inst getName] $capture $launch]
-      continue
-    }
-    lappend moves [list $inst $output $registers [expr {$margin - $capture}] $room $capture]
-  }
-
-  # Each group is judged on the slacks before any buffer went in. A group is delayed only while
-  # the paths that it launches keep margin, so a later group never loses what an earlier one
-  # gained. The first buffer gives the delay of one, and the rest follow up to the need.
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set added 0
-  set delayed 0
-  foreach move $moves {
-    lassign $move inst output registers need room capture
-    set before [mean_arrival $registers]
-    lassign [$output getAvgXY] -> x y
-    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    set count 0
-    set shift 0.0
-    while {$count < 8} {
-      set net [get_nets [[$output getNet] getName]]
-      insert_buffer -buffer_cell $master -net $net -location $location \
-        -buffer_name skew_buffer_$added -net_name skew_net_$added
-      incr added
-      incr count
-      set shift [expr {[mean_arrival $registers] - $before}]
-      set step [expr {$shift / $count}]
-      if {$shift + $step > $room || $shift >= $need - $step / 2} {
-        break
-      }
-    }
-    incr delayed
-    puts [format "Clock skew: %s, %d registers %+.1f ps through %d buffers (setup %.1f ps, room %.1f ps)" \
-      [$inst getName] [llength $registers] $shift $count $capture $room]
-  }
-  puts "Clock skew: $delayed of [llength $moves] register groups with room delayed, $added buffers"
-  return $added
-}
-
 # Endpoints with a finite setup or hold slack: the registers, macro pins and ports that some
 # clocked path reaches. A timing graph that has lost a cell's arcs counts fewer.
 proc timed_endpoints {} {
@@ -675,17 +542,10 @@ if {[info exists ::env(ECO_TIMING)]} {
   # takes the early incremental route, the placement estimates and the swaps' kept wires too.
   set options [dict get {
     rob_bank {placement_estimates 1 early_incremental 1 setup_repair 1 hold_setup_margin 0 keep_swapped_wires 1
-      keep_port_nets 0 route_repeaters 0 clock_skew 0}
+      keep_port_nets 0 route_repeaters 0}
     rob_top {placement_estimates 1 early_incremental 1 setup_repair 0 hold_setup_margin 60 keep_swapped_wires 1
-      keep_port_nets 1 route_repeaters 1 clock_skew 1}
+      keep_port_nets 1 route_repeaters 1}
   } $level]
-
-  # The top's clock procedures, for the useful skew below. They are read before the result
-  # file is opened, since the clock script keeps a file handle of the same name.
-  if {[dict get $options clock_skew]} {
-    source flow/clock_gates.tcl
-    source flow/$level/clock.tcl
-  }
 
   read_checkpoint 8_droute.odb
   set ::clock_tree_built 1
@@ -728,18 +588,6 @@ if {[info exists ::env(ECO_TIMING)]} {
   set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
   if {$early_incremental} {
     global_route -start_incremental
-  }
-
-  # Useful skew at the top. On the sixteenth pass the worst setup path ran from a dispatch pin
-  # register at the mean arrival into alloc_position, whose gate copy came 94 ps earlier,
-  # while the paths that alloc_position launches into the banks had 580 ps to spare.
-  if {[dict get $options clock_skew]} {
-    skew_capture_groups 10.0 BUFx4_ASAP7_75t_L
-    # Delays and arrivals are found afresh after the new clock buffers. Without this the next
-    # repair crashed inside OpenSTA's arrival search (pruneCrprArrivals).
-    sta::delays_invalid
-    sta::arrivals_invalid
-    report_corners eco_skewed
   }
 
   # Repeaters on the routed wires first. On the eleventh pass 18 pins were over the slew
