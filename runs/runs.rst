@@ -607,3 +607,30 @@ markers.
      - 
      - 
      - every view's check passes; models within 0.0 ps of flat timing
+   * - :doc:`bank_margins` bank with wider repair margins, buffers for hold (``523984d``)
+     - rob_bank
+     - detailed route, stopped at iteration 10
+     - +24.5 (global route)
+     - 0
+     - +10.9 ps (global route)
+     - 0
+     - 479
+     - 3,894 um2 cells at global route, 3,764 hold buffers
+   * - :doc:`bank_margins` the same margins with delay cells for hold (``08dd0c2``)
+     - rob_bank
+     - ECO to GDS (routed database met)
+     - +15.8 (extracted)
+     - 0
+     - +13.2 ps (extracted)
+     - 0
+     - 0
+     - 3,855 um2 cells, 2,340 hold delay cells
+   * - :doc:`eco_skew` useful skew in the ECO on the sixteenth pass's routed top (``c66edfb``)
+     - rob_top
+     - ECO's timing session, not adopted
+     - -57.9 (extracted)
+     - -1,554.9
+     - -15.3 ps (extracted)
+     - 
+     - 0
+     - 22 skew buffers, 381 hold buffers
