@@ -1,6 +1,45 @@
 Reduced outline
 ===============
 
+Twelfth pass: the bank with wider repair margins
+------------------------------------------------
+
+This is the reduced outline's part of the seventeenth pass
+(``runs/signoff.rst``, commit ``141afbf``). The top's netlist and flow are
+those of the sixteenth pass, and the bank is the one built with the wider
+repair margins and delay cells for hold (``runs/bank_margins.rst``), whose
+views changed every stage of the top. Setup read +1.4 ps at SS at global and
+detailed routing on estimated wires and -28.0 ps once extracted. The ECO put
+2 repeaters on routed wires and cut the straps by the notch, and its last
+routing pass left no marker::
+
+   ECO: the timing repair stands, setup -40.7 ps and hold -2.9 ps, against -28.0 and -96.2 ps before
+   ECO: 827 router markers before the routing passes
+   ECO: pass 1, 0 router markers
+
+``SIGNOFF FAIL rob_top_strip``: 25 passed, failed routing, open frozen (the
+``tool:`` row, again 362 changes), slack, clocks and electrical. The routing
+check failed only on the pending row of the sixteenth pass's two markers,
+which no longer matched a miss. With that row removed (commit
+``040135e``), a second run on the same database gave ``SIGNOFF OPEN``
+(figures below from the first run, which the second repeats).
+
+Setup is -40.7 ps at SS on 10 endpoints, from the flush pin register
+``flush_pin_thread[0]`` into ``disp_ready[3]``. Hold is +19.7 and +15.0 ps at
+SS and TT, and -2.9 ps at FF in both modes on 3 endpoints
+(``u_dispatch.written_tail[1]`` into ``u_retire.list_end[1]``), which the
+ECO's hold repair left with RSZ-0064. Port-register skew grew to 143.0 ps at
+SS (22 of 1,443 over, ``u_occupancy.iq_occupancy_q[20]`` at 603 ps against a
+mean of 460 ps). Clock slew is 52.9 ps at TT, and one pin is over the slew
+limit, 322 ps at ``clkbuf_bank_3/A``. DRC, LVS, equivalence, IR drop
+(1.82%) and the bench on the final netlist pass, and power on the workload
+is 146.7 mW.
+
+.. image:: rob_top_strip_route.png
+
+The routed reduced outline of the twelfth pass (``reports/final.png`` of its
+final stage, scaled down with ImageMagick).
+
 Eleventh pass: the macros' corner derates
 -----------------------------------------
 
@@ -30,10 +69,6 @@ over the slew limit, both on the banks' clock drivers (437.2 ps at
 ``clkbuf_bank_3/A``). DRC, LVS, equivalence, IR drop (1.82%) and the bench
 on the final netlist pass.
 
-.. image:: rob_top_strip_route.png
-
-The routed reduced outline of the eleventh pass (``reports/final.png`` of its
-final stage, scaled down with ImageMagick).
 
 Ninth and tenth passes: repeaters on the routed wires, the straps cut in the ECO
 --------------------------------------------------------------------------------
