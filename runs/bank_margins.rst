@@ -85,3 +85,9 @@ longer matched a miss::
 
 With the rows removed (commit ``f0328fc``), a second run on the same
 database gave ``SIGNOFF PASS rob_bank: 28 passed``.
+
+.. image:: rob_bank_margins.png
+
+The routed bank with the delay cells (``reports/final.png`` of its final
+stage, scaled down with ImageMagick), payload macros in the north corners
+and the pin edge along the north side.
