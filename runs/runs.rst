@@ -634,3 +634,39 @@ markers.
      - 
      - 0
      - 22 skew buffers, 381 hold buffers
+   * - :doc:`signoff` seventeenth pass, ``make signoff`` at ``08dd0c2`` (inputs as at ``141afbf``)
+     - rob_bank
+     - ECO to GDS (routed database met), SIGNOFF FAIL on two stale pending rows, then PASS
+     - +15.8 (sign-off)
+     - 0
+     - +13.2 ps (sign-off)
+     - 0
+     - 0
+     - 3,855 um2 cells, 27,974 placed with taps and ties
+   * - :doc:`signoff` seventeenth pass, ``make signoff`` at ``08dd0c2``
+     - rob_top
+     - ECO to GDS, SIGNOFF OPEN
+     - -51.5 (sign-off)
+     - -1,369
+     - +5.7 ps (sign-off)
+     - 
+     - 0
+     - 4,761 um2 cells, 37,878 placed with taps and ties, 27 route repeaters
+   * - :doc:`strip_route` seventeenth pass, ``make signoff`` at ``08dd0c2``
+     - rob_top_strip
+     - ECO to GDS, SIGNOFF FAIL on a stale pending row, then OPEN
+     - -40.7 (sign-off)
+     - -183.2
+     - -2.9 ps (sign-off)
+     - 
+     - 0
+     - 4,594 um2 cells, 36,785 placed with taps and ties, 2 route repeaters
+   * - :doc:`handoff` views of both outlines, seventeenth pass
+     - rob_top, rob_top_strip
+     - hand-off views, early and late models
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every view's check passes; models within 0.0 ps of flat timing
