@@ -10,10 +10,10 @@ east tenth of the width to the issue queue. The reduced outline waits on the
 issue queue owner's approval of the floorplan, so both are delivered, and
 integration can take either without a change to the core's netlist.
 
-Neither outline is signed off, and on the sixteenth pass the bank is not
-either (``runs/signoff.rst``). The views, their checks and the constraints
-described under Scan and Views are those of the sixteenth pass, ``make
-signoff`` at commit ``e79817d``. The other figures below are those of the
+Neither outline is signed off; the bank is (``runs/signoff.rst``). The
+views, their checks and the constraints described under Scan and Views are
+those of the seventeenth pass, ``make signoff`` whose build inputs are those
+of commit ``141afbf``. The other figures below are those of the
 release 1.0 build, ``make signoff`` at commit ``78bebd0`` in a clean clone
 (``runs/signoff.rst``, eighth pass), and for the reduced outline of the ninth
 pass (commit ``3a03a49``) where they are marked so.
@@ -374,7 +374,7 @@ difference: the late model takes the late clock-to-output delays and the
 early model the early ones. It then reads the pair back as max and min
 libraries and compares every port arc with flat timing, and fails when any
 kind of arc differs by more than 2 ps. The largest differences, model less
-flat, on the base outline (``runs/handoff.rst``, sixteenth pass):
+flat, on the base outline (``runs/handoff.rst``, seventeenth pass):
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +389,7 @@ flat, on the base outline (``runs/handoff.rst``, sixteenth pass):
      - 0.0 ps
      - 0.0 ps
    * - base, raw single-table model, clock to output late / early
-     - -28.2 / +63.3 ps
+     - -28.2 / +65.6 ps
      - 
      - 
    * - reduced, every kind of arc
@@ -398,13 +398,13 @@ flat, on the base outline (``runs/handoff.rst``, sixteenth pass):
      - 0.0 ps
 
 The fit moved the late clock-to-output arcs by up to 28.2 ps and the early
-ones by up to 63.3 ps at SS on the base. ``tests/cases/handoff_model_bad``
+ones by up to 65.6 ps at SS on the base. ``tests/cases/handoff_model_bad``
 shows the check failing on the raw model as both libraries, on one late
 table 3 ps short and on a missing library, and passing on the delivered pair
-(``runs/handoff.rst``).
+(``runs/handoff.rst``, run on the sixteenth pass's views).
 
 Each delivered SDC was read back in a session of its own with the netlist,
 libraries and SPEF, every port figure matched the flow's, and the session's
 ``check_setup`` finds no unconstrained endpoint in either mode
-(``runs/handoff.rst``, sixteenth pass).
+(``runs/handoff.rst``, seventeenth pass).
 
