@@ -26,6 +26,7 @@ help:
 	@echo "make LEVEL-pins | LEVEL-final-pins | compare-pins, with LEVEL rob_top or rob_top_strip"
 	@echo "make rob_bank-abstract (ABSTRACT_SOURCE=5_dplace.odb) | make ci-bank"
 	@echo "make LEVEL-scan-shift | make reset-x | make flat-timing | make LEVEL-sizes | make rob_top-port-margins"
+	@echo "make rob_top-ready-path"
 
 # Runs a stage script and shows the end of its log when it fails
 # $(1) build, $(2) log name, $(3) environment, $(4) script
@@ -224,6 +225,13 @@ reset-x:
 flat-timing: $(BUILD_DIR)/handoff/rob_top_func.sdc $(BUILD_DIR)/handoff/rob_top_shift.sdc
 	FLAT_THREADS=$(THREADS) sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
+# The flush pin registers must not reach disp_ready in the synthesized top
+.PHONY: rob_top-ready-path
+rob_top-ready-path: $(BUILD_DIR)/rob_top/1_synth.v $(bank_views)
+	LEVEL=rob_top openroad -no_init -exit -threads 1 scripts/ready_path.tcl > $(BUILD_DIR)/rob_top/logs/ready_path.log 2>&1 \
+	  || { tail -5 $(BUILD_DIR)/rob_top/logs/ready_path.log; exit 1; }
+	@grep '^worst\|^FIGURE\|^PASS' $(BUILD_DIR)/rob_top/logs/ready_path.log
+
 # Worst slack of each interface's ports on the top's final database, a session a corner
 .PHONY: rob_top-port-margins
 rob_top-port-margins:
@@ -270,6 +278,8 @@ test-flow: ci-bank rob_bank-place rob_top-synth rob_top-floorplan $(BUILD_DIR)/r
 	LEVEL=rob_bank CHECK_DB=$(BUILD_DIR)/rob_bank/4_gplace.odb openroad -no_init -exit scripts/check_floorplan.tcl
 	tests/cases/floorplan_bad/run.sh $(BUILD_DIR)/rob_top/2_floorplan.odb
 	tests/cases/pin_compare_bad/run.sh
+	$(MAKE) rob_top-ready-path
+	tests/cases/ready_path_bad/run.sh
 
 # Every level from a clean checkout to GDS, the bank's views from its routed database, sign-off
 # at each level in both modes and the project's own scripts on the final databases of both
@@ -283,7 +293,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_RUN = flock $(BUILD_DIR)/signoff.lock signoff run
 own_checks := reset-x rob_bank-check rob_top-check rob_top_strip-check rob_bank-final-scan-shift \
   rob_top-final-scan-shift flat-timing rob_bank-sizes rob_top-sizes compare-final-pins \
-  rob_bank-macro-paths rob_top-macro-paths
+  rob_bank-macro-paths rob_top-macro-paths rob_top-ready-path
 strip_checks := rob_top-final-scan-shift flat-timing rob_top-sizes rob_top-macro-paths
 
 .PHONY: signoff own-checks rob_bank-final-scan-shift rob_top-final-scan-shift

@@ -48,6 +48,7 @@ module rob_dispatch
   output logic [3:0]     alloc_event_count,
   output logic [7:0]     alloc_event_macros,
   output logic           group_pending_valid,
+  output logic           group_pending_kept,
   output logic [1:0]     group_pending_thread,
   output logic [3:0]     group_pending_count,
 
@@ -453,8 +454,8 @@ module rob_dispatch
     alloc_event_macros <= granted;
   end
 
-  // A group that the flush in the pin register discards is not on its way
-  assign group_pending_valid = go;
+  assign group_pending_valid = pin_valid;
+  assign group_pending_kept = go;
   assign group_pending_thread = pin_thread;
   assign group_pending_count = group_count;
 

@@ -21,6 +21,7 @@ module rob_occupancy
   input  logic [3:0]  alloc_event_count,
   input  logic [7:0]  alloc_event_macros,
   input  logic        group_pending_valid,
+  input  logic        group_pending_kept,
   input  logic [1:0]  group_pending_thread,
   input  logic [3:0]  group_pending_count,
   input  logic [3:0]  group_taken,
@@ -203,20 +204,18 @@ module rob_occupancy
   // Cap check: count + ops on their way + 8 <= cap, a group taken at this
   // edge counted as eight. count_q is a cycle old, so the group of the
   // allocation event is added; a retire it misses only makes the check
-  // stricter. The extended cap's test of the normal cap must count exactly
-  // the ops taken, so it leaves out the group at this edge, whose size is
-  // not known yet, and counts it from the pin register on.
+  // stricter. A group in the pin register counts even when the flush beside
+  // it discards it, which at worst holds disp_ready low one more cycle and
+  // keeps the flush pin registers out of this path.
   logic [THREADS-1:0]      holder_q;
   logic [THREADS-1:0][7:0] cap_now;
   logic [THREADS-1:0]      fits_cap;
-  logic [THREADS-1:0]      over_normal;
 
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       logic [5:0] ahead;
       logic [8:0] room_idle;
       logic [8:0] room_taken;
-      logic [8:0] normal_idle;
       cap_now[t] = holder_q[t] ? extended_cap : normal_cap;
       ahead = 6'd8;
       if (alloc_event_valid && alloc_event_thread == 2'(t)) begin
@@ -227,8 +226,6 @@ module rob_occupancy
       end
       room_idle = {1'b0, cap_now[t]} - {3'd0, ahead};
       room_taken = room_idle - 9'd8;
-      normal_idle = {1'b0, normal_cap} - {3'd0, ahead};
-      over_normal[t] = normal_idle[8] || count_q[t] > normal_idle[7:0];
       if (group_taken[t]) begin
         fits_cap[t] = !room_taken[8] && count_q[t] <= room_taken[7:0];
       end else begin
@@ -239,6 +236,27 @@ module rob_occupancy
 
   always_ff @(posedge clk) begin
     disp_ready <= {THREADS{rst_n & ports_open & pool_ok}} & fits_cap;
+  end
+
+  // Normal-cap test of the extended cap. It counts exactly the ops taken, so
+  // it leaves out the group at this edge, whose size is not known yet, and a
+  // group in the pin register that the flush there discards.
+  logic [THREADS-1:0] over_normal;
+
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      logic [5:0] ahead;
+      logic [8:0] normal_room;
+      ahead = 6'd8;
+      if (alloc_event_valid && alloc_event_thread == 2'(t)) begin
+        ahead = ahead + 6'(alloc_event_count);
+      end
+      if (group_pending_kept && group_pending_thread == 2'(t)) begin
+        ahead = ahead + 6'(group_pending_count);
+      end
+      normal_room = {1'b0, normal_cap} - {3'd0, ahead};
+      over_normal[t] = normal_room[8] || count_q[t] > normal_room[7:0];
+    end
   end
 
   // Extended cap: held by at most one thread, lowest qualifying thread first.
@@ -257,7 +275,7 @@ module rob_occupancy
       if (alloc_event_valid && alloc_event_thread == 2'(t)) begin
         incomplete_now = incomplete_now + 10'(alloc_event_count);
       end
-      if (group_pending_valid && group_pending_thread == 2'(t)) begin
+      if (group_pending_kept && group_pending_thread == 2'(t)) begin
         incomplete_now = incomplete_now + 10'(group_pending_count);
       end
       below_threshold[t] = incomplete_now < 10'(incomplete_threshold);

@@ -90,6 +90,7 @@ module rob_top
   logic [3:0]   alloc_event_count;
   logic [7:0]   alloc_event_macros;
   logic         group_pending_valid;
+  logic         group_pending_kept;
   logic [1:0]   group_pending_thread;
   logic [3:0]   group_pending_count;
   logic [3:0]   group_taken;
@@ -194,6 +195,7 @@ module rob_top
     .alloc_event_count    (alloc_event_count),
     .alloc_event_macros   (alloc_event_macros),
     .group_pending_valid  (group_pending_valid),
+    .group_pending_kept   (group_pending_kept),
     .group_pending_thread (group_pending_thread),
     .group_pending_count  (group_pending_count),
     .write_enable         (list_write_enable),
@@ -313,6 +315,7 @@ module rob_top
     .alloc_event_count       (alloc_event_count),
     .alloc_event_macros      (alloc_event_macros),
     .group_pending_valid     (group_pending_valid),
+    .group_pending_kept      (group_pending_kept),
     .group_pending_thread    (group_pending_thread),
     .group_pending_count     (group_pending_count),
     .group_taken             (group_taken),
