@@ -220,7 +220,9 @@ and its result is undefined.
 ``disp_ready[T]`` is high only when a full group of eight fits. It is held
 low while ``count[T]``, plus the ops of groups already taken and not yet
 counted, plus eight would exceed the thread's current cap (see Caps) or 255,
-and while any payload macro has no more free rows than groups in flight. So a
+and while any payload macro has no more free rows than groups in flight. A
+group that a flush at its own edge discards still counts as taken here for
+one edge, so ``disp_ready`` may stay low one edge longer after it. So a
 thread whose count stops 1 to 7 below its cap, with groups smaller than
 eight, is held by its cap. When, for eight cycles, every thread's count has
 been at least 48 below its cap and every payload macro has had at least 16

@@ -409,6 +409,20 @@ Caps and fetch gate
 fetch gates, and loads ``disp_ready``. The rules are those of the interface
 document.
 
+The ready checks and the grant count the group in the pin register
+differently. The pool and cap checks of ``disp_ready`` count it whenever it
+is valid (``group_pending_valid``), even when the flush in the pin register
+discards it. That holds ``disp_ready`` low for one extra edge at most, and it
+keeps the flush pin registers, which sit at the south edge, out of a path
+that ends at the notch. The grant's test of the normal cap (``over_normal``)
+and the incomplete count that the holder compares with the threshold must
+count exactly the ops taken. They leave out a group transferring at this
+edge, whose size is not known yet, and count a group in the pin register
+only when it goes ahead (``group_pending_kept``), with its real size. Both
+feed registers, so the flush pin registers reach only ``held_by_normal_q``
+and ``holder_q``. ``scripts/ready_path.tcl`` checks on the synthesized top
+that no path leads from the flush pin registers to ``disp_ready``.
+
 Reset
 -----
 
@@ -1215,10 +1229,7 @@ typical on each side, the macros take these figures:
 A 218 ps read then counts as 320 ps late at SS and 157 ps early at FF. A
 session of one corner names it in ``SIGNOFF_CORNER``, as sign-off does. The
 flow's repair sessions time SS and FF together, repair setup at SS and hold
-at FF, and take the last row. A first form with 1.47 on both checks at every
-corner asked for a 73.5 ps hold check at FF, and its hold buffers crowded
-the bank's pins by the west payload macro so that the router stalled there.
-Every figure through a macro still rests on its typical view and is an
+at FF, and take the last row. Every figure through a macro still rests on its typical view and is an
 estimate.
 
 The bank's own views at the top come for SS, TT and FF and take the common
@@ -1505,42 +1516,37 @@ parasitics.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``8f7d38a``. Its last changes came from the first
-full pass: the bank's completion counts by entry (the bank did not route),
-assertions that wait for the first reset (gate-level runs from random
-starts), list write data that registers only the row bits (equivalence of
-constant bits), and the retire stop qualified by its valid bit (the four-state
-reset run). From the freeze on, an RTL change needs a reason from a report, a
-review or a failing test, and its commit gives that reason. Three such
-changes have been made since. In the first, at commit ``ef351e1``, the bank's simulation checks arm
-only after reset has been seen at two edges in a row, because the top's
-gate-level run from a random start (seed 2) armed them on a stray reset edge
-before the real reset had passed the two reset flops. The checks leave no
-cell in the netlist, but the bank's mapping still moved, to 21,355 cells
-against 21,380 (sign-off's count).
+The RTL is frozen at commit ``8f7d38a``. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, and its commit
+gives that reason. These changes have been made since.
 
-The second change, at commit ``f1d34f6``, changes the bank's ports. The
-bank's sign-off report on the release build gave setup at SS of -8.6 ps on
-four endpoints, from ``flush_base`` through the adder that made the window's
-end from ``flush_span`` and through the compare of every entry. The top now
-sends the window as ``flush_base``, ``flush_end`` (the thread's tail) and
-``flush_wrap`` (set when ``end < base``), so no adder sits ahead of the
-compare. A window of no positions has ``end = base`` and the flag clear, as
-before. The same commit makes the freed rows per macro for every thread ahead
-of the thread mux in ``rob_flush``, because the top missed setup at SS by
-23.9 ps from ``flush_pin_position`` to ``flush_apply_macro_freed``. The bank
-then mapped to 21,436 cells. The change was reviewed as in the Kanjiroba-ROB
-plan review, and its row is in the review table. The base outline that the frozen bank
-gives at 54% utilization is the bounding box of 285.120
-x 209.250 um above, and 56,091 um2 of die once the notch is taken out.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
 
-The third change, at commit ``f70df8a``, mends the extended cap's grant,
-found by working a case through the interface (Caps and fetch gate). The
-test of the normal cap counted a group transferring at the edge as eight
-ops whatever its size, and as in flight when it had no lane valid or was
-discarded by a flush of its thread at the same edge. A thread at count 50
-with one op incomplete was then granted the extended cap, though 50 + 8
-does not exceed the normal cap of 64. The test now leaves out the group at
-the edge and counts it from the pin register on, with its real size, and
-only when it goes ahead. ``disp_ready`` keeps counting that group as eight.
-The testbench's ``caps`` run covers it, and fails on the RTL before the change.
+   * - commit
+     - what the design does since
+     - covered by
+   * - ``ef351e1``
+     - The bank's simulation checks arm only after reset has been seen at
+       two edges in a row. They leave no cell in the netlist.
+     - gate-level bench runs from random starts
+   * - ``f1d34f6``
+     - The top sends each bank the flush window as ``flush_base``,
+       ``flush_end`` (the thread's tail) and ``flush_wrap`` (set when
+       ``end < base``), so no adder sits ahead of the bank's compare. A
+       window of no positions has ``end = base`` and the flag clear.
+       ``rob_flush`` makes the freed rows per macro for every thread ahead
+       of the thread mux.
+     - the ``flush`` run, and its row in the review table
+   * - ``f70df8a`` and ``424c67a``
+     - The extended cap is granted only when the normal cap holds
+       ``disp_ready`` low, with the group in the pin register counted as
+       described under Caps and fetch gate, and the flush pin registers do
+       not reach ``disp_ready``.
+     - the ``caps`` run, which fails on the RTL before ``f70df8a``, and
+       ``scripts/ready_path.tcl``
+
+The bank maps to 21,436 cells. The base outline that the frozen bank gives
+at 54% utilization is the bounding box of 285.120 x 209.250 um above, and
+56,091 um2 of die once the notch is taken out.
