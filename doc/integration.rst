@@ -10,13 +10,10 @@ east tenth of the width to the issue queue. The reduced outline waits on the
 issue queue owner's approval of the floorplan, so both are delivered, and
 integration can take either without a change to the core's netlist.
 
-Neither outline is signed off; the bank is (``runs/signoff.rst``). The
-views, their checks and the constraints described under Scan and Views are
-those of the seventeenth pass, ``make signoff`` whose build inputs are those
-of commit ``141afbf``. The other figures below are those of the
-release 1.0 build, ``make signoff`` at commit ``78bebd0`` in a clean clone
-(``runs/signoff.rst``, eighth pass), and for the reduced outline of the ninth
-pass (commit ``3a03a49``) where they are marked so.
+Neither outline is signed off; the bank is (``runs/signoff.rst``). Every
+figure below, and the views, their checks and the constraints described
+under Scan and Views, are those of the eighteenth pass: ``make signoff`` in a
+clean clone at commit ``ba336f8``, then ``make handoff`` on its build.
 ``signoff/pending`` lists what each level still misses. On this build the
 final netlists of both outlines are equivalent to their synthesized netlists
 and to the RTL, and both pass LVS.
@@ -110,10 +107,10 @@ The block has one clock pin, ``clk``, on the west edge (M4), at 850 MHz in
 ``func`` and up to 100 MHz in ``shift``. Inside, one tree drives the top's
 registers, the eight list macros and the four banks' clock pins, and each
 bank has its own tree behind its pin. The insertion delay below is the mean
-clock arrival at the top's registers, from the pin, on the release build's
-routed database (flat timing of the eighth pass). The port budgets count
-from it, so chip integration should balance ``clk`` at the block's pin
-against the core's other blocks with these figures.
+clock arrival at the registers, from the pin, on the routed databases (flat
+timing). The port budgets count from it, so chip integration should balance
+``clk`` at the block's pin against the core's other blocks with these
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -124,41 +121,40 @@ against the core's other blocks with these figures.
      - TT
      - FF
    * - insertion delay, top's registers, base
-     - 441.2 ps
-     - 344.6 ps
-     - 290.6 ps
+     - 447.0 ps
+     - 350.1 ps
+     - 296.0 ps
    * - insertion delay, banks' registers, base
-     - 488.2 ps
-     - 377.2 ps
-     - 313.7 ps
-   * - insertion delay, top's registers, reduced outline (ninth pass)
-     - 464.3 ps
-     - 362.8 ps
-     - 306.2 ps
+     - 449.7 ps
+     - 347.0 ps
+     - 288.1 ps
+   * - insertion delay, top's registers, reduced outline
+     - 510.3 ps
+     - 406.7 ps
+     - 349.5 ps
+   * - insertion delay, banks' registers, reduced outline
+     - 561.6 ps
+     - 450.4 ps
+     - 387.0 ps
    * - the bank's own insertion behind its pin
-     - 253.8 ps
-     - 189.0 ps
-     - 152.1 ps
+     - 255.6 ps
+     - 190.5 ps
+     - 153.5 ps
 
-The spread of the top's registers is 194.1 ps at SS on the base. The
-banks' registers are clocked 47 ps after the top's at SS on the base, where
-the flow had balanced them to within 15 ps on the first global routes. The
-global route's repair moved the top's mean after that balance, and the flow
-now tunes the banks again after the repair (``runs/top_clock.rst``). The
-ninth pass is the first build with that step; on its reduced outline it
-brought the banks from +17.5 to +26.9 ps late to -6.8 to +18.3 ps. The limit
-on clock slew inside the block is 60 ps at TT, which the release build
-misses on 22 register clock pins (198.8 ps) on the base, and the ninth pass
-on 27 (93.4 ps) on the reduced outline.
+The top's registers spread over 116.3 ps at SS on the base and 165.3 ps on
+the reduced outline. On the base the banks' registers are clocked 2.7 ps
+after the top's at SS, and on the reduced outline 51.3 ps after. The limit
+on clock slew inside the block is 60 ps at TT, and the block has at most
+33.2 ps (base) and 45.2 ps (reduced outline).
 
 Port budgets
 ------------
 
 Every budget is the specification's, counted from the mean clock arrival at
 the port registers, with a minimum delay of 0. The table gives the worst
-slack of any path through an interface's ports on the release build's
-routed database of the eighth pass, in ``func`` (``make rob_top-port-margins``). A negative
-figure is a miss of the block, not of the budget.
+slack of any path through an interface's ports on the base's routed database,
+in ``func`` (``make rob_top-port-margins``). A negative figure is a miss of
+the block, not of the budget.
 
 .. list-table::
    :header-rows: 1
@@ -176,72 +172,67 @@ figure is a miss of the block, not of the budget.
      - ``disp_*``, ``ret_*``
      - 420
      - 470
-     - -31.9 / +303.9
-     - +34.9 / +94.6
-     - +275.0 / +482.0
-     - +10.2 / +47.5
+     - -16.6 / +240.9
+     - +49.2 / +78.4
+     - +264.4 / +424.4
+     - +9.3 / +31.7
    * - issue queue
      - ``iq_*``
      - 470
      - 470
-     - +421.1 / +243.7
-     - +65.1 / +64.7
-     - +541.8 / +424.3
-     - +14.0 / +31.6
+     - +229.5 / +128.6
+     - +27.5 / +59.3
+     - +361.3 / +341.0
+     - +12.1 / +22.1
    * - execution clusters
      - ``cmp_*``, ``flush_*``
      - 590
      - 590
-     - +190.3 / +248.6
-     - +42.9 / +231.0
-     - +344.0 / +378.9
-     - -1.1 / +128.6
+     - +180.3 / +211.8
+     - +22.3 / +261.3
+     - +355.2 / +357.0
+     - +5.0 / +145.5
    * - front end
      - ``fe_*``
      - 640
      - 640
-     - +228.5 / +262.0
-     - +94.1 / +149.0
-     - +359.2 / +383.3
-     - +31.5 / +68.6
+     - +147.6 / +233.5
+     - +125.8 / +178.0
+     - +327.3 / +357.5
+     - +50.5 / +85.0
    * - configuration and reset
      - ``cfg_*``, ``rst_n``
      - 530
      - 530
-     - -21.0 / +418.6
-     - +34.0 / +89.1
-     - +184.9 / +516.3
-     - +18.5 / +42.1
+     - +20.1 / +393.5
+     - +34.8 / +112.8
+     - +194.9 / +502.1
+     - +15.8 / +55.3
    * - scan
      - ``scan_in``, ``scan_out``
      - 350
      - 350
-     - +300.2 / +238.7
-     - +32.1 / +77.3
-     - +497.7 / +445.8
-     - +22.6 / +36.8
+     - +169.3 / +250.5
+     - +52.3 / +137.6
+     - +398.6 / +457.4
+     - +32.0 / +84.1
 
-Every figure at TT is positive. The rename inputs miss setup at SS by 31.9
-ps and the configuration and reset inputs by 21.0 ps, and the completion
-inputs miss hold at FF by 1.1 ps on two ports, whose pin registers are
-clocked later than the register the budgets count from. These misses are
-the block's, among its open misses in ``signoff/pending``. The reduced
-outline keeps the same budgets. On its ninth pass every interface meets
-setup at SS (the rename inputs with the least, +1.4 ps), and the completion
-inputs miss hold by 13.4 ps at SS and 30.7 ps at FF, the configuration and
-reset inputs by 9.4 ps at FF. These are among the reduced outline's hold
-misses, which stand because its ECO's repair was thrown away
-(``runs/strip_route.rst``).
+Every figure at TT is positive. On the base the rename inputs miss setup at
+SS by 16.6 ps, a miss of the block among its open setup misses in
+``signoff/pending``. The reduced outline keeps the same budgets, and there
+every interface meets them at SS, TT and FF, the rename inputs with the
+least setup at SS (+38.0 ps) and the execution clusters' inputs with the
+least hold at FF (+9.8 ps).
 
 Power and IR drop
 -----------------
 
 Sign-off's power analysis runs the testbench's sustained four-thread workload
-(5,358 ns) and gives the top 147.9 mW at TT on the base (eighth pass) and
-147.3 mW on the reduced outline (ninth pass). Each bank counts with the 18.41 mW of its own run and each
-list macro with 2 mW, since the macros' views carry no power. The block draws it from
-VDD and VSS on its M7 straps. The static IR-drop limit of 3% a rail is shared
-as 2% in the top's grid and 1% in the bank's.
+(5,358 ns) and gives the top 147.3 mW at TT on the base and 147.0 mW on the
+reduced outline. Each bank counts with the 18.24 mW of its own run and each
+list macro with 2 mW, since the macros' views carry no power. The block draws
+it from VDD and VSS on its M7 straps. The static IR-drop limit of 3% a rail
+is shared as 2% in the top's grid and 1% in the bank's.
 
 .. list-table::
    :header-rows: 1
@@ -251,15 +242,15 @@ as 2% in the top's grid and 1% in the bank's.
      - VDD
      - VSS
      - share of the 3%
-   * - top, base (eighth pass)
+   * - top, base
      - 1.82%
      - 1.78%
      - 2%
-   * - top, reduced outline (ninth pass)
+   * - top, reduced outline
      - 1.82%
      - 1.79%
      - 2%
-   * - bank (eighth pass)
+   * - bank
      - 0.89%
      - 0.77%
      - 1%
@@ -374,7 +365,7 @@ difference: the late model takes the late clock-to-output delays and the
 early model the early ones. It then reads the pair back as max and min
 libraries and compares every port arc with flat timing, and fails when any
 kind of arc differs by more than 2 ps. The largest differences, model less
-flat, on the base outline (``runs/handoff.rst``, seventeenth pass):
+flat (``runs/handoff.rst``, eighteenth pass):
 
 .. list-table::
    :header-rows: 1
@@ -389,16 +380,17 @@ flat, on the base outline (``runs/handoff.rst``, seventeenth pass):
      - 0.0 ps
      - 0.0 ps
    * - base, raw single-table model, clock to output late / early
-     - -28.2 / +65.6 ps
-     - 
-     - 
+     - -28.0 / +58.2 ps
+     - -18.4 / +40.1 ps
+     - -13.1 / +30.5 ps
    * - reduced, every kind of arc
      - 0.0 ps
      - 0.0 ps
      - 0.0 ps
 
-The fit moved the late clock-to-output arcs by up to 28.2 ps and the early
-ones by up to 65.6 ps at SS on the base. ``tests/cases/handoff_model_bad``
+The fit moved the late clock-to-output arcs by up to 28.0 ps and the early
+ones by up to 58.2 ps at SS on the base, and by up to 28.2 and 71.6 ps on
+the reduced outline. ``tests/cases/handoff_model_bad``
 shows the check failing on the raw model as both libraries, on one late
 table 3 ps short and on a missing library, and passing on the delivered pair
 (``runs/handoff.rst``, run on the sixteenth pass's views).
@@ -406,5 +398,5 @@ table 3 ps short and on a missing library, and passing on the delivered pair
 Each delivered SDC was read back in a session of its own with the netlist,
 libraries and SPEF, every port figure matched the flow's, and the session's
 ``check_setup`` finds no unconstrained endpoint in either mode
-(``runs/handoff.rst``, seventeenth pass).
+(``runs/handoff.rst``, eighteenth pass).
 

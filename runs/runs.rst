@@ -670,3 +670,48 @@ markers.
      - 
      - 
      - every view's check passes; models within 0.0 ps of flat timing
+   * - :doc:`ready_path` synthesized top before ``f70df8a``, at it and at ``424c67a``
+     - rob_top
+     - synthesis, timed at SS with an ideal clock
+     - 
+     - 
+     - 
+     - 
+     - 
+     - flush pin registers to ``disp_ready``: no path, 766 ps, no path
+   * - :doc:`signoff` eighteenth pass, ``make signoff`` in a clean clone at ``ba336f8``
+     - rob_bank
+     - synthesis to GDS, SIGNOFF PASS
+     - +15.8 (sign-off)
+     - 0
+     - +13.2 ps (sign-off)
+     - 0
+     - 0
+     - 3,855 um2 cells, 27,974 placed with taps and ties
+   * - :doc:`signoff` eighteenth pass, ``make signoff`` in a clean clone at ``ba336f8``
+     - rob_top
+     - synthesis to GDS, SIGNOFF OPEN
+     - -29.9 (sign-off)
+     - -497.4
+     - +5.0 ps (sign-off)
+     - 
+     - 0
+     - 4,720 um2 cells, 37,514 placed with taps and ties, 22 route repeaters
+   * - :doc:`strip_route` eighteenth pass, ``make signoff`` in a clean clone at ``ba336f8``
+     - rob_top_strip
+     - synthesis to GDS, SIGNOFF OPEN
+     - -23.6 (sign-off)
+     - -292.1
+     - -6.3 ps (sign-off)
+     - 
+     - 0
+     - 4,638 um2 cells, 37,043 placed with taps and ties, 7 route repeaters
+   * - :doc:`handoff` views of both outlines, eighteenth pass
+     - rob_top, rob_top_strip
+     - hand-off views, early and late models
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every view's check passes; models within 0.0 ps of flat timing

@@ -19,31 +19,31 @@ rob_top,bench_alloc_per_cycle,8
 rob_top,bench_retire_per_cycle,8
 rob_top,bench_running_thread_retire_per_cycle,8
 rob_top,bench_single_thread_retire_per_cycle,8
-rob_top,cell_area_um2,4761.17
+rob_top,cell_area_um2,4719.55
 rob_top,core_area_um2,58508.7
 rob_top,die_area_um2,59661.4
 rob_top,excepted_endpoints,0
 rob_top,exceptions,2
-rob_top,hold_slack_ns,0.005652
+rob_top,hold_slack_ns,0.004958
 rob_top,period_ns,1.176
-rob_top,power_mw,147.61
-rob_top,setup_slack_ns,-0.051476
-rob_top,synth_cells,24267
-rob_top,timed_endpoints,21917
-rob_top,wire_length_um,587929
+rob_top,power_mw,147.344
+rob_top,setup_slack_ns,-0.029902
+rob_top,synth_cells,24369
+rob_top,timed_endpoints,21908
+rob_top,wire_length_um,583173
 rob_top_strip,bench_alloc_per_cycle,8
 rob_top_strip,bench_retire_per_cycle,8
 rob_top_strip,bench_running_thread_retire_per_cycle,8
 rob_top_strip,bench_single_thread_retire_per_cycle,8
-rob_top_strip,cell_area_um2,4594.13
+rob_top_strip,cell_area_um2,4637.88
 rob_top_strip,core_area_um2,52604.2
 rob_top_strip,die_area_um2,53695.2
 rob_top_strip,excepted_endpoints,0
 rob_top_strip,exceptions,2
-rob_top_strip,hold_slack_ns,-0.002923
+rob_top_strip,hold_slack_ns,-0.006332
 rob_top_strip,period_ns,1.176
-rob_top_strip,power_mw,146.727
-rob_top_strip,setup_slack_ns,-0.040676
-rob_top_strip,synth_cells,24267
-rob_top_strip,timed_endpoints,21929
-rob_top_strip,wire_length_um,544966
+rob_top_strip,power_mw,146.968
+rob_top_strip,setup_slack_ns,-0.023574
+rob_top_strip,synth_cells,24369
+rob_top_strip,timed_endpoints,21953
+rob_top_strip,wire_length_um,551157

@@ -1,6 +1,51 @@
 Reduced outline
 ===============
 
+Thirteenth pass: the flush pin registers out of the ready path
+---------------------------------------------------------------
+
+This is the reduced outline's part of the eighteenth pass
+(``runs/signoff.rst``, ``make signoff`` in a clean clone at commit
+``ba336f8``). The top's RTL no longer lets the flush pin registers reach
+``disp_ready`` (``runs/ready_path.rst``), and the bank and the flow are those
+of the seventeenth pass. Setup read +12.8 ps at SS at global route and
++13.8 ps at detailed route on estimated wires. The ECO's timing session, on
+extracted wires, took setup from -26.1 to -23.6 ps and hold from -78.1 to
+-6.3 ps, put 7 repeaters on routed wires and cut the straps by the notch,
+and routed without a marker::
+
+   ECO: the timing repair stands, setup -23.6 ps and hold -6.3 ps, against -26.1 and -78.1 ps before
+   ECO: 7 repeaters on routed wires over the slew limit
+   Router DRC markers: 0
+
+``SIGNOFF OPEN rob_top_strip (not signed off): 26 passed; open: frozen,
+slack, clocks, electrical``. Setup is -23.6 ps at SS on 34 endpoints (292.1
+ps in all), from ``u_bank3/gather_exception[5]`` into
+``u_retire.commit_next[15]``, the path that also limits the base. No path
+from the flush pin registers is among the misses. Hold is +26.5 and +17.0 ps
+at SS and TT, and -6.3 ps at FF in both modes on 7 endpoints (21.1 ps in
+all), ``u_dispatch.pin_payload[11]`` into ``alloc_payload[459]``.
+Port-register skew is 103.3 ps at SS (4 of 1,443 over, ``bank_rst_n`` the
+worst at 613.7 ps against a mean of 510.3 ps), 91.0 ps at TT and 83.7 ps at
+FF. Clock slew is 45.2 ps at TT. Five pins are over the slew limit at SS::
+
+   clkbuf_bank_3/A                         0.320000    0.737617   -0.417617 (VIOLATED)
+   clkbuf_bank_1/A                         0.320000    0.670481   -0.350481 (VIOLATED)
+   u_retire.list_end[0]$_DFF_P_/D          0.320000    0.461001   -0.141001 (VIOLATED)
+   hold12986/Y                             0.320000    0.456458   -0.136458 (VIOLATED)
+   wire10193/A                             0.320000    0.353044   -0.033044 (VIOLATED)
+
+The two clock-driver pins hang from clock tree nets that the ECO's
+repeaters leave to the tree. The pin-order item stays a ``tool:`` row with
+the same 362 changes. Routing, DRC, LVS, equivalence, IR drop (1.82%), the
+bench on the final netlist and the mutants pass, and power on the workload
+is 147.0 mW.
+
+.. image:: rob_top_strip_route.png
+
+The routed reduced outline of the thirteenth pass (``reports/final.png`` of
+its final stage, scaled down with ImageMagick).
+
 Twelfth pass: the bank with wider repair margins
 ------------------------------------------------
 
@@ -34,11 +79,6 @@ mean of 460 ps). Clock slew is 52.9 ps at TT, and one pin is over the slew
 limit, 322 ps at ``clkbuf_bank_3/A``. DRC, LVS, equivalence, IR drop
 (1.82%) and the bench on the final netlist pass, and power on the workload
 is 146.7 mW.
-
-.. image:: rob_top_strip_route.png
-
-The routed reduced outline of the twelfth pass (``reports/final.png`` of its
-final stage, scaled down with ImageMagick).
 
 Eleventh pass: the macros' corner derates
 -----------------------------------------
